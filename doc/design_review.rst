@@ -1,0 +1,80 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan, and again later by reading the plan and the requirements for single cases. Each row below is a fault that was shown with a concrete case, the change that the specification carries, and the test or run that covers it. All are of medium severity: the target would have been met only with rework or by luck. No requirement was eased.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - id
+     - failing case
+     - fix
+     - covering test or run
+   * - DR-1
+     - The upstream word register is a ``core_clk`` flip-flop enabled on alternate cycles. Timing sees a launch at 8.51 ns captured by the ``up_clk`` rise at 12.77 ns, so every ``up_d`` port fails setup by about 3 ns. A one-bit polarity slip between divider and load enable puts the word change 4.26 ns before the sampling edge, 3.06 ns short, and a multicycle exception would hide it.
+     - The word register loads on the ``core_clk`` rises at which the falling-edge divider's output is high, so the phase is fixed by structure. The SDC creates ``up_clk`` with ``-edges`` and sets setup 2 and hold 1 multicycles (``-start``) from the word register to ``up_d``, with the reason written.
+     - Bench assertion in every run that ``up_d`` is stable from 6.8 ns before to 1.0 ns after each ``up_clk`` rise. Sign-off slack on the ``up_d`` ports in ``func`` and ``bist``.
+   * - DR-2
+     - A datapath reset set and cleared by two packets lasts at least 320 ns, 15 ADC words, so the depth-8 FIFO overflows and its pointers lap. An ADC-domain reset alone drops 15 to 23 samples in mid-turn while five FIR outputs stay open, so five wrong records leave as valid.
+     - While the datapath is stopped or in reset the FIFO reader drains and discards. The writer drops on full and sets a sticky overflow bit. After any restart the datapath clears open outputs and waits for a marker, and sends no record until a turn whose every tap follows it.
+     - ``test=resets``: datapath reset alone and ADC reset alone in mid-traffic, the overflow bit, no record mixing samples across the gap, the turns before records resume, an access in the first cycle after each reset.
+   * - DR-3
+     - S = 32 written during acquisition with 54 taps set at S = 44 needs 432 products in an 80-cycle turn and 7 open outputs against storage for 5. Latency reaches 136 cycles and the FIFO overflows. Raising S to 48 re-indexes five open outputs into five wrong records.
+     - S, tap count, phase and coefficients are writable only while stopped, otherwise refused with an error status. A start above the tap limit floor(5 · ``FIR_MACS`` · S / 16) - 1 is refused. Partial sums are sized for the worst legal S.
+     - ``test=config``: each such write during acquisition is refused and changes nothing, an over-limit start is refused. ``test=turns``: S = 32 and 64 at the largest legal tap count meet the latency.
+   * - DR-4
+     - With a gated macro clock, the first edge that sees ``A_BIST_EN`` high is the first March write, which the macro datasheet forbids, so a good macro can log a false failure. On exit the first COEF reload write can be lost. A BIST start after acquisition overwrites an undumped post-mortem history.
+     - ``mbist`` holds ``A_MEN`` and ``A_BIST_MEN`` low and forces the macro's clock gate open for one idle edge before and after each ``A_BIST_EN`` change. BIST start is refused while a buffer is frozen and undumped, or a dump or memory read runs, unless the discard bit is set.
+     - The project's SRAM model raises an error on any access within one cycle of an ``A_BIST_EN`` change, in every run. ``test=bist`` starts BIST with a frozen buffer and checks the refusal and that the history survives.
+   * - DR-5
+     - The compare result reaches the log three edges after a read is issued, so when the log fills, two reads in flight are lost. With a stuck data bit every read of that bit fails, and 50 to 67% of failures go unlogged.
+     - The March sequence stalls while the free log entries are no more than the reads in flight (two).
+     - ``test=bist`` with injected faults through the SRAM model, comparing count and content of the log packets with the failing reads that the model predicts.
+   * - DR-6
+     - Eleven north signal pads and the one-third supply pair need 1,040 um, but the west half of the north row is 941 to 968 um, so two signal pads fall above FFT1, whose Metal1 to Metal4 blockage stops their nets.
+     - The north signal row runs from the west corner on both sides of the one-third pair, 13 of the first 15 slots. FFT0 and FFT1 move east against the keep-out's halo, so only supply pads stand above them.
+     - Pad order table in :doc:`physical`. The floorplan check in CI holds pin sides and that no signal pad stands over a macro or the keep-out.
+   * - DR-7
+     - The column (1,438 um with 70 um channels), a 20 um gap, FFT0, its channel and FFT1 need 1,766 um, against a core of 1,750 to 1,763 um at the low end of the area estimate. The column under the keep-out alone needs 1,738 um.
+     - FFT0 abuts the column top back to back, and the FFT channel (at least 50 um) is the slack. The minimum core (about 1,740 um, or 1,710 um with 60 um pin channels) is checked at RTL freeze.
+     - The floorplan script fails when the stack does not fit the core it is given. The RTL-freeze record in ``runs/`` gives the core from 53% against that minimum.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - id
+     - failing case
+     - fix
+     - covering test or run
+   * - DR-8
+     - At S = 44 with 54 taps each FIR output opens 4.9 turns before its boundary. A marker that comes one sample early, or not at all, leaves the open sums with coefficients for the predicted boundary, and neither following the marker nor the counter gives a defined record.
+     - A marker that is not exactly S samples after the previous one, or a missing one, is a marker error: a sticky status bit, the open sums discarded, and the restart rule. An early marker becomes the new restart marker.
+     - ``test=turns``: an early and a missing marker, the status bit and the number of turns until records resume, against the model.
+   * - DR-9
+     - A restart cleared only the open FIR sums. The CIC's 13-sample response kept samples from before the gap in its first outputs, and a partly collected tune frame was completed with turns from before the gap.
+     - Every restart also clears the CIC state and decimation phase at the marker and discards the partial tune frame.
+     - ``test=resets``: the first record and the first tune report after an ADC reset alone against the model, which starts from cleared state.
+   * - DR-10
+     - "Channel 0 on the rising edge" could be read as the capture edge. A rising-edge capture of a value launched on the rise takes the previous channel 1 sample, swapping channels 0 and 1 and 2 and 3, which flips the sign of X. Timing passes either way.
+     - The specification gives each channel's launch edge and its capture on the next opposite edge, and which captures and which marker sample form one FIFO word.
+     - The bench drives every ADC pin with the specified delays (1.0 and 4.8 ns) and compares records with the model, whose channels have distinct amplitudes.
+   * - DR-11
+     - A resynchronization pattern reset the ``dn_clk`` domain, and the FIFO rule then reset the core side of the command FIFO: accepted commands vanished, and a read pointer cleared in mid-cycle could feed ``regs`` a mixed word.
+     - The pattern resets only the deframer's framing state and partial packet, synchronously in ``dn_clk``. The command FIFO, its pointers and its packets are kept.
+     - ``test=config``: a resynchronization pattern sent while commands wait in the FIFO, and every accepted command's effect checked afterwards.
+   * - DR-12
+     - With a short resynchronization pattern, legal address, data or CRC nibbles could contain it and reset the deframer in mid-packet.
+     - The pattern is 24 nibbles of 0xC. Idle and the start pattern hold no 0xC, and a packet's 16 free nibbles are the longest run it can hold.
+     - ``test=config``: writes whose data and address are all 0xC nibbles are accepted.
+   * - DR-13
+     - A trigger soon after arming dumped the previous event's entries, or power-up contents, as pre-trigger history.
+     - Each buffer counts entries written since arming, saturating at 1,024, and dumps only that many, oldest first. The dump header gives the count, and ``BUFFER_COUNT`` shows it.
+     - ``test=trigger``: a trigger 100 entries after arming dumps exactly the entries written since arming.
