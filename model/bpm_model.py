@@ -1,0 +1,1834 @@
+#!/usr/bin/env python3
+# Vidin-BPM reference model
+
+import argparse
+import math
+import os
+import random
+import sys
+
+import numpy as np
+
+
+# fixed-point helpers
+
+def round_half_away(value):
+    # Treat near-exact halves as exact, because the float cosine of pi/2 is
+    # not zero and would otherwise push 16383.5 either way.
+    lower = math.floor(value)
+    fraction = value - lower
+    if abs(fraction - 0.5) < 1e-9:
+        return lower + 1 if value > 0 else lower
+    return lower + 1 if fraction > 0.5 else lower
+
+
+def sat16(value):
+    return max(-32768, min(32767, value))
+
+
+def wrap(value, bits):
+    half = 1 << (bits - 1)
+    return ((value + half) & ((1 << bits) - 1)) - half
+
+
+def signed(value, bits):
+    return wrap(value & ((1 << bits) - 1), bits)
+
+
+def bitrev8(value):
+    return int(f"{value:08b}"[::-1], 2)
+
+
+# tables
+
+SINE = [round_half_away(32767 * math.sin(2 * math.pi * (i + 0.5) / 1024)) for i in range(256)]
+WINDOW = [round_half_away(32767 * 0.5 * (1 - math.cos(2 * math.pi * n / 256))) for n in range(256)]
+TWIDDLE_RE = [round_half_away(32767 * math.cos(2 * math.pi * m / 256)) for m in range(128)]
+TWIDDLE_IM = [-round_half_away(32767 * math.sin(2 * math.pi * m / 256)) for m in range(128)]
+
+# mixer
+
+def nco_sin(point):
+    quadrant = point >> 8
+    index = point & 255
+    if quadrant == 0:
+        return SINE[index]
+    if quadrant == 1:
+        return SINE[255 - index]
+    if quadrant == 2:
+        return -SINE[index]
+    return -SINE[255 - index]
+
+
+def mix(sample, phase):
+    point = phase >> 22
+    sine = nco_sin(point)
+    cosine = nco_sin((point + 256) & 1023)
+    in_phase = sat16((sample * cosine + 4096) >> 13)
+    quadrature = sat16((-(sample * sine) + 4096) >> 13)
+    return in_phase, quadrature
+
+
+# CIC decimator, one stream
+
+class Cic:
+    def __init__(self):
+        self.integrators = [0, 0, 0, 0]
+        self.delays = [0, 0, 0, 0]
+
+    def integrate(self, value):
+        for stage in range(4):
+            self.integrators[stage] = wrap(self.integrators[stage] + value, 24)
+            value = self.integrators[stage]
+
+    def comb(self):
+        value = self.integrators[3]
+        for stage in range(4):
+            out = wrap(value - self.delays[stage], 24)
+            self.delays[stage] = value
+            value = out
+        return sat16((value + 128) >> 8)
+
+
+# position
+
+def tap_limit(turn_length, macs=4):
+    return (5 * macs * turn_length) // 16 - 1
+
+
+def cordic_magnitude(in_phase, quadrature):
+    x = wrap(abs(in_phase), 20)
+    y = wrap(quadrature, 20)
+    for step in range(12):
+        if y >= 0:
+            x, y = wrap(x + (y >> step), 20), wrap(y - (x >> step), 20)
+        else:
+            x, y = wrap(x - (y >> step), 20), wrap(y + (x >> step), 20)
+    return min(x >> 1, 65535)
+
+
+def divide(numerator, denominator):
+    if denominator == 0:
+        return 0
+    quotient = abs(numerator) * 32768 // denominator
+    if numerator < 0:
+        quotient = -quotient
+    return max(-32768, min(32767, quotient))
+
+
+def make_record(fir, turn, flags, first):
+    mags = [cordic_magnitude(fir[2 * k], fir[2 * k + 1]) for k in range(4)]
+    total = sum(mags)
+    pos_x = divide((mags[0] + mags[3]) - (mags[1] + mags[2]), total)
+    pos_y = divide((mags[0] + mags[1]) - (mags[2] + mags[3]), total)
+    record = mags[0] | mags[1] << 16 | mags[2] << 32 | mags[3] << 48
+    record |= (pos_x & 0xFFFF) << 64 | (pos_y & 0xFFFF) << 80 | total << 96
+    record |= flags[0] << 114 | flags[1] << 115 | flags[2] << 116 | int(first) << 117
+    record |= (turn & 255) << 120
+    return record, pos_x, pos_y
+
+
+# tune estimator
+
+def fft_dif(points):
+    for stage in range(8):
+        span = 128 >> stage
+        for group in range(0, 256, 2 * span):
+            for j in range(span):
+                twiddle = j << stage
+                a_re, a_im = points[group + j]
+                b_re, b_im = points[group + j + span]
+                points[group + j] = ((a_re + b_re) >> 1, (a_im + b_im) >> 1)
+                d_re = a_re - b_re
+                d_im = a_im - b_im
+                w_re = TWIDDLE_RE[twiddle]
+                w_im = TWIDDLE_IM[twiddle]
+                out_re = sat16((d_re * w_re - d_im * w_im + 32768) >> 16)
+                out_im = sat16((d_re * w_im + d_im * w_re + 32768) >> 16)
+                points[group + j + span] = (out_re, out_im)
+
+
+def peak_tune(power, low, high):
+    best = low
+    for k in range(low, high + 1):
+        if power(k) > power(best):
+            best = k
+    p_minus = power(best - 1)
+    p_zero = power(best)
+    p_plus = power(best + 1)
+    denominator = 2 * p_zero - p_minus - p_plus
+    delta = 0
+    if denominator > 0:
+        numerator = (p_plus - p_minus) * 128
+        delta = abs(numerator) // denominator
+        if numerator < 0:
+            delta = -delta
+        delta = max(-128, min(128, delta))
+    return (256 * best + delta) & 0xFFFF
+
+
+def tune_frame(positions, tune_range):
+    points = []
+    for n, (pos_x, pos_y) in enumerate(positions):
+        z_re = sat16((pos_x * WINDOW[n] + 16384) >> 15)
+        z_im = sat16((pos_y * WINDOW[n] + 16384) >> 15)
+        points.append((z_re, z_im))
+    fft_dif(points)
+    bins = [points[bitrev8(k)] for k in range(256)]
+
+    def power_x(k):
+        upper = bins[k]
+        lower = bins[256 - k]
+        return (upper[0] + lower[0]) ** 2 + (upper[1] - lower[1]) ** 2
+
+    def power_y(k):
+        upper = bins[k]
+        lower = bins[256 - k]
+        return (upper[1] + lower[1]) ** 2 + (upper[0] - lower[0]) ** 2
+
+    low = max(2, min(126, tune_range & 0xFF))
+    high = max(2, min(126, tune_range >> 8 & 0xFF))
+    high = max(high, low)
+    return peak_tune(power_x, low, high), peak_tune(power_y, low, high)
+
+
+# memory BIST
+
+MACROS = ["COEF", "FFT0", "FFT1", "TRK0", "TRK1", "TRK2", "TRK3", "RAW0", "RAW1"]
+MACRO_SHAPE = [(256, 32)] * 3 + [(512, 64)] * 6
+FAULT_SCOPES = {1: "u_core.u_fir.", 2: "u_core.u_tune.", 3: "u_core.u_buffers."}
+SCOPE_MACROS = {1: [0], 2: [1, 2], 3: [3, 4, 5, 6, 7, 8]}
+
+
+def background_word(address, background, width):
+    ones = (1 << width) - 1
+    if background == 0:
+        return 0
+    return ones if ((address >> 1) & 1) == (address & 1) else 0
+
+
+def march(mask, faults):
+    logs = []
+    for macro in range(9):
+        if not mask >> macro & 1:
+            continue
+        words, width = MACRO_SHAPE[macro]
+        ones = (1 << width) - 1
+        stuck = [f for f in faults if macro in SCOPE_MACROS[f["scope"]]]
+        for background in (0, 1):
+            memory = [0] * words
+
+            def read(address, complement, element):
+                value = memory[address]
+                for fault in stuck:
+                    if address & fault["addr_mask"] == fault["addr"] & fault["addr_mask"]:
+                        bit = 1 << fault["bit"]
+                        value = (value | bit) if fault["value"] else (value & ~bit)
+                expected = background_word(address, background, width) ^ (ones if complement else 0)
+                diff = value ^ expected
+                if diff:
+                    logs.append((macro, element, background, address, diff))
+
+            def write(address, complement):
+                memory[address] = background_word(address, background, width) ^ (ones if complement else 0)
+
+            up = range(words)
+            down = range(words - 1, -1, -1)
+            for address in up:
+                write(address, False)
+            for address in up:
+                read(address, False, 1)
+                write(address, True)
+            for address in up:
+                read(address, True, 2)
+                write(address, False)
+            for address in down:
+                read(address, False, 3)
+                write(address, True)
+            for address in down:
+                read(address, True, 4)
+                write(address, False)
+            for address in up:
+                read(address, False, 5)
+    return logs
+
+
+# links
+
+def crc8(data):
+    crc = 0xFF
+    for byte in data:
+        crc ^= byte
+        for _ in range(8):
+            crc = ((crc << 1) ^ 0x07) & 0xFF if crc & 0x80 else (crc << 1) & 0xFF
+    return crc
+
+
+def packet_bytes(command, address, data):
+    return [command & 0xFF, address >> 8 & 0xFF, address & 0xFF,
+            data >> 24 & 0xFF, data >> 16 & 0xFF, data >> 8 & 0xFF, data & 0xFF]
+
+
+def packet_nibbles(command, address, data, bad_crc=False):
+    body = packet_bytes(command, address, data)
+    crc = crc8(body) ^ (0x5A if bad_crc else 0)
+    nibbles = [0xA, 0x5]
+    for byte in body + [crc]:
+        nibbles += [byte >> 4, byte & 15]
+    return nibbles
+
+
+def record_packet(record):
+    return [0x01] + list(record.to_bytes(16, "big"))
+
+
+def read_packet(address, data):
+    return [0x02] + list(address.to_bytes(2, "big")) + list(data.to_bytes(4, "big"))
+
+
+def tune_packet(tune_x, tune_y):
+    return [0x03] + list(tune_x.to_bytes(2, "big")) + list(tune_y.to_bytes(2, "big"))
+
+
+def bist_log_packet(macro, element, background, address, mask):
+    return [0x04, macro << 4 | element << 1 | background] + list(address.to_bytes(2, "big")) + list(mask.to_bytes(8, "big"))
+
+
+def bist_done_packet(count):
+    return [0x05] + list(count.to_bytes(2, "big"))
+
+
+def dump_header_packet(buffer, count):
+    return [0x06, buffer] + list(count.to_bytes(2, "big"))
+
+
+def dump_data_packet(buffer, half, index, data):
+    return [0x07, buffer << 4 | half] + list(index.to_bytes(2, "big")) + list(data.to_bytes(8, "big"))
+
+
+def upstream_words(packet):
+    # valid in bit 10, end in bit 9, start in bit 8
+    words = []
+    for index, byte in enumerate(packet):
+        words.append(1 << 10 | int(index == len(packet) - 1) << 9 | int(index == 0) << 8 | byte)
+    return words
+
+
+def packet_field(packet):
+    # left-aligned in the bench's 17-byte packet register
+    value = 0
+    for byte in packet:
+        value = value << 8 | byte
+    return value << (8 * (17 - len(packet)))
+
+
+class Deframer:
+    def __init__(self):
+        self.state = "hunt"
+        self.saw_a = False
+        self.body = []
+        self.run_c = 0
+
+    def push(self, nibble):
+        # return ('good', bytes), ('bad', None) or None
+        result = None
+        if self.state == "hunt":
+            if self.saw_a and nibble == 0x5:
+                self.state = "body"
+                self.body = []
+                self.saw_a = False
+            else:
+                self.saw_a = nibble == 0xA
+        else:
+            self.body.append(nibble)
+            if len(self.body) == 16:
+                data = [self.body[2 * i] << 4 | self.body[2 * i + 1] for i in range(8)]
+                result = ("good", data[:7]) if crc8(data[:7]) == data[7] else ("bad", None)
+                self.state = "hunt"
+                self.saw_a = False
+        self.run_c = self.run_c + 1 if nibble == 0xC else 0
+        if self.run_c >= 24:
+            self.state = "hunt"
+            self.saw_a = False
+            self.body = []
+        return result
+
+
+# stimulus, shared with the bench's ADC source
+
+class Stimulus:
+    def __init__(self, seed):
+        self.seed = seed
+        self.block_map = {}
+        self.events = {}
+
+    @property
+    def blocks(self):
+        return [(start,) + self.block_map[start] for start in sorted(self.block_map)]
+
+    def block(self, start, noise, values):
+        self.block_map[start] = (noise, [int(v) for v in values])
+
+    def event(self, sample, flags):
+        self.events[sample] = self.events.get(sample, 0) | flags
+
+    def trim(self, length):
+        self.events = {k: f for k, f in self.events.items() if k < length}
+        self.block_map = {k: b for k, b in self.block_map.items() if k < length}
+
+    def marker(self, sample):
+        self.event(sample, 1)
+
+    def markers(self, first, count, period):
+        for turn in range(count):
+            self.marker(first + turn * period)
+        return first + count * period
+
+    def generate(self, length):
+        state = self.seed
+        phase = 3
+        block_index = -1
+        blocks = self.blocks
+        words = []
+        for k in range(length):
+            state ^= (state << 13) & 0xFFFFFFFF
+            state ^= state >> 17
+            state ^= (state << 5) & 0xFFFFFFFF
+            flags = self.events.get(k, 0)
+            marker = flags & 1
+            phase = 0 if marker else (phase + 1) & 3
+            while block_index + 1 < len(blocks) and blocks[block_index + 1][0] <= k:
+                block_index += 1
+            if block_index < 0:
+                noise, values = 0, [0] * 8
+            else:
+                noise, values = blocks[block_index][1], blocks[block_index][2]
+            word = 0
+            for channel in range(4):
+                a_value = values[2 * channel]
+                b_value = values[2 * channel + 1]
+                pattern = [a_value, b_value, -a_value, -b_value][phase]
+                dither = (((state >> (8 * channel)) & 0xFF) - 128) * noise >> 3
+                value = max(-8192, min(8191, pattern + dither))
+                word |= (value & 0x3FFF) << (14 * channel)
+            over_a = (flags >> 2 | flags >> 3) & 1
+            over_b = (flags >> 4 | flags >> 5) & 1
+            word |= over_a << 56 | over_b << 57 | marker << 58 | (flags >> 1 & 1) << 59
+            words.append(word)
+        return words
+
+
+def channel_values(word):
+    return [signed(word >> (14 * c), 14) for c in range(4)]
+
+
+# chip emulation
+
+REG = {
+    "ID": 0x0000, "CONTROL": 0x0001, "STATUS": 0x0002, "TURN_LENGTH": 0x0003,
+    "FIR_TAPS": 0x0004, "FIR_PHASE": 0x0005, "NCO_INC": 0x0006, "TRIG_CONFIG": 0x0007,
+    "TRK_POST": 0x0008, "RAW_POST": 0x0009, "THRESHOLD": 0x000A, "TUNE_RANGE": 0x000B,
+    "COMMAND": 0x000C, "BIST_MASK": 0x000D, "TUNE_RESULT": 0x000E, "BUFFER_COUNT": 0x000F,
+    "DN_ERRORS": 0x0010, "BIST_FAILS": 0x0011,
+}
+RUN, DP_RESET, ADC_RESET, RECORDS_ON, TUNE_ON = 1, 2, 4, 8, 16
+CMD_TRIGGER, ARM_TRK, ARM_RAW, DUMP_TRK, DUMP_RAW, BIST_START, DISCARD = 1, 2, 4, 8, 16, 32, 64
+IDLE, ARMED, TRIGGERED, FROZEN = 0, 1, 2, 3
+
+
+class ModelError(Exception):
+    pass
+
+
+class TurnBuffer:
+    def __init__(self):
+        self.state = IDLE
+        self.entries = []
+        self.count = 0
+        self.post_left = 0
+        self.undumped = False
+        self.pending = False
+
+    def arm(self):
+        self.state = ARMED
+        self.entries = []
+        self.count = 0
+        self.pending = False
+
+    def write(self, index, takes_trigger, post):
+        if self.state not in (ARMED, TRIGGERED):
+            return
+        self.entries.append(index)
+        self.count = min(self.count + 1, 1024)
+        if self.state == ARMED and (takes_trigger or self.pending):
+            self.state = TRIGGERED
+            self.post_left = post
+            self.pending = False
+        if self.state == TRIGGERED:
+            self.post_left -= 1
+            if self.post_left == 0:
+                self.state = FROZEN
+                self.undumped = True
+
+
+class RawBuffer:
+    # The sample that a command lands on is known only to a few samples, so
+    # this buffer keeps every position as a nominal value with a slack.
+    def __init__(self):
+        self.state = IDLE
+        self.count = 0
+        self.written = []
+        self.first_slack = 0
+        self.newest_slack = 0
+        self.gap_slack = 0
+        self.post_left = 0
+        self.undumped = False
+        self.pending = None
+
+    def arm(self, slack):
+        self.state = ARMED
+        self.count = 0
+        self.written = []
+        self.first_slack = slack
+        self.newest_slack = 0
+        self.gap_slack = 0
+        self.pending = None
+
+    def gap(self, slack):
+        if self.state in (ARMED, TRIGGERED):
+            self.gap_slack += 2 * slack
+
+    def write(self, sample, is_trigger, post):
+        if self.state not in (ARMED, TRIGGERED):
+            return
+        self.written.append(sample)
+        self.count = min(self.count + 1, 1024)
+        if self.state == ARMED and (is_trigger or (self.pending is not None and sample >= self.pending[0])):
+            slack = 0 if is_trigger else self.pending[1]
+            self.state = TRIGGERED
+            self.post_left = post
+            self.newest_slack = slack
+            self.pending = None
+        if self.state == TRIGGERED:
+            self.post_left -= 1
+            if self.post_left == 0:
+                self.state = FROZEN
+                self.undumped = True
+
+    def freeze(self, slack):
+        if self.state in (ARMED, TRIGGERED):
+            self.state = FROZEN
+            self.newest_slack = max(self.newest_slack, slack)
+        self.undumped = True
+
+    def expectation(self):
+        # count range, oldest sample range and the number of gaps in between
+        if not self.written:
+            return (0, 0, 0, 0, 0)
+        nominal = len(self.written)
+        slack = self.first_slack + self.newest_slack + self.gap_slack
+        count_min = min(1024, max(1, nominal - slack))
+        count_max = min(1024, nominal + slack)
+        if count_max < 1024:
+            oldest = self.written[0]
+            oldest_slack = self.first_slack
+        else:
+            oldest = self.written[-1024]
+            oldest_slack = self.newest_slack + self.gap_slack + self.first_slack
+        kept = self.written[-count_max:]
+        gaps = sum(1 for a, b in zip(kept, kept[1:]) if b != a + 1)
+        return (count_min, count_max, oldest - oldest_slack, oldest + oldest_slack, gaps)
+
+
+class Chip:
+    def __init__(self, stimulus_words):
+        self.words = stimulus_words
+        self.reg = {
+            "CONTROL": 0, "TURN_LENGTH": 44, "FIR_TAPS": 54, "FIR_PHASE": 0,
+            "NCO_INC": 0x40000000, "TRIG_CONFIG": 0, "TRK_POST": 512, "RAW_POST": 512,
+            "THRESHOLD": 0x7FFF, "TUNE_RANGE": 0x7E02, "BIST_MASK": 0x1FF,
+            "TUNE_RESULT": 0, "DN_ERRORS": 0, "BIST_FAILS": 0,
+        }
+        self.sticky = 0
+        self.coef = [None] * 256
+        self.state = "stopped"
+        self.records = []
+        self.tunes = []
+        self.bist_packets = []
+        self.bist_done = False
+        self.trk = TurnBuffer()
+        self.raw = RawBuffer()
+        self.dumps = []
+        self.frame = None
+        self.true_range = None
+        self.segment = None
+        self.dumping = None
+        self.saturated = 0
+        self.bist_busy = False
+        self.bist_fail_count = 0
+        self.faults = []
+
+    # datapath
+
+    def restart(self):
+        self.state = "wait"
+        self.segment = None
+        self.frame = None
+
+    def start_segment(self):
+        self.segment = {
+            "n": 0, "phase": 0, "cic": [Cic() for _ in range(8)], "y": [],
+            "flags": [0, 0, 0], "first": True,
+        }
+        self.state = "run"
+
+    def accepting(self):
+        control = self.reg["CONTROL"]
+        return control & RUN and not control & (DP_RESET | ADC_RESET)
+
+    def sample(self, k):
+        if not self.accepting():
+            return
+        word = self.words[k]
+        marker = word >> 58 & 1
+        trigger = word >> 59 & 1
+        self.raw.write(k, trigger and self.reg["TRIG_CONFIG"] & 1, self.reg["RAW_POST"])
+        if self.state == "wait":
+            if not marker:
+                return
+            self.start_segment()
+        elif self.state == "run":
+            seg = self.segment
+            seg["n"] += 1
+            turn_length = self.reg["TURN_LENGTH"]
+            if seg["n"] % turn_length == 0:
+                if not marker:
+                    self.sticky |= 4
+                    self.restart()
+                    return
+                self.boundary(k, seg["n"] // turn_length)
+                seg["flags"] = [0, 0, 0]
+            elif marker:
+                self.sticky |= 4
+                self.restart()
+                self.start_segment()
+        else:
+            return
+        seg = self.segment
+        seg["phase"] = 0 if marker else (seg["phase"] + self.reg["NCO_INC"]) & 0xFFFFFFFF
+        seg["flags"][0] |= word >> 56 & 1
+        seg["flags"][1] |= word >> 57 & 1
+        seg["flags"][2] |= trigger
+        values = channel_values(word)
+        for channel in range(4):
+            in_phase, quadrature = mix(values[channel], seg["phase"])
+            seg["cic"][2 * channel].integrate(in_phase)
+            seg["cic"][2 * channel + 1].integrate(quadrature)
+        if seg["n"] % 4 == 3:
+            seg["y"].append([cic.comb() for cic in seg["cic"]])
+
+    def coefficient(self, phase, tap):
+        word = self.coef[64 * phase + tap // 2]
+        if word is None:
+            raise ModelError(f"FIR uses unloaded COEF word {64 * phase + tap // 2}")
+        return signed(word >> (16 * (tap & 1)), 16)
+
+    def boundary(self, k, turn):
+        seg = self.segment
+        turn_length = self.reg["TURN_LENGTH"]
+        taps = self.reg["FIR_TAPS"]
+        last = turn * turn_length // 4 - 1
+        if last + 1 < taps:
+            return
+        phase = (turn * turn_length + self.reg["FIR_PHASE"]) % 4
+        fir = []
+        for stream in range(8):
+            acc = sum(self.coefficient(phase, j) * seg["y"][last - j][stream] for j in range(taps))
+            value = (acc + 16384) >> 15
+            if value != sat16(value):
+                self.saturated += 1
+            fir.append(sat16(value))
+        record, pos_x, pos_y = make_record(fir, turn, seg["flags"], seg["first"])
+        seg["first"] = False
+        index = len(self.records)
+        self.records.append({
+            "record": record, "marker": k, "sent": bool(self.reg["CONTROL"] & RECORDS_ON),
+            "optional": False, "index": index, "x": pos_x, "y": pos_y,
+        })
+        threshold = self.reg["THRESHOLD"]
+        over = self.reg["TRIG_CONFIG"] & 4 and (abs(pos_x) > threshold or abs(pos_y) > threshold)
+        pm = self.reg["TRIG_CONFIG"] & 1 and record >> 116 & 1
+        if over and self.raw.state == ARMED and self.raw.pending is None:
+            self.raw.pending = (k + 1, 2 * turn_length + 60)
+        self.trk.write(index, bool(over or pm), self.reg["TRK_POST"])
+        self.tune(record, pos_x, pos_y)
+
+    def tune(self, record, pos_x, pos_y):
+        if not self.reg["CONTROL"] & TUNE_ON:
+            return
+        if record >> 117 & 1 or self.frame == "start":
+            self.frame = []
+        if self.frame is None:
+            return
+        self.frame.append((pos_x, pos_y))
+        if len(self.frame) == 256:
+            tune_x, tune_y = tune_frame(self.frame, self.reg["TUNE_RANGE"])
+            checked = int(self.reg["TUNE_RANGE"] == self.true_range)
+            self.tunes.append((checked, tune_packet(tune_x, tune_y)))
+            self.reg["TUNE_RESULT"] = tune_y << 16 | tune_x
+            self.frame = []
+
+    # registers
+
+    def status(self):
+        value = self.sticky
+        value |= int(self.state == "run") << 4
+        value |= int(self.bist_busy) << 5 | int(self.bist_done) << 6
+        value |= int(self.dumping is not None) << 9
+        value |= int(self.trk.state == FROZEN) << 7 | int(self.raw.state == FROZEN) << 8
+        value |= self.trk.state << 10 | self.raw.state << 12
+        return value
+
+    def read(self, address):
+        if address == 0x0000:
+            return 0x56420001
+        if address == 0x0002:
+            return self.status()
+        if address == 0x000F:
+            return self.trk.count | self.raw.count << 16
+        if 0x1000 <= address <= 0x10FF:
+            value = self.coef[address - 0x1000]
+            if value is None:
+                raise ModelError(f"read of unknown COEF word {address:#x}")
+            return value
+        for name, reg_address in REG.items():
+            if reg_address == address and name in self.reg:
+                return self.reg[name]
+        return 0
+
+    def refuse(self):
+        self.sticky |= 2
+
+    def write(self, address, data, slack):
+        running = self.reg["CONTROL"] & RUN
+        if address == 0x0001:
+            control = data & 0x1F
+            if control & RUN and not running:
+                if self.reg["FIR_TAPS"] > tap_limit(self.reg["TURN_LENGTH"]) or self.bist_busy:
+                    return self.refuse()
+            old = self.reg["CONTROL"]
+            self.reg["CONTROL"] = control
+            if control & TUNE_ON and not old & TUNE_ON:
+                self.frame = "start"
+            if old & TUNE_ON and not control & TUNE_ON:
+                self.frame = None
+            restart = control & RUN and not old & RUN
+            released = (old & (DP_RESET | ADC_RESET)) and not control & (DP_RESET | ADC_RESET)
+            if control & RUN and not control & (DP_RESET | ADC_RESET) and (restart or released):
+                self.restart()
+            if control & (DP_RESET | ADC_RESET) and not old & (DP_RESET | ADC_RESET):
+                self.raw.gap(slack)
+            if not control & RUN or control & (DP_RESET | ADC_RESET):
+                self.state = "stopped"
+                self.segment = None
+                if control & (DP_RESET | ADC_RESET):
+                    self.frame = None
+            return None
+        if address == 0x0002:
+            self.sticky &= ~(data & 0xF)
+            return None
+        if address in (0x0003, 0x0004, 0x0005) or 0x1000 <= address <= 0x10FF:
+            if running or self.bist_busy:
+                return self.refuse()
+            if address == 0x0003:
+                if not 32 <= data <= 64:
+                    return self.refuse()
+                self.reg["TURN_LENGTH"] = data
+            elif address == 0x0004:
+                if not 1 <= data <= 128:
+                    return self.refuse()
+                self.reg["FIR_TAPS"] = data
+            elif address == 0x0005:
+                self.reg["FIR_PHASE"] = data & 3
+            else:
+                self.coef[address - 0x1000] = data
+            return None
+        if address == 0x0006:
+            self.reg["NCO_INC"] = data
+        elif address == 0x0007:
+            self.reg["TRIG_CONFIG"] = data & 7
+        elif address == 0x0008:
+            self.reg["TRK_POST"] = data & 0x7FF
+        elif address == 0x0009:
+            self.reg["RAW_POST"] = data & 0x7FF
+        elif address == 0x000A:
+            self.reg["THRESHOLD"] = data & 0xFFFF
+        elif address == 0x000B:
+            self.reg["TUNE_RANGE"] = data & 0xFFFF
+        elif address == 0x000D:
+            self.reg["BIST_MASK"] = data & 0x1FF
+        elif address == 0x000C:
+            return self.command(data, slack)
+        else:
+            return self.refuse()
+        return None
+
+    def command(self, data, slack):
+        running = self.reg["CONTROL"] & RUN
+        refused = False
+        if data & ARM_TRK and (self.dumping == "trk" or self.bist_busy):
+            refused = True
+        if data & ARM_RAW and (self.dumping == "raw" or self.bist_busy):
+            refused = True
+        if data & (DUMP_TRK | DUMP_RAW) and (self.dumping or self.bist_busy):
+            refused = True
+        if data & BIST_START:
+            undumped = self.trk.undumped or self.raw.undumped
+            if running or self.bist_busy or self.dumping or (undumped and not data & DISCARD):
+                refused = True
+        if refused:
+            return self.refuse()
+        if data & DUMP_TRK and data & DUMP_RAW:
+            raise ModelError("two dumps in one command")
+        if data & ARM_TRK:
+            self.trk.arm()
+        if data & ARM_RAW:
+            self.raw.arm(slack)
+        if data & CMD_TRIGGER and self.reg["TRIG_CONFIG"] & 2:
+            if self.trk.state == ARMED:
+                self.trk.pending = True
+            if self.raw.state == ARMED:
+                self.raw.pending = (0, slack)
+        if data & DUMP_TRK:
+            if self.trk.entries is None:
+                raise ModelError("dump of a turn buffer whose contents BIST destroyed")
+            if self.trk.state in (ARMED, TRIGGERED):
+                self.trk.state = FROZEN
+            if self.trk.state == FROZEN:
+                self.trk.undumped = False
+            entries = self.trk.entries[-self.trk.count:] if self.trk.count else []
+            self.dumps.append(("trk", self.trk.count, entries[0] if entries else 0))
+            self.dumping = "trk"
+        if data & DUMP_RAW:
+            if self.raw.state in (ARMED, TRIGGERED):
+                self.raw.freeze(slack)
+            if self.raw.state == FROZEN:
+                self.raw.undumped = False
+            self.dumps.append(("raw",) + self.raw.expectation())
+            self.dumping = "raw"
+        if data & BIST_START:
+            self.bist_start()
+        return None
+
+    def bist_start(self):
+        logs = march(self.reg["BIST_MASK"], self.faults)
+        for macro, element, background, address, diff in logs:
+            self.bist_packets.append(bist_log_packet(macro, element, background, address, diff))
+        self.bist_fail_count = min(len(logs), 0xFFFF)
+        self.bist_packets.append(bist_done_packet(self.bist_fail_count))
+        self.bist_busy = True
+        self.bist_done = False
+        self.coef = [None] * 256
+        self.trk.entries = None
+        self.trk.undumped = False
+        self.raw.written = []
+        self.raw.undumped = False
+
+    def bist_end(self):
+        if not self.bist_busy:
+            raise ModelError("BIST wait without a BIST")
+        self.bist_busy = False
+        self.bist_done = True
+        self.reg["BIST_FAILS"] = self.bist_fail_count
+        if self.bist_fail_count:
+            self.sticky |= 8
+
+
+# one bench run: its operations, stimulus and expected results
+
+OP = {
+    "END": 0x00, "SEND": 0x01, "READ": 0x02, "NIBBLES": 0x03, "WAIT_SAMPLE": 0x04,
+    "WAIT_RECORD": 0x05, "WAIT_READS": 0x06, "EXPECT_DUMP": 0x08,
+    "WAIT_DUMPS": 0x09, "WAIT_TUNES": 0x0A, "WAIT_BIST": 0x0B, "FAULT": 0x0C,
+    "CLEAR_FAULTS": 0x0D, "PIN_RESET": 0x0F, "NOTE": 0x13,
+}
+SAMPLE_NS = 21.2766
+NIBBLE_SAMPLES = 20.0 / SAMPLE_NS
+
+
+class Run:
+    def __init__(self, name, seed, adc_ps, marker_ps, dn_ps, length, hints=None):
+        self.name = name
+        self.hints = hints or {}
+        self.dump_serial = 0
+        self.dumps_waiting = []
+        self.turn_length = 44
+        self.records_on = False
+        self.stimulus = Stimulus(seed)
+        self.length = length
+        self.ops = []
+        self.actions = []
+        self.cursor = 0.0
+        self.exact = True
+        self.dn_free = 0.0
+        self.deframer = Deframer()
+        self.faults = []
+        self.timing = (adc_ps, marker_ps, dn_ps)
+
+    def op(self, name, a=0, b=0, m=0, c=0, ref=None):
+        entry = {"op": OP[name], "a": a, "b": b, "m": m, "c": c, "ref": ref}
+        self.ops.append(entry)
+        return entry
+
+    def note(self, text):
+        raw = text.encode()[:16].ljust(16, b" ")
+        self.op("NOTE", b=int.from_bytes(raw[0:4], "big"), m=int.from_bytes(raw[4:8], "big"),
+                c=int.from_bytes(raw[8:16], "big"))
+
+    # time keeping
+
+    def at(self, sample):
+        if self.dn_free > sample - 2:
+            raise ModelError(f"{self.name}: downstream still busy at sample {sample}")
+        if self.exact is False and self.cursor > sample - 40:
+            raise ModelError(f"{self.name}: sample {sample} may already have passed")
+        self.op("WAIT_SAMPLE", b=sample)
+        self.cursor = float(sample)
+        self.exact = True
+        self.dn_free = max(self.dn_free, self.cursor)
+        self.end_group()
+
+    def settle(self, margin=120):
+        return int(max(self.cursor, self.dn_free)) + margin
+
+    def finish(self, margin=120):
+        self.length = self.settle(margin)
+        self.stimulus.trim(self.length)
+
+    def after_record(self, marker_sample):
+        self.op("WAIT_RECORD", ref=("record", marker_sample))
+        self.cursor = float(marker_sample)
+        self.exact = "record"
+        self.dn_free = max(self.dn_free, self.cursor)
+        self.end_group()
+
+    def loose_wait(self, name, samples, **fields):
+        self.op(name, **fields)
+        self.cursor = max(self.cursor, self.dn_free) + samples
+        self.exact = False
+        self.end_group()
+
+    def wait_reads(self):
+        self.loose_wait("WAIT_READS", 30)
+
+    def expect_dump(self):
+        self.op("EXPECT_DUMP")
+        self.dumps_waiting.append(self.hints.get(self.dump_serial, ("raw", 64)))
+        self.dump_serial += 1
+
+    def dump_samples(self):
+        # Dump packets get the link time that turn records leave free.
+        words = 0
+        for kind, count in self.dumps_waiting:
+            words += 4 + 12 * count * (2 if kind == "trk" else 1)
+        share = 1.0
+        if self.records_on:
+            share = 1.0 - 19.0 / (1.25 * self.turn_length)
+        cycles = 2.0 * words / share
+        return cycles * 8.5106 / SAMPLE_NS * 1.25 + 40
+
+    def wait_dumps(self):
+        self.loose_wait("WAIT_DUMPS", self.dump_samples())
+        self.dumps_waiting = []
+        self.actions.append((self.cursor, "dumps_done", None, 0, None))
+
+    def wait_tunes(self, count, after):
+        # The report follows the frame's last record by the transform time,
+        # which only the bench sees, so later reads must not depend on it.
+        self.op("WAIT_TUNES", b=count)
+        self.cursor = max(self.cursor, self.dn_free, after)
+        self.exact = False
+        self.end_group()
+
+    def wait_bist(self, samples):
+        self.loose_wait("WAIT_BIST", samples)
+        self.actions.append((self.cursor, "bist_done", None, 0, None))
+
+    def end_group(self):
+        if self.deframer.state != "hunt" or self.deframer.saw_a:
+            raise ModelError(f"{self.name}: nibble group ends inside a packet")
+
+    # downstream traffic
+
+    def queue_nibbles(self, nibbles):
+        start = max(self.cursor, self.dn_free) + 0.5
+        results = []
+        for index, nibble in enumerate(nibbles):
+            result = self.deframer.push(nibble)
+            if result:
+                results.append((start + (index + 1) * NIBBLE_SAMPLES, result))
+        self.dn_free = start + len(nibbles) * NIBBLE_SAMPLES
+        for end, (kind, body) in results:
+            if self.exact is True:
+                slack = 4
+            elif self.exact == "record":
+                slack = 70
+            else:
+                slack = 400
+            eff = end - 1.0
+            if kind == "bad":
+                self.actions.append((eff, "dn_error", None, slack, None))
+            else:
+                command = body[0]
+                address = body[1] << 8 | body[2]
+                data = int.from_bytes(bytes(body[3:7]), "big")
+                self.actions.append((eff, "packet", (command, address, data), slack, self.exact))
+
+    def send(self, command, address, data, bad_crc=False):
+        nibbles = packet_nibbles(command, address, data, bad_crc)
+        self.op("SEND", a=int(bad_crc), c=command << 48 | address << 32 | data)
+        self.queue_nibbles(nibbles)
+
+    def write(self, name_or_address, data):
+        address = REG.get(name_or_address, name_or_address)
+        if address == 0x0001:
+            self.records_on = bool(data & RECORDS_ON)
+        if address == 0x0003:
+            self.turn_length = data
+        self.send(0x01, address, data)
+
+    def read(self, name_or_address, mask=0xFFFFFFFF):
+        address = REG.get(name_or_address, name_or_address)
+        entry = self.op("READ", m=mask, c=0x02 << 48 | address << 32)
+        self.send_read_nibbles(address, entry)
+
+    def send_read_nibbles(self, address, entry):
+        before = len(self.actions)
+        self.queue_nibbles(packet_nibbles(0x02, address, 0))
+        eff, kind, payload, slack, exact = self.actions[before]
+        self.actions[before] = (eff, kind, payload, slack, entry)
+
+    def nibbles(self, sequence):
+        for offset in range(0, len(sequence), 16):
+            part = sequence[offset:offset + 16]
+            value = 0
+            for nibble in part:
+                value = value << 4 | nibble
+            self.op("NIBBLES", a=len(part), c=value << (4 * (16 - len(part))))
+        self.queue_nibbles(sequence)
+
+    def fault(self, slot, scope, address, address_mask, bit, value):
+        self.op("FAULT", a=slot, b=address | address_mask << 16, m=bit | value << 8 | scope << 16)
+        self.actions.append((self.cursor, "fault", (slot, scope, address, address_mask, bit, value), 0, None))
+
+    def pin_reset(self):
+        self.op("PIN_RESET")
+        self.cursor = max(self.cursor, self.dn_free) + 20
+        self.exact = False
+        self.end_group()
+        self.actions.append((self.cursor, "pin_reset", None, 0, None))
+        self.deframer = Deframer()
+
+    def clear_faults(self):
+        self.op("CLEAR_FAULTS")
+        self.actions.append((self.cursor, "clear_faults", None, 0, None))
+
+    # model run
+
+    def simulate(self):
+        words = self.stimulus.generate(self.length)
+        self.words = words
+        chip = Chip(words)
+        chip.true_range = getattr(self, "true_range", None)
+        chip.faults = []
+        fault_slots = {}
+        order = sorted(range(len(self.actions)), key=lambda i: (self.actions[i][0], i))
+        pointer = 0
+        marker_samples = [k for k in range(self.length) if words[k] >> 58 & 1]
+        for k in range(self.length + 1):
+            while pointer < len(order) and self.actions[order[pointer]][0] < k:
+                eff, kind, payload, slack, extra = self.actions[order[pointer]]
+                pointer += 1
+                self.apply(chip, k, eff, kind, payload, slack, extra, fault_slots, marker_samples)
+            if k < self.length:
+                chip.sample(k)
+        if pointer < len(order):
+            raise ModelError(f"{self.name}: actions after the end of the stimulus")
+        self.chip = chip
+
+    def apply(self, chip, k, eff, kind, payload, slack, extra, fault_slots, marker_samples):
+        if kind == "dn_error":
+            chip.reg["DN_ERRORS"] = min(chip.reg["DN_ERRORS"] + 1, 0xFFFF)
+            return
+        if kind == "fault":
+            slot, scope, address, address_mask, bit, value = payload
+            fault_slots[slot] = {"scope": scope, "addr": address, "addr_mask": address_mask,
+                                 "bit": bit, "value": value}
+            chip.faults = list(fault_slots.values())
+            return
+        if kind == "pin_reset":
+            fresh = Chip(chip.words)
+            for name in ("records", "tunes", "bist_packets", "dumps", "faults"):
+                setattr(fresh, name, getattr(chip, name))
+            fresh.true_range = chip.true_range
+            if chip.state != "stopped":
+                self.mark_optional(chip, k, 0)
+            chip.__dict__.update(fresh.__dict__)
+            return
+        if kind == "dumps_done":
+            chip.dumping = None
+            return
+        if kind == "bist_done":
+            chip.bist_end()
+            return
+        if kind == "clear_faults":
+            fault_slots.clear()
+            chip.faults = []
+            return
+        command, address, data = payload
+        if command == 0x02:
+            entry = extra
+            entry["b"] = chip.read(address)
+            return
+        if command != 0x01:
+            chip.refuse()
+            return
+        if address == 0x0001:
+            self.check_quiet(chip, k, slack, data, marker_samples)
+        before_state = chip.state
+        chip.write(address, data, slack)
+        if before_state in ("run", "wait") and chip.state == "stopped":
+            self.mark_optional(chip, k, slack)
+
+    def check_quiet(self, chip, k, slack, data, marker_samples):
+        old = chip.reg["CONTROL"]
+        starts = data & RUN and not data & (DP_RESET | ADC_RESET) and (
+            not old & RUN or old & (DP_RESET | ADC_RESET))
+        stops = old & RUN and not old & (DP_RESET | ADC_RESET) and (
+            not data & RUN or data & (DP_RESET | ADC_RESET))
+        if not (starts or stops):
+            return
+        guard = slack + 6
+        for marker in marker_samples:
+            if abs(marker - k) <= guard:
+                raise ModelError(f"{self.name}: CONTROL change near marker {marker} (sample {k})")
+
+    def mark_optional(self, chip, k, slack):
+        # A record whose boundary came shortly before a stop or reset may be
+        # cut off in flight, so the bench takes it or leaves it.
+        for record in chip.records:
+            if record["marker"] > k - 70 - slack:
+                record["optional"] = True
+                if chip.trk.state in (ARMED, TRIGGERED) and record["index"] in chip.trk.entries:
+                    raise ModelError(f"{self.name}: armed turn buffer across a stop")
+
+    # case files
+
+    def resolve(self):
+        by_marker = {r["marker"]: r for r in self.chip.records}
+        for entry in self.ops:
+            if entry["ref"] and entry["ref"][0] == "record":
+                record = by_marker.get(entry["ref"][1])
+                if record is None or record["optional"] or not record["sent"]:
+                    raise ModelError(f"{self.name}: no sure record at marker {entry['ref'][1]}")
+                entry["b"] = record["index"]
+        dumps = iter(self.chip.dumps)
+        for entry in self.ops:
+            if entry["op"] == OP["EXPECT_DUMP"]:
+                dump = next(dumps)
+                if dump[0] == "trk":
+                    if dump[1] and dump[2] + dump[1] > len(self.chip.records):
+                        raise ModelError(f"{self.name}: dump past the last record")
+                    entry["a"], entry["b"], entry["c"] = 0, dump[1], dump[2]
+                else:
+                    entry["a"] = 1 | dump[5] << 8
+                    entry["b"] = dump[1] | dump[2] << 16
+                    entry["c"] = max(0, dump[3]) | dump[4] << 32
+
+    def write_cases(self, folder):
+        path = os.path.join(folder, self.name)
+        os.makedirs(path, exist_ok=True)
+        header = ("// generated by model/bpm_model.py, do not edit\n"
+                  "// regenerate with: python3 model/bpm_model.py --write tests/cases\n")
+
+        def dump_file(filename, width_bits, rows):
+            digits = (width_bits + 3) // 4
+            with open(os.path.join(path, filename), "w") as handle:
+                handle.write(header)
+                handle.write(f"{len(rows):0{digits}x}\n")
+                for row in rows:
+                    handle.write(f"{row & ((1 << width_bits) - 1):0{digits}x}\n")
+
+        ops = []
+        for entry in self.ops:
+            ops.append(entry["op"] << 152 | (entry["a"] & 0xFFFFFF) << 128 | (entry["b"] & 0xFFFFFFFF) << 96
+                       | (entry["m"] & 0xFFFFFFFF) << 64 | (entry["c"] & (2 ** 64 - 1)))
+        ops.append(0)
+        dump_file("ops.hex", 160, ops)
+
+        blocks = []
+        for start, noise, values in self.stimulus.blocks:
+            row = start << 136 | noise << 128
+            for index, value in enumerate(values):
+                row |= (value & 0xFFFF) << (112 - 16 * index)
+            blocks.append(row)
+        dump_file("blocks.hex", 160, blocks)
+        dump_file("events.hex", 32, [k << 8 | f for k, f in sorted(self.stimulus.events.items())])
+
+        records = []
+        for record in self.chip.records:
+            flags = int(record["optional"]) | int(record["sent"]) << 1
+            records.append(flags << 184 | record["marker"] << 128 | record["record"])
+        dump_file("records.hex", 192, records)
+        dump_file("tunes.hex", 44, [checked << 40 | packet_field(packet) >> 96 for checked, packet in self.chip.tunes])
+        dump_file("bist.hex", 136, [packet_field(packet) for packet in self.chip.bist_packets])
+        # running hash of the stimulus, so that the bench's source can prove
+        # it drives the same sample sets
+        checks = []
+        running = 0
+        for k, word in enumerate(self.words):
+            running = (running * 31 + word) & (2 ** 64 - 1)
+            if k % 128 == 127 or k == self.length - 1:
+                checks.append(k << 64 | running)
+        dump_file("check.hex", 96, checks)
+        tunes = getattr(self, "true_tunes", (0, 0))
+        dump_file("setup.hex", 32, [self.stimulus.seed, self.length,
+                                    round(tunes[0] * 65536), round(tunes[1] * 65536)] + list(self.timing))
+
+
+# signal helpers for the scenarios
+
+def beam_values(position_x, position_y, level, phases):
+    gains = [1 + position_x + position_y, 1 - position_x + position_y,
+             1 - position_x - position_y, 1 + position_x - position_y]
+    values = []
+    for channel in range(4):
+        amplitude = level * gains[channel]
+        values.append(round(amplitude * math.cos(phases[channel])))
+        values.append(round(-amplitude * math.sin(phases[channel])))
+    return values
+
+
+PHASES = [0.3, 1.9, -2.4, 4.0]
+
+
+def fir_coefficients(turn_length, taps, rng, gain=0.9):
+    span = max(1, turn_length // 4)
+    main = min(32767 - 300, round(32768 * gain / span))
+    values = []
+    for tap in range(taps):
+        if tap < span:
+            values.append(main + rng.randint(-300, 300))
+        else:
+            values.append(rng.randint(-400, 400))
+    return values
+
+
+def load_coefficients(run, phase, values):
+    for pair in range(0, len(values), 2):
+        low = values[pair] & 0xFFFF
+        high = (values[pair + 1] & 0xFFFF) if pair + 1 < len(values) else 0
+        run.write(0x1000 + 64 * phase + pair // 2, high << 16 | low)
+
+
+def configure(run, turn_length, taps, phases_used, rng, fir_phase=0, nco=0x40000000, gain=0.9):
+    run.write("TURN_LENGTH", turn_length)
+    run.write("FIR_TAPS", taps)
+    run.write("FIR_PHASE", fir_phase)
+    run.write("NCO_INC", nco)
+    tables = {}
+    for phase in phases_used:
+        tables[phase] = fir_coefficients(turn_length, taps, rng, gain)
+        load_coefficients(run, phase, tables[phase])
+    return tables
+
+
+def steady_beam(run, start, turns, turn_length, noise, level=3000, wobble=0.05, seed=0):
+    rng = random.Random(seed)
+    for turn in range(turns):
+        position_x = 0.1 + wobble * math.sin(0.7 * turn + seed)
+        position_y = -0.05 + wobble * math.cos(0.45 * turn + seed)
+        level_turn = level * (1 + 0.1 * rng.uniform(-1, 1))
+        run.stimulus.block(start + turn * turn_length, noise, beam_values(position_x, position_y, level_turn, PHASES))
+
+
+# runs
+
+def next_turn(run, first, turn_length, margin=60):
+    return (run.settle(margin) - first) // turn_length + 1
+
+
+def run_workload(hints=None):
+    rng = random.Random(11)
+    run = Run("workload", 0x1234567, 4800, 10000, 9000, 0, hints)
+    S, N = 44, 54
+    run.note("configure")
+    run.read("ID")
+    configure(run, S, N, [0], rng)
+    run.write("TRIG_CONFIG", 2)
+    run.write("COMMAND", ARM_TRK | ARM_RAW)
+    run.read("STATUS")
+    run.wait_reads()
+    first = run.settle() + 40
+    run.at(first - 40)
+    run.note("run")
+    run.write("CONTROL", RUN | RECORDS_ON | TUNE_ON)
+    turns = 340
+    run.stimulus.block(0, 40, [0] * 8)
+    steady_beam(run, first, turns + 2, S, 60, seed=1)
+    end = run.stimulus.markers(first, turns + 1, S)
+    run.stimulus.event(first + 23 * S + 7, 0x04)
+    run.stimulus.event(first + 31 * S + 30, 0x20)
+    run.stimulus.event(first + 40 * S + 12, 0x02)
+    run.stimulus.event(first + 57 * S + 2, 0x18)
+    run.after_record(first + 120 * S)
+    run.note("dump turns")
+    run.write("COMMAND", DUMP_TRK)
+    run.expect_dump()
+    run.note("coef reads")
+    for word in (0, 7, 13, 26):
+        run.read(0x1000 + word)
+    run.wait_dumps()
+    run.wait_tunes(1, first + (5 + 256) * S)
+    run.read("TUNE_RESULT")
+    run.read("BUFFER_COUNT", 0x7FF)
+    run.read("STATUS", 0x3DFF)
+    run.wait_reads()
+    run.length = end + 60
+    return run
+
+
+def run_tune(hints=None):
+    rng = random.Random(12)
+    run = Run("tune", 0x2345678, 1000, 1000, 1000, 0, hints)
+    S = 33
+    N = tap_limit(S)
+    run.note("configure")
+    configure(run, S, N, [0, 1, 2, 3], rng, fir_phase=1)
+    run.write("TUNE_RANGE", 0x7804)
+    run.true_range = 0x7804
+    run.wait_reads()
+    first = run.settle() + 40
+    run.at(first - 40)
+    run.note("run")
+    run.write("CONTROL", RUN | RECORDS_ON | TUNE_ON)
+    turns = 700
+    tune_x, tune_y = 0.2871, 0.3398
+    run.true_tunes = (tune_x, tune_y)
+    run.stimulus.block(0, 20, [0] * 8)
+    for turn in range(turns + 2):
+        position_x = 0.08 + 0.12 * math.cos(2 * math.pi * tune_x * turn + 0.4)
+        position_y = -0.03 + 0.09 * math.cos(2 * math.pi * tune_y * turn + 1.1)
+        run.stimulus.block(first + turn * S, 30, beam_values(position_x, position_y, 3200, PHASES))
+    end = run.stimulus.markers(first, turns + 1, S)
+    run.wait_tunes(1, first + (5 + 256) * S)
+    run.note("edge range")
+    run.write("TUNE_RANGE", 0x4E4A)
+    run.read("TUNE_RESULT")
+    run.wait_reads()
+
+    # switching the estimator off drops the frame, on starts the next
+    run.note("tune off and on")
+    run.at(first + 340 * S + 3)
+    run.write("CONTROL", RUN | RECORDS_ON)
+    run.after_record(first + 350 * S)
+    run.write("CONTROL", RUN | RECORDS_ON | TUNE_ON)
+    run.wait_tunes(2, first + (351 + 256) * S)
+    run.read("TUNE_RESULT")
+    run.wait_reads()
+    run.length = end + 40
+    return run
+
+
+def run_trigger(hints=None):
+    rng = random.Random(13)
+    run = Run("trigger", 0x3456789, 1000, 1000, 9000, 0, hints)
+    S, N = 48, 8
+    run.note("idle dumps")
+    run.write("COMMAND", DUMP_TRK)
+    run.expect_dump()
+    run.wait_dumps()
+    run.write("COMMAND", DUMP_RAW)
+    run.expect_dump()
+    run.wait_dumps()
+    configure(run, S, N, [0], rng)
+    run.write("TRK_POST", 4)
+    run.write("RAW_POST", 20)
+    run.write("TRIG_CONFIG", 1)
+    run.write("COMMAND", ARM_TRK)
+    run.read("STATUS")
+    run.wait_reads()
+    first = run.settle() + 40
+    run.at(first - 40)
+    run.note("pm trigger")
+    run.write("CONTROL", RUN | RECORDS_ON)
+    turns = 900
+    run.stimulus.block(0, 30, [0] * 8)
+    steady_beam(run, first, turns + 2, S, 50, seed=3)
+    run.stimulus.markers(first, turns + 1, S)
+
+    # pm trigger two turns after the raw buffer is armed
+    t = next_turn(run, first, S)
+    run.at(first + t * S + 5)
+    run.write("COMMAND", ARM_RAW)
+    run.stimulus.event(first + (t + 2) * S + 17, 0x02)
+    run.at(first + (t + 9) * S + 5)
+    run.read("STATUS", 0x3DFF)
+    run.read("BUFFER_COUNT", 0x7FF)
+    run.write("COMMAND", DUMP_TRK)
+    run.expect_dump()
+    run.wait_dumps()
+    run.write("COMMAND", DUMP_RAW)
+    run.expect_dump()
+    run.wait_dumps()
+
+    # command trigger on both buffers; an arm during the dump is refused
+    run.note("command trigger")
+    run.write("TRIG_CONFIG", 2)
+    run.write("TRK_POST", 3)
+    run.write("RAW_POST", 7)
+    run.write("STATUS", 2)
+    t = next_turn(run, first, S)
+    run.at(first + t * S + 5)
+    run.write("COMMAND", ARM_TRK | ARM_RAW)
+    run.after_record(first + (t + 4) * S)
+    run.write("COMMAND", CMD_TRIGGER)
+    run.at(first + (t + 10) * S + 5)
+    run.read("STATUS", 0x3DFF)
+    run.write("COMMAND", DUMP_TRK)
+    run.expect_dump()
+    run.write("COMMAND", ARM_TRK)
+    run.read("STATUS", 0x3DFF)
+    run.wait_dumps()
+    run.write("COMMAND", DUMP_RAW)
+    run.expect_dump()
+    run.wait_dumps()
+
+    # threshold trigger from one wide turn
+    run.note("threshold")
+    run.write("STATUS", 2)
+    t = next_turn(run, first, S)
+    run.at(first + t * S + 3)
+    run.write("THRESHOLD", 9000)
+    run.write("TRIG_CONFIG", 4)
+    run.write("TRK_POST", 2)
+    run.write("COMMAND", ARM_TRK | ARM_RAW)
+    spike = t + 8
+    run.stimulus.block(first + spike * S, 50, beam_values(0.55, 0.0, 3000, PHASES))
+    run.stimulus.block(first + (spike + 1) * S, 50, beam_values(0.1, -0.05, 3000, PHASES))
+    run.at(first + (spike + 6) * S + 5)
+    run.read("STATUS", 0x3DFF)
+    run.write("COMMAND", DUMP_TRK)
+    run.expect_dump()
+    run.wait_dumps()
+    run.write("COMMAND", DUMP_RAW)
+    run.expect_dump()
+    run.wait_dumps()
+
+    # turn dump while armed, then a raw history past 1024 sets
+    run.note("full raw")
+    run.write("TRIG_CONFIG", 1)
+    run.write("RAW_POST", 5)
+    t = next_turn(run, first, S)
+    run.at(first + t * S + 5)
+    run.write("COMMAND", ARM_TRK | ARM_RAW)
+    run.after_record(first + (t + 6) * S)
+    run.write("COMMAND", DUMP_TRK)
+    run.expect_dump()
+    run.wait_dumps()
+    late = max(next_turn(run, first, S), t + 30)
+    run.stimulus.event(first + late * S + 9, 0x02)
+    run.at(first + (late + 3) * S + 5)
+    run.read("STATUS", 0x3DFF)
+    run.write("COMMAND", DUMP_RAW)
+    run.expect_dump()
+    run.write("COMMAND", DUMP_TRK)
+    run.read("STATUS", 0x3DFF)
+    run.wait_dumps()
+    run.read("BUFFER_COUNT")
+    run.read("STATUS", 0x3FFF)
+    run.wait_reads()
+    run.finish()
+    return run
+
+
+def run_config(hints=None):
+    rng = random.Random(14)
+    run = Run("config", 0x456789A, 4800, 5000, 1000, 0, hints)
+    run.note("reset values")
+    for name in ["ID", "CONTROL", "STATUS", "TURN_LENGTH", "FIR_TAPS", "FIR_PHASE", "NCO_INC",
+                 "TRIG_CONFIG", "TRK_POST", "RAW_POST", "THRESHOLD", "TUNE_RANGE", "BIST_MASK",
+                 "TUNE_RESULT", "BUFFER_COUNT", "DN_ERRORS", "BIST_FAILS"]:
+        run.read(name)
+    run.read(0x0012)
+    run.read(0x0FFF)
+    run.read(0x2000)
+    run.note("range checks")
+    for name, value in [("TURN_LENGTH", 31), ("TURN_LENGTH", 65), ("FIR_TAPS", 0), ("FIR_TAPS", 129)]:
+        run.write(name, value)
+        run.read(name)
+        run.read("STATUS")
+        run.write("STATUS", 2)
+    run.write("TURN_LENGTH", 64)
+    run.write("FIR_TAPS", 128)
+    run.write("FIR_PHASE", 3)
+    run.read("TURN_LENGTH")
+    run.read("FIR_TAPS")
+    run.read("FIR_PHASE")
+    run.write("ID", 5)
+    run.read("STATUS")
+    run.write("STATUS", 2)
+    run.write(0x0020, 5)
+    run.read("STATUS")
+    run.write("STATUS", 2)
+    run.send(0x03, REG["TRIG_CONFIG"], 7)
+    run.read("TRIG_CONFIG")
+    run.read("STATUS")
+    run.write("STATUS", 2)
+    run.read("STATUS")
+    run.note("tap limit")
+    S = 32
+    run.write("TURN_LENGTH", S)
+    run.write("FIR_TAPS", tap_limit(S) + 1)
+    run.write("CONTROL", RUN | RECORDS_ON)
+    run.read("CONTROL")
+    run.read("STATUS")
+    run.write("STATUS", 2)
+    N = 16
+    configure(run, S, N, [0], rng)
+    run.write("THRESHOLD", 0x1234)
+    run.write("TRK_POST", 1024)
+    run.write("RAW_POST", 1)
+    run.write("TUNE_RANGE", 0x0530)
+    run.write("BIST_MASK", 0x0AA)
+    run.write("TRIG_CONFIG", 5)
+    for name in ["TRK_POST", "RAW_POST", "TUNE_RANGE", "BIST_MASK", "TRIG_CONFIG", "NCO_INC"]:
+        run.read(name)
+    run.write("TRIG_CONFIG", 0)
+    run.read(0x1003)
+    run.wait_reads()
+    first = run.settle() + 40
+    run.at(first - 40)
+    run.note("run")
+    base = RUN | RECORDS_ON | TUNE_ON
+    run.write("CONTROL", base)
+    turns = 56 + 5 + 256 + 90
+    run.stimulus.block(0, 25, [0] * 8)
+    steady_beam(run, first, 44, S, 40, level=2500, seed=5)
+    end = run.stimulus.markers(first, turns + 1, S)
+    run.at(first + 8 * S + 3)
+    run.note("refused writes")
+    for name, value in [("TURN_LENGTH", 40), ("FIR_TAPS", 10), ("FIR_PHASE", 2), (0x1001, 0x7FFF7FFF)]:
+        run.write(name, value)
+        run.read(name)
+        run.read("STATUS", 0x0017)
+        run.write("STATUS", 2)
+    run.write("CONTROL", base)
+    run.read("STATUS", 0x0017)
+    run.note("crc errors")
+    run.send(0x01, REG["TRIG_CONFIG"], 3, bad_crc=True)
+    run.send(0x01, REG["THRESHOLD"], 0x0FFF, bad_crc=True)
+    run.read("DN_ERRORS")
+    run.read("TRIG_CONFIG")
+    run.read("THRESHOLD")
+    run.note("partial packet")
+    partial = packet_nibbles(0x01, REG["THRESHOLD"], 0x2222)[:9]
+    run.nibbles(partial + [0] * 16)
+    run.write("THRESHOLD", 0x3333)
+    run.read("THRESHOLD")
+    run.read("DN_ERRORS")
+    run.note("cut follower")
+    partial = packet_nibbles(0x01, REG["THRESHOLD"], 0x4444)[:12]
+    run.nibbles(partial + [0] * 3)
+    run.write("TRK_POST", 0x0099)
+    run.nibbles([0] * 16)
+    run.read("THRESHOLD")
+    run.read("TRK_POST")
+    run.read("DN_ERRORS")
+    run.wait_reads()
+    run.note("resync in packet")
+    run.at(first + 30 * S + 3)
+    run.write("RAW_POST", 0x0123)
+    run.nibbles(packet_nibbles(0x01, REG["RAW_POST"], 0x0456)[:7] + [0xC] * 24)
+    run.read("RAW_POST")
+    run.read("DN_ERRORS")
+    run.read(0x1005)
+    run.write("STATUS", 0xF)
+    run.read("STATUS", 0x001F)
+    run.wait_reads()
+
+    # two dead electrodes, then no beam at all
+    run.note("dead channels")
+    one = beam_values(0.0, 0.0, 2500, PHASES)
+    dead = one[0:2] + [0] * 4 + one[6:8]
+    for turn in range(44, 49):
+        run.stimulus.block(first + turn * S, 0, dead)
+    for turn in range(49, 54):
+        run.stimulus.block(first + turn * S, 0, [0] * 8)
+
+    # restart with a centred beam, whose spectrum is empty
+    run.at(first + 54 * S + 3)
+    run.write("CONTROL", RECORDS_ON)
+    run.at(first + 56 * S + 3)
+    run.write("CONTROL", base)
+    centred = beam_values(0.0, 0.0, 2500, [PHASES[0]] * 4)
+    run.stimulus.block(first + 54 * S, 0, centred)
+    run.wait_tunes(1, first + (57 + 2 + 256) * S)
+    run.read("TUNE_RESULT")
+    run.read("STATUS", 0x001F)
+    run.wait_reads()
+    run.length = end + 60
+    return run
+
+
+def run_turns(hints=None):
+    rng = random.Random(15)
+    run = Run("turns", 0x56789AB, 1000, 10000, 5000, 0, hints)
+    S = 32
+    N = tap_limit(S)
+    run.note("S 32")
+    configure(run, S, N, [0], rng)
+    run.wait_reads()
+    first = run.settle() + 40
+    run.at(first - 40)
+    run.write("CONTROL", RUN | RECORDS_ON)
+    run.stimulus.block(0, 25, [0] * 8)
+    steady_beam(run, first, 60, S, 40, level=3300, seed=7)
+    mark = run.stimulus.markers(first, 12, S)
+    early = mark - S + 13
+    run.stimulus.marker(early)
+    mark = run.stimulus.markers(early + S, 9, S)
+    mark = run.stimulus.markers(mark + S, 10, S)
+    run.at(mark - S + 5)
+    run.read("STATUS", 0x0017)
+    run.write("STATUS", 4)
+    run.write("CONTROL", RECORDS_ON)
+    run.read("STATUS", 0x0017)
+    run.wait_reads()
+    run.note("S 64")
+    S2 = 64
+    N2 = tap_limit(S2)
+    configure(run, S2, N2, [2], rng, fir_phase=2, nco=0x40DF4E64, gain=2.6)
+    run.wait_reads()
+    second = run.settle() + 40
+    run.stimulus.block(mark + 20, 25, [0] * 8)
+    run.at(second - 40)
+    run.write("CONTROL", RUN | RECORDS_ON)
+    steady_beam(run, second, 15, S2, 40, level=6800, seed=8)
+    mark = run.stimulus.markers(second, 14, S2)
+    run.at(mark - 30)
+    run.read("STATUS", 0x0017)
+    run.write("CONTROL", RECORDS_ON)
+    run.wait_reads()
+    run.note("S 61")
+    S3 = 61
+    N3 = tap_limit(S3)
+    configure(run, S3, N3, [0, 1, 2, 3], rng, fir_phase=3, nco=0x41B77FDD)
+    run.wait_reads()
+    third = run.settle() + 40
+    run.stimulus.block(mark + 20, 25, [0] * 8)
+    run.at(third - 40)
+    run.write("CONTROL", RUN | RECORDS_ON)
+    steady_beam(run, third, 15, S3, 40, level=3000, seed=18)
+    end = run.stimulus.markers(third, 14, S3)
+    run.at(end - 30)
+    run.read("STATUS", 0x0017)
+    run.wait_reads()
+    run.length = end + 40
+    return run
+
+
+def run_resets(hints=None):
+    rng = random.Random(16)
+    run = Run("resets", 0x6789ABC, 4800, 3000, 1000, 0, hints)
+    S, N = 44, 30
+    run.note("configure")
+    configure(run, S, N, [0], rng)
+    run.wait_reads()
+    first = run.settle() + 40
+    run.at(first - 40)
+    run.write("CONTROL", RUN | RECORDS_ON)
+    turns = 60
+    run.stimulus.block(0, 25, [0] * 8)
+    steady_beam(run, first, turns + 2, S, 40, level=3000, seed=9)
+    end = run.stimulus.markers(first, turns + 1, S)
+    base = RUN | RECORDS_ON
+
+    # the raw buffer keeps writing across the ADC-domain reset
+    run.note("adc reset")
+    run.at(first + 7 * S + 2)
+    run.write("COMMAND", ARM_RAW)
+    run.at(first + 9 * S + 2)
+    run.write("CONTROL", base | ADC_RESET)
+    run.at(first + 10 * S + 2)
+    run.write("CONTROL", base)
+    run.read("STATUS", 0x000F)
+    run.read("CONTROL")
+    run.at(first + 13 * S + 2)
+    run.write("COMMAND", DUMP_RAW)
+    run.expect_dump()
+
+    # the dump goes on through the datapath reset
+    run.note("datapath reset")
+    run.at(first + 25 * S + 2)
+    run.write("CONTROL", base | DP_RESET)
+    run.read("STATUS", 0x000F)
+    run.at(first + 27 * S + 2)
+    run.write("CONTROL", base)
+    run.read("STATUS", 0x000F)
+    run.read("CONTROL")
+
+    run.note("resync")
+    run.at(first + 40 * S + 2)
+    run.nibbles([0xC] * 24)
+    run.read("STATUS", 0x001F)
+    run.at(first + 50 * S + 2)
+    run.read("DN_ERRORS")
+    run.wait_reads()
+    run.wait_dumps()
+
+    run.note("chip reset")
+    run.at(max(end, run.settle()) + 40)
+    run.pin_reset()
+    for name in ("ID", "CONTROL", "STATUS", "TURN_LENGTH", "FIR_TAPS", "DN_ERRORS", "BUFFER_COUNT"):
+        run.read(name)
+    run.wait_reads()
+    run.finish()
+    return run
+
+
+def run_bist(hints=None):
+    rng = random.Random(17)
+    run = Run("bist", 0x789ABCD, 1000, 1000, 9000, 0, hints)
+    S, N = 64, 8
+    run.note("frozen history")
+    configure(run, S, N, [0], rng, nco=0x41C37F11)
+    run.write("TRIG_CONFIG", 2)
+    run.write("TRK_POST", 3)
+    run.write("COMMAND", ARM_TRK)
+    run.wait_reads()
+    first = run.settle() + 40
+    run.at(first - 40)
+    run.write("CONTROL", RUN | RECORDS_ON)
+    run.stimulus.block(0, 25, [0] * 8)
+    steady_beam(run, first, 20, S, 40, level=3000, seed=10)
+    run.stimulus.markers(first, 12, S)
+    run.after_record(first + 3 * S)
+    run.write("COMMAND", CMD_TRIGGER)
+    run.at(first + 9 * S + 20)
+    run.write("COMMAND", BIST_START)
+    run.read("STATUS", 0x0000FFFF)
+    run.write("STATUS", 2)
+    run.write("CONTROL", RECORDS_ON)
+    run.write("COMMAND", BIST_START)
+    run.read("STATUS", 0x0000FFFF)
+    run.write("STATUS", 2)
+    run.write("COMMAND", DUMP_TRK)
+    run.expect_dump()
+    run.wait_dumps()
+    run.note("clean")
+    run.write("STATUS", 0xF)
+    run.write("COMMAND", BIST_START)
+    run.write("COMMAND", ARM_TRK)
+    run.wait_bist(0)
+    run.read("STATUS", 0x006F)
+    run.read("BIST_FAILS")
+    run.note("faults")
+    run.fault(0, 1, 0x35, 0x1FF, 7, 1)
+    run.fault(1, 2, 0x80, 0x1FF, 31, 0)
+    run.fault(2, 3, 0x1F8, 0x1F8, 63, 1)
+    run.fault(3, 3, 0x002, 0x1FF, 0, 0)
+    run.write("BIST_MASK", 1 << 0 | 1 << 2 | 1 << 5 | 1 << 8)
+    run.write("STATUS", 0xF)
+    run.write("COMMAND", BIST_START)
+    run.wait_bist(0)
+    run.read("STATUS", 0x006F)
+    run.read("BIST_FAILS")
+    run.clear_faults()
+    run.wait_reads()
+    run.finish(200)
+    return run
+
+
+RUNS = [run_workload, run_tune, run_trigger, run_config, run_turns, run_resets, run_bist]
+
+
+# self-checks of the arithmetic
+
+def self_check():
+    failures = 0
+
+    def check(name, condition):
+        nonlocal failures
+        print(f"model check {name}: {'ok' if condition else 'FAILED'}")
+        failures += 0 if condition else 1
+
+    check("crc8 of 123456789", crc8(b"123456789") == 0xFB)
+    rng = np.random.default_rng(3)
+    data = rng.integers(-3000, 3000, size=(256, 2))
+    points = [(int(a), int(b)) for a, b in data]
+    fft_dif(points)
+    ours = np.array([complex(*points[bitrev8(k)]) for k in range(256)])
+    reference = np.fft.fft(data[:, 0] + 1j * data[:, 1]) / 256
+    check("fft against numpy", np.max(np.abs(ours - reference)) < 4)
+    check("cordic gain", abs(cordic_magnitude(10000, 0) - 8234) < 3)
+    check("window tie", WINDOW[64] == 16384 and WINDOW[192] == 16384)
+    samples = [round(4000 * math.cos(math.pi * n / 2 + 0.3)) for n in range(64)]
+    cic = [Cic() for _ in range(2)]
+    outputs = []
+    for n, x in enumerate(samples):
+        i, q = mix(x, (n * 0x40000000) & 0xFFFFFFFF)
+        cic[0].integrate(i)
+        cic[1].integrate(q)
+        if n % 4 == 3:
+            outputs.append((cic[0].comb(), cic[1].comb()))
+    magnitude = math.hypot(*outputs[-1])
+    check("mixer and cic gain", abs(magnitude - 8000) < 40)
+    positions = [(round(8000 * math.cos(2 * math.pi * 0.3125 * n)), round(5000 * math.cos(2 * math.pi * 0.1875 * n)))
+                 for n in range(256)]
+    tune_x, tune_y = tune_frame(positions, 0x7E02)
+    check("tune of exact bins", tune_x == 80 * 256 and tune_y == 48 * 256)
+    words = upstream_words(read_packet(0x000E, 0x12345678))
+    check("read response framing", len(words) == 7 and words[0] == 0x502 and words[-1] == 0x678)
+    lengths = [len(record_packet(0)), len(read_packet(0, 0)), len(tune_packet(0, 0)),
+               len(bist_log_packet(0, 0, 0, 0, 0)), len(bist_done_packet(0)), len(dump_header_packet(0, 0)),
+               len(dump_data_packet(0, 0, 0, 0))]
+    check("packet lengths", lengths == [17, 7, 5, 12, 3, 4, 12])
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Vidin-BPM reference model")
+    parser.add_argument("--write", metavar="FOLDER", help="write the bench cases into FOLDER")
+    parser.add_argument("--check", action="store_true", help="run the model's own checks")
+    parser.add_argument("--only", nargs="*", help="runs to write")
+    args = parser.parse_args()
+    if args.check:
+        sys.exit(1 if self_check() else 0)
+    if not args.write:
+        parser.error("nothing to do")
+    for builder in RUNS:
+        hints = None
+        for _ in range(5):
+            run = builder(hints)
+            run.simulate()
+            run.resolve()
+            found = {index: (dump[0], dump[2] if dump[0] == "raw" else dump[1])
+                     for index, dump in enumerate(run.chip.dumps)}
+            if found == hints:
+                break
+            hints = found
+        else:
+            raise ModelError(f"{run.name}: dump plan does not settle")
+        if args.only and run.name not in args.only:
+            continue
+        run.write_cases(args.write)
+        chip = run.chip
+        sent = sum(1 for r in chip.records if r["sent"])
+        print(f"{run.name}: {run.length} samples, {len(run.ops)} operations, {len(chip.records)} records "
+              f"({sent} sent), {len(chip.tunes)} tune reports, {len(chip.dumps)} dumps, "
+              f"{len(chip.bist_packets)} BIST packets")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,12 @@
+// Core ground pad
+
+`timescale 1ns/1ps
+
+module sg13g2_IOPadVss (
+  inout wire iovdd,
+  inout wire iovss,
+  inout wire vdd,
+  inout wire vss
+);
+
+endmodule

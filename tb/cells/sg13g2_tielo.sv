@@ -1,0 +1,11 @@
+// Tie-low cell
+
+`timescale 1ns/1ps
+
+module sg13g2_tielo (
+  output wire L_LO
+);
+
+  assign L_LO = 1'b0;
+
+endmodule

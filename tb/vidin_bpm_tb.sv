@@ -1,0 +1,649 @@
+// Vidin-BPM chip testbench
+
+`timescale 1ns/1ps
+
+module vidin_bpm_tb;
+
+  import bench_pkg::*;
+
+  localparam logic [7:0] OP_END = 8'h00;
+  localparam logic [7:0] OP_SEND = 8'h01;
+  localparam logic [7:0] OP_READ = 8'h02;
+  localparam logic [7:0] OP_NIBBLES = 8'h03;
+  localparam logic [7:0] OP_WAIT_SAMPLE = 8'h04;
+  localparam logic [7:0] OP_WAIT_RECORD = 8'h05;
+  localparam logic [7:0] OP_WAIT_READS = 8'h06;
+  localparam logic [7:0] OP_EXPECT_DUMP = 8'h08;
+  localparam logic [7:0] OP_WAIT_DUMPS = 8'h09;
+  localparam logic [7:0] OP_WAIT_TUNES = 8'h0A;
+  localparam logic [7:0] OP_WAIT_BIST = 8'h0B;
+  localparam logic [7:0] OP_FAULT = 8'h0C;
+  localparam logic [7:0] OP_CLEAR_FAULTS = 8'h0D;
+  localparam logic [7:0] OP_PIN_RESET = 8'h0F;
+  localparam logic [7:0] OP_NOTE = 8'h13;
+
+  localparam realtime ADC_PERIOD = 21.2766;
+  localparam realtime DN_PERIOD = 20.0;
+  localparam realtime LATENCY_LIMIT = 120.0;
+
+  // pins
+  logic        core_clk;
+  logic        adc_clk;
+  logic        dn_clk;
+  logic        rst_n;
+  logic        test_mode;
+  logic        scan_en;
+  logic [13:0] adca_d;
+  logic        adca_or;
+  logic [13:0] adcb_d;
+  logic        adcb_or;
+  logic        rev_marker;
+  logic        pm_trig;
+  logic [3:0]  dn_d;
+  wire         up_clk;
+  wire  [10:0] up_d;
+
+  vidin_bpm dut (
+    .adca_d     (adca_d),
+    .adca_or    (adca_or),
+    .adcb_d     (adcb_d),
+    .adcb_or    (adcb_or),
+    .adc_clk    (adc_clk),
+    .rev_marker (rev_marker),
+    .pm_trig    (pm_trig),
+    .dn_d       (dn_d),
+    .dn_clk     (dn_clk),
+    .core_clk   (core_clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .up_d       (up_d),
+    .up_clk     (up_clk)
+  );
+
+  adc_source u_adc (
+    .adc_clk    (adc_clk),
+    .adca_d     (adca_d),
+    .adca_or    (adca_or),
+    .adcb_d     (adcb_d),
+    .adcb_or    (adcb_or),
+    .rev_marker (rev_marker),
+    .pm_trig    (pm_trig)
+  );
+
+  dn_source u_dn (
+    .dn_clk (dn_clk),
+    .dn_d   (dn_d)
+  );
+
+  up_monitor u_up (
+    .up_clk (up_clk),
+    .up_d   (up_d)
+  );
+
+  // cases of the run
+  string        test;
+  string        cases;
+  logic [159:0] ops [0:4095];
+  logic [191:0] records [0:4095];
+  logic [43:0]  tunes [0:255];
+  logic [135:0] bist [0:4095];
+  logic [31:0]  setup [0:15];
+  int           op_count;
+  int           record_count;
+  int           tune_count;
+  int           bist_count;
+  realtime      core_period;
+
+  // checker state
+  int           record_next;
+  bit           record_matched [0:4095];
+  int           records_seen;
+  realtime      latency_worst;
+  realtime      record_first_time;
+  realtime      record_last_time;
+  int           tune_next;
+  int           bist_next;
+  int           bist_done_seen;
+  int           bist_waited;
+  logic [15:0]  read_addr_queue[$];
+  logic [31:0]  read_data_queue[$];
+  logic [31:0]  read_mask_queue[$];
+  logic [159:0] dump_queue[$];
+  bit           dump_active;
+  logic [159:0] dump_expect;
+  int           dump_count;
+  int           dump_entry;
+  int           dump_half;
+  int           dump_cursor;
+  int           dump_gaps;
+  int           dumps_seen;
+  bit           finished;
+
+  // clocks, asynchronous to one another
+  initial begin
+    real period;
+    if (!$value$plusargs("period_ns=%f", period)) begin
+      period = 8.5106;
+    end
+    core_period = period;
+    core_clk = 1'b0;
+    #0.313;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    adc_clk = 1'b0;
+    #1.777;
+    forever begin
+      #(ADC_PERIOD / 2.0);
+      adc_clk = ~adc_clk;
+    end
+  end
+
+  initial begin
+    dn_clk = 1'b0;
+    #3.913;
+    forever begin
+      #(DN_PERIOD / 2.0);
+      dn_clk = ~dn_clk;
+    end
+  end
+
+  // load the expected results
+  initial begin
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if (!$value$plusargs("cases=%s", cases)) begin
+      cases = "tests/cases";
+    end
+    for (int index = 0; index < 16; index++) begin
+      setup[index] = '0;
+    end
+    ops[0] = '0;
+    records[0] = '0;
+    tunes[0] = '0;
+    bist[0] = '0;
+    $readmemh($sformatf("%s/%s/ops.hex", cases, test), ops);
+    $readmemh($sformatf("%s/%s/records.hex", cases, test), records);
+    $readmemh($sformatf("%s/%s/tunes.hex", cases, test), tunes);
+    $readmemh($sformatf("%s/%s/bist.hex", cases, test), bist);
+    $readmemh($sformatf("%s/%s/setup.hex", cases, test), setup);
+    op_count = int'(ops[0][31:0]);
+    record_count = int'(records[0][31:0]);
+    tune_count = int'(tunes[0][31:0]);
+    bist_count = int'(bist[0][31:0]);
+  end
+
+  // watchdog
+  initial begin
+    realtime limit;
+    #1.0;
+    limit = real'(setup[2]) * ADC_PERIOD + 3000000.0;
+    #(limit);
+    fail($sformatf("watchdog after %0.0f ns in run %s", limit, test));
+    report();
+    $finish;
+  end
+
+  // downstream packets
+  task automatic send_packet(input logic [7:0] command, input logic [15:0] address, input logic [31:0] data,
+                             input bit bad_crc);
+    logic [55:0] body;
+    logic [7:0]  crc;
+    body = {command, address, data};
+    crc = crc8(body);
+    if (bad_crc) begin
+      crc = crc ^ 8'h5A;
+    end
+    dn_queue.push_back(4'hA);
+    dn_queue.push_back(4'h5);
+    for (int index = 13; index >= 0; index--) begin
+      dn_queue.push_back(body[4 * index +: 4]);
+    end
+    dn_queue.push_back(crc[7:4]);
+    dn_queue.push_back(crc[3:0]);
+  endtask
+
+  function automatic bit late(realtime deadline, string what);
+    if ($realtime > deadline) begin
+      fail($sformatf("timed out waiting for %s", what));
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit records_done();
+    for (int index = record_next; index < record_count; index++) begin
+      if (records[index + 1][185] && !records[index + 1][184]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // run the operations
+  initial begin
+    rst_n = 1'b1;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    up_enable = 0;
+    finished = 0;
+    record_next = 0;
+    records_seen = 0;
+    latency_worst = 0.0;
+    record_first_time = 0.0;
+    record_last_time = 0.0;
+    tune_next = 0;
+    bist_next = 0;
+    bist_done_seen = 0;
+    bist_waited = 0;
+    dump_active = 0;
+    dumps_seen = 0;
+    for (int index = 0; index < 4096; index++) begin
+      record_matched[index] = 0;
+    end
+    sram_fault_pkg::clear();
+    sram_fault_pkg::check_bist_en = 0;
+
+    // assert the reset with an edge, so that every flip-flop sees it
+    #1.1;
+    rst_n = 1'b0;
+    #96.2;
+    rst_n = 1'b1;
+    $display("bench: run %s, core_clk period %0.4f ns, %0d operations", test, core_period, op_count);
+    if (op_count < 2 || setup[2] == 0) begin
+      fail($sformatf("no cases for run %s in %s", test, cases));
+      report();
+      $finish;
+    end
+    repeat (8) @(posedge core_clk);
+    up_enable = 1;
+    sram_fault_pkg::check_bist_en = 1;
+    for (int index = 1; index <= op_count + 1; index++) begin
+      execute(ops[index], index);
+      if (ops[index][159:152] == OP_END || fail_count > 20) begin
+        break;
+      end
+    end
+    finish_run();
+  end
+
+  task automatic execute(input logic [159:0] op, input int index);
+    logic [7:0]  code;
+    logic [23:0] a;
+    logic [31:0] b;
+    logic [31:0] m;
+    logic [63:0] c;
+    realtime     deadline;
+    code = op[159:152];
+    a = op[151:128];
+    b = op[127:96];
+    m = op[95:64];
+    c = op[63:0];
+    case (code)
+      OP_END: begin
+      end
+      OP_NOTE: begin
+        $display("bench: %0.1f ns, sample %0d: %s", $realtime, samples_formed, {b, m, c});
+      end
+      OP_SEND: begin
+        send_packet(c[55:48], c[47:32], c[31:0], a[0]);
+      end
+      OP_READ: begin
+        read_addr_queue.push_back(c[47:32]);
+        read_data_queue.push_back(b);
+        read_mask_queue.push_back(m);
+        send_packet(8'h02, c[47:32], 32'h0, 0);
+      end
+      OP_NIBBLES: begin
+        for (int nibble = 0; nibble < int'(a); nibble++) begin
+          dn_queue.push_back(c[63 - 4 * nibble -: 4]);
+        end
+      end
+      OP_WAIT_SAMPLE: begin
+        if (samples_formed > int'(b)) begin
+          fail($sformatf("operation %0d: sample %0d has passed already (now %0d)", index, b, samples_formed));
+        end
+        while (samples_formed <= int'(b)) begin
+          @(negedge adc_clk);
+        end
+        if (dn_queue.size() > 0) begin
+          fail($sformatf("operation %0d: downstream still busy at sample %0d", index, b));
+        end
+      end
+      OP_WAIT_RECORD: begin
+        deadline = rise_time[0] + real'(records[int'(b) + 1][159:128]) * ADC_PERIOD + 100000.0;
+        if (deadline < $realtime + 100000.0) begin
+          deadline = $realtime + 100000.0;
+        end
+        while (!record_matched[b] && !late(deadline, $sformatf("record %0d", b))) begin
+          @(negedge core_clk);
+        end
+      end
+      OP_WAIT_READS: begin
+        deadline = $realtime + 100000.0;
+        while (read_addr_queue.size() > 0 && !late(deadline, "read responses")) begin
+          @(negedge core_clk);
+        end
+      end
+      OP_EXPECT_DUMP: begin
+        dump_queue.push_back(op);
+      end
+      OP_WAIT_DUMPS: begin
+        deadline = $realtime + 3000000.0;
+        while ((dump_queue.size() > 0 || dump_active) && !late(deadline, "dumps")) begin
+          @(negedge core_clk);
+        end
+      end
+      OP_WAIT_TUNES: begin
+        deadline = $realtime + real'(setup[2]) * ADC_PERIOD + 100000.0;
+        while (tune_next < int'(b) && !late(deadline, "tune reports")) begin
+          @(negedge core_clk);
+        end
+      end
+      OP_WAIT_BIST: begin
+        deadline = $realtime + 3000000.0;
+        while (bist_done_seen <= bist_waited && !late(deadline, "BIST done")) begin
+          @(negedge core_clk);
+        end
+        bist_waited++;
+      end
+      OP_FAULT: begin
+        string scope;
+        case (m[23:16])
+          8'd1: scope = "u_core.u_fir.";
+          8'd2: scope = "u_core.u_tune.";
+          default: scope = "u_core.u_buffers.";
+        endcase
+        sram_fault_pkg::set(int'(a), scope, b[8:0], b[24:16], int'(m[7:0]), m[8]);
+        $display("bench: stuck-at-%0d on bit %0d, address %h mask %h, in %s", m[8], m[7:0], b[8:0], b[24:16], scope);
+      end
+      OP_PIN_RESET: begin
+        up_enable = 0;
+        sram_fault_pkg::check_bist_en = 0;
+        @(negedge core_clk);
+        rst_n = 1'b0;
+        #(200.0);
+        rst_n = 1'b1;
+        repeat (8) @(posedge core_clk);
+        up_enable = 1;
+        sram_fault_pkg::check_bist_en = 1;
+      end
+      OP_CLEAR_FAULTS: begin
+        sram_fault_pkg::clear();
+      end
+      default: begin
+        fail($sformatf("operation %0d has unknown code %h", index, code));
+      end
+    endcase
+  endtask
+
+  // upstream packets against the expected results
+  always @(negedge core_clk) begin
+    while (up_bytes.size() > 0) begin
+      logic [135:0] bytes;
+      realtime      first_time;
+      int           length;
+      bytes = up_bytes.pop_front();
+      length = up_length.pop_front();
+      first_time = up_time.pop_front();
+      case (bytes[135:128])
+        8'h01: check_record(bytes[127:0], first_time);
+        8'h02: check_read(bytes[127:112], bytes[111:80]);
+        8'h03: check_tune(bytes[135:96]);
+        8'h04, 8'h05: check_bist(bytes);
+        8'h06: check_dump_header(bytes[127:120], bytes[119:104]);
+        8'h07: check_dump_data(bytes[127:120], bytes[119:104], bytes[103:40]);
+        default: fail($sformatf("packet of type %h", bytes[135:128]));
+      endcase
+      if (length != packet_words(bytes[135:128])) begin
+        fail("packet length");
+      end
+    end
+  end
+
+  task automatic check_record(input logic [127:0] record, input realtime first_time);
+    realtime latency;
+    int      marker;
+    while (1) begin
+      while (record_next < record_count && !records[record_next + 1][185]) begin
+        record_next++;
+      end
+      if (record_next >= record_count) begin
+        fail($sformatf("turn record %h after the last expected one", record));
+        return;
+      end
+      if (record == records[record_next + 1][127:0]) begin
+        break;
+      end
+      if (records[record_next + 1][184]) begin
+        record_next++;
+        continue;
+      end
+      fail($sformatf("turn record %0d (turn %0d): expected %h, seen %h", record_next,
+                     records[record_next + 1][127:120], records[record_next + 1][127:0], record));
+      record_next++;
+      return;
+    end
+    marker = int'(records[record_next + 1][159:128]);
+    latency = (first_time - rise_time[marker]) / core_period;
+    if (latency > latency_worst) begin
+      latency_worst = latency;
+    end
+    if (latency > LATENCY_LIMIT) begin
+      fail($sformatf("turn record %0d left %0.1f core cycles after its marker", record_next, latency));
+    end
+    if (records_seen == 0) begin
+      record_first_time = first_time;
+    end
+    record_last_time = first_time;
+    records_seen++;
+    record_matched[record_next] = 1;
+    record_next++;
+  endtask
+
+  task automatic check_read(input logic [15:0] address, input logic [31:0] data);
+    logic [15:0] expected_address;
+    logic [31:0] expected_data;
+    logic [31:0] mask;
+    if (read_addr_queue.size() == 0) begin
+      fail($sformatf("read response for %h with no read sent", address));
+      return;
+    end
+    expected_address = read_addr_queue.pop_front();
+    expected_data = read_data_queue.pop_front();
+    mask = read_mask_queue.pop_front();
+    if (address != expected_address || (data & mask) != (expected_data & mask)) begin
+      fail($sformatf("read of %h: expected %h (mask %h), seen %h from %h", expected_address, expected_data,
+                     mask, data, address));
+    end
+  endtask
+
+  task automatic check_tune(input logic [39:0] packet);
+    int error_x;
+    int error_y;
+    if (tune_next >= tune_count) begin
+      fail($sformatf("tune report %h after the last expected one", packet));
+      return;
+    end
+    if (packet != tunes[tune_next + 1][39:0]) begin
+      fail($sformatf("tune report %0d: expected %h, seen %h", tune_next, tunes[tune_next + 1][39:0], packet));
+    end
+    $display("bench: tune report %0d at sample %0d, X %0d, Y %0d", tune_next, samples_formed, packet[31:16],
+             packet[15:0]);
+    if (tunes[tune_next + 1][40]) begin
+      error_x = int'(packet[31:16]) - int'(setup[3]);
+      error_y = int'(packet[15:0]) - int'(setup[4]);
+      $display("bench: true tunes X %0d, Y %0d", setup[3], setup[4]);
+      if (error_x > 256 || error_x < -256 || error_y > 256 || error_y < -256) begin
+        fail($sformatf("tune report %0d is more than one bin from the true tunes", tune_next));
+      end
+    end
+    tune_next++;
+  endtask
+
+  task automatic check_bist(input logic [135:0] bytes);
+    if (bist_next >= bist_count) begin
+      fail($sformatf("BIST packet %h after the last expected one", bytes));
+      return;
+    end
+    if (bytes != bist[bist_next + 1]) begin
+      fail($sformatf("BIST packet %0d: expected %h, seen %h", bist_next, bist[bist_next + 1], bytes));
+    end
+    if (bytes[135:128] == 8'h05) begin
+      bist_done_seen++;
+      $display("bench: BIST done, %0d failing reads", bytes[127:112]);
+    end
+    bist_next++;
+  endtask
+
+  task automatic check_dump_header(input logic [7:0] buffer, input logic [15:0] count);
+    if (dump_active) begin
+      fail("dump header inside a dump");
+    end
+    if (dump_queue.size() == 0) begin
+      fail($sformatf("dump header of buffer %0d with no dump sent", buffer));
+      return;
+    end
+    dump_expect = dump_queue.pop_front();
+    dump_count = int'(count);
+    dump_entry = 0;
+    dump_half = 0;
+    dump_cursor = -1;
+    dump_gaps = int'(dump_expect[143:136]);
+    dumps_seen++;
+    $display("bench: dump of buffer %0d, %0d entries", buffer, count);
+    if (buffer != 8'(dump_expect[128])) begin
+      fail($sformatf("dump header of buffer %0d, expected %0d", buffer, dump_expect[128]));
+    end
+    if (dump_expect[128] == 1'b0 && int'(count) != int'(dump_expect[127:96])) begin
+      fail($sformatf("turn buffer dump of %0d records, expected %0d", count, dump_expect[127:96]));
+    end
+    if (dump_expect[128] == 1'b1 && (int'(count) < int'(dump_expect[111:96]) || int'(count) > int'(dump_expect[127:112]))) begin
+      fail($sformatf("raw buffer dump of %0d sets, expected %0d to %0d", count, dump_expect[111:96], dump_expect[127:112]));
+    end
+    dump_active = count != 0;
+  endtask
+
+  // Raw entries must be sample sets of the stimulus, in order. The first
+  // lies in the range the model gives, and each gap it counts may skip ahead.
+  task automatic check_raw_entry(input logic [63:0] data);
+    int low;
+    int high;
+    int found;
+    found = -1;
+    if (dump_cursor < 0) begin
+      low = int'(dump_expect[31:0]);
+      high = int'(dump_expect[63:32]);
+    end else begin
+      low = dump_cursor + 1;
+      high = dump_cursor + 1;
+      if ({4'h0, history[low]} != data && dump_gaps > 0) begin
+        high = dump_cursor + 600;
+      end
+    end
+    for (int sample = low; sample <= high && sample <= 65535; sample++) begin
+      if (sample >= 0 && {4'h0, history[sample]} == data) begin
+        found = sample;
+        break;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("raw dump entry %0d: %h is no sample set from %0d to %0d", dump_entry, data, low, high));
+      dump_cursor = high;
+      return;
+    end
+    if (dump_cursor >= 0 && found != dump_cursor + 1) begin
+      dump_gaps--;
+      $display("bench: raw dump skips from sample %0d to %0d", dump_cursor, found);
+    end
+    dump_cursor = found;
+  endtask
+
+  task automatic check_dump_data(input logic [7:0] tag, input logic [15:0] entry, input logic [63:0] data);
+    logic [127:0] record;
+    logic [63:0]  expected;
+    if (!dump_active) begin
+      fail($sformatf("dump data %h outside a dump", data));
+      return;
+    end
+    if (int'(entry) != dump_entry || tag != {3'b000, dump_expect[128], 3'b000, dump_half[0]}) begin
+      fail($sformatf("dump data tagged %h, entry %0d; expected entry %0d, half %0d", tag, entry, dump_entry, dump_half));
+    end
+    if (dump_expect[128] == 1'b0) begin
+      record = records[int'(dump_expect[31:0]) + dump_entry + 1][127:0];
+      expected = dump_half == 0 ? record[63:0] : record[127:64];
+      if (data != expected) begin
+        fail($sformatf("turn dump entry %0d half %0d: expected %h, seen %h", dump_entry, dump_half, expected, data));
+      end
+      dump_half++;
+      if (dump_half == 2) begin
+        dump_half = 0;
+        dump_entry++;
+      end
+    end else begin
+      check_raw_entry(data);
+      dump_entry++;
+    end
+    if (dump_entry == dump_count) begin
+      dump_active = 0;
+    end
+  endtask
+
+  // wait for everything expected, then judge the run
+  task automatic finish_run();
+    realtime deadline;
+    deadline = $realtime + 400000.0;
+    while (!(records_done() && tune_next >= tune_count && bist_next >= bist_count && read_addr_queue.size() == 0
+             && dump_queue.size() == 0 && !dump_active) && fail_count <= 20) begin
+      @(negedge core_clk);
+      if (late(deadline, "the last expected packets")) begin
+        break;
+      end
+    end
+    repeat (400) @(negedge core_clk);
+    if (!records_done()) begin
+      fail($sformatf("turn records missing from index %0d", record_next));
+    end
+    if (tune_next < tune_count) begin
+      fail($sformatf("%0d of %0d tune reports seen", tune_next, tune_count));
+    end
+    if (bist_next < bist_count) begin
+      fail($sformatf("%0d of %0d BIST packets seen", bist_next, bist_count));
+    end
+    if (read_addr_queue.size() > 0) begin
+      fail($sformatf("%0d read responses missing", read_addr_queue.size()));
+    end
+    if (dump_queue.size() > 0 || dump_active) begin
+      fail("dumps missing");
+    end
+    report();
+    $finish;
+  endtask
+
+  task automatic report();
+    if (finished) begin
+      return;
+    end
+    finished = 1;
+    $display("bench: %0d turn records, %0d tune reports, %0d BIST packets, %0d dumps checked", records_seen,
+             tune_next, bist_next, dumps_seen);
+    if (records_seen > 0) begin
+      $display("FIGURE latency_cycles %0.1f", latency_worst);
+    end
+    if (test == "workload" && records_seen > 1) begin
+      $display("FIGURE record_cycles %0.2f", (record_last_time - record_first_time) / core_period / real'(records_seen - 1));
+    end
+    if (fail_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in run %s", fail_count, test);
+    end
+  endtask
+
+endmodule
