@@ -312,7 +312,7 @@ The turn of boundary *t* is samples (*t*-1)S to *tS*-1. Its over-range and trigg
 Tune estimator
 ~~~~~~~~~~~~~~
 
-The estimator collects z = X + jY from 256 consecutive records into one of the FFT memories, windowed, while the other memory is transformed. A frame starts with the first record after a restart and after each completed frame. Each record's fields are windowed by
+The estimator collects z = X + jY from 256 consecutive records into one of the FFT memories, windowed, while the other memory is transformed. A frame starts with the first record after a restart, after each completed frame, and with the first record after ``CONTROL.tune_on`` is set. Clearing ``tune_on`` discards a partly collected frame, and a transform already running still completes and reports. Each record's fields are windowed by
 
 * w[n] = round(32767 · 0.5 · (1 - cos(2πn/256))), n = 0 to 255,
 * z\ :sub:`r` = sat16((X · w[n] + 2\ :sup:`14`) >>> 15), z\ :sub:`i` = sat16((Y · w[n] + 2\ :sup:`14`) >>> 15),
@@ -325,7 +325,7 @@ The transform is a 256-point radix-2 decimation-in-frequency FFT in place. For s
 * Z[g + j] = ((a + b) >>> 1), each part,
 * d = a - b, then Z[g + j + h] = sat16((d\ :sub:`r` · WR - d\ :sub:`i` · WI + 2\ :sup:`15`) >>> 16) + j · sat16((d\ :sub:`r` · WI + d\ :sub:`i` · WR + 2\ :sup:`15`) >>> 16).
 
-The result is in bit-reversed order: bin k is at address bitrev8(k). Each stage halves, so the result is the DFT divided by 256. For bins k = lo to hi of ``TUNE_RANGE`` (clamped to 2 to 126), with Z\ :sub:`k` and Z\ :sub:`256-k`:
+The result is in bit-reversed order: bin k is at address bitrev8(k). Each stage halves, so the result is the DFT divided by 256. For bins k = lo to hi of ``TUNE_RANGE``, with both ends clamped to 2 to 126 when the transform starts (if hi is then below lo, bin lo alone is searched), and with Z\ :sub:`k` and Z\ :sub:`256-k`:
 
 * P\ :sub:`X`\ (k) = (Z\ :sub:`k,r` + Z\ :sub:`256-k,r`)\ :sup:`2` + (Z\ :sub:`k,i` - Z\ :sub:`256-k,i`)\ :sup:`2`
 * P\ :sub:`Y`\ (k) = (Z\ :sub:`k,i` + Z\ :sub:`256-k,i`)\ :sup:`2` + (Z\ :sub:`k,r` - Z\ :sub:`256-k,r`)\ :sup:`2`
