@@ -484,7 +484,11 @@ The bit-exact reference model is ``model/bpm_model.py``. It computes the mixer, 
    * - ``test=turns``
      - S = 32 and 64 at their tap limits, early and missing markers
    * - ``test=resets``
-     - each reset alone in mid-traffic, with an access in the first cycle after it ends
+     - each reset alone in mid-traffic, with an access in the first cycle after it ends, and chip resets under ``test_mode``
+   * - ``test=history``
+     - a turn-buffer history of more than 512 records taken with ``records_on`` at 0, turn flags in every FIR slot, early markers at every offset of the CIC phase, COEF reads during acquisition
+   * - ``test=stall``
+     - ``core_clk`` held while the command FIFO fills, so that a dropped command and a bad CRC meet in one cycle
    * - ``test=bist``
      - BIST clean and with faults injected through the SRAM model
 

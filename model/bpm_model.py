@@ -567,6 +567,7 @@ class Chip:
         self.bist_busy = False
         self.bist_fail_count = 0
         self.faults = []
+        self.records_window = -1
 
     # datapath
 
@@ -651,9 +652,10 @@ class Chip:
         record, pos_x, pos_y = make_record(fir, turn, seg["flags"], seg["first"])
         seg["first"] = False
         index = len(self.records)
+        undecided = k <= self.records_window
         self.records.append({
-            "record": record, "marker": k, "sent": bool(self.reg["CONTROL"] & RECORDS_ON),
-            "optional": False, "index": index, "x": pos_x, "y": pos_y,
+            "record": record, "marker": k, "sent": undecided or bool(self.reg["CONTROL"] & RECORDS_ON),
+            "optional": undecided, "index": index, "x": pos_x, "y": pos_y,
         })
         threshold = self.reg["THRESHOLD"]
         over = self.reg["TRIG_CONFIG"] & 4 and (abs(pos_x) > threshold or abs(pos_y) > threshold)
@@ -850,8 +852,9 @@ OP = {
     "END": 0x00, "SEND": 0x01, "READ": 0x02, "NIBBLES": 0x03, "WAIT_SAMPLE": 0x04,
     "WAIT_RECORD": 0x05, "WAIT_READS": 0x06, "EXPECT_DUMP": 0x08,
     "WAIT_DUMPS": 0x09, "WAIT_TUNES": 0x0A, "WAIT_BIST": 0x0B, "FAULT": 0x0C,
-    "CLEAR_FAULTS": 0x0D, "PIN_RESET": 0x0F, "NOTE": 0x13,
+    "CLEAR_FAULTS": 0x0D, "PIN_RESET": 0x0F, "CORE_CLOCK": 0x10, "TEST_MODE": 0x11, "NOTE": 0x13,
 }
+CORE_STOP, CORE_RUN, CORE_PULSE = 0, 1, 2
 SAMPLE_NS = 21.2766
 NIBBLE_SAMPLES = 20.0 / SAMPLE_NS
 
@@ -960,7 +963,7 @@ class Run:
 
     # downstream traffic
 
-    def queue_nibbles(self, nibbles):
+    def queue_nibbles(self, nibbles, dropped=False):
         start = max(self.cursor, self.dn_free) + 0.5
         results = []
         for index, nibble in enumerate(nibbles):
@@ -976,7 +979,7 @@ class Run:
             else:
                 slack = 400
             eff = end - 1.0
-            if kind == "bad":
+            if kind == "bad" or dropped:
                 self.actions.append((eff, "dn_error", None, slack, None))
             else:
                 command = body[0]
@@ -984,10 +987,10 @@ class Run:
                 data = int.from_bytes(bytes(body[3:7]), "big")
                 self.actions.append((eff, "packet", (command, address, data), slack, self.exact))
 
-    def send(self, command, address, data, bad_crc=False):
+    def send(self, command, address, data, bad_crc=False, dropped=False):
         nibbles = packet_nibbles(command, address, data, bad_crc)
         self.op("SEND", a=int(bad_crc), c=command << 48 | address << 32 | data)
-        self.queue_nibbles(nibbles)
+        self.queue_nibbles(nibbles, dropped)
 
     def write(self, name_or_address, data):
         address = REG.get(name_or_address, name_or_address)
@@ -1032,6 +1035,18 @@ class Run:
     def clear_faults(self):
         self.op("CLEAR_FAULTS")
         self.actions.append((self.cursor, "clear_faults", None, 0, None))
+
+    def core_clock(self, mode):
+        # While core_clk is held the capture FIFO fills and drops words.
+        self.op("CORE_CLOCK", a=mode)
+        if mode == CORE_STOP:
+            self.actions.append((self.cursor, "core_stop", None, 0, None))
+
+    def test_mode(self, value):
+        self.op("TEST_MODE", a=value)
+        self.cursor = max(self.cursor, self.dn_free) + 10
+        self.exact = False
+        self.end_group()
 
     # model run
 
@@ -1085,6 +1100,11 @@ class Run:
             fault_slots.clear()
             chip.faults = []
             return
+        if kind == "core_stop":
+            if chip.state != "stopped":
+                raise ModelError(f"{self.name}: core_clk held while the datapath runs")
+            chip.sticky |= 1
+            return
         command, address, data = payload
         if command == 0x02:
             entry = extra
@@ -1095,6 +1115,8 @@ class Run:
             return
         if address == 0x0001:
             self.check_quiet(chip, k, slack, data, marker_samples)
+            if chip.state != "stopped" and (chip.reg["CONTROL"] ^ data) & RECORDS_ON:
+                self.mark_undecided(chip, k, slack)
         before_state = chip.state
         chip.write(address, data, slack)
         if before_state in ("run", "wait") and chip.state == "stopped":
@@ -1112,6 +1134,15 @@ class Run:
         for marker in marker_samples:
             if abs(marker - k) <= guard:
                 raise ModelError(f"{self.name}: CONTROL change near marker {marker} (sample {k})")
+
+    def mark_undecided(self, chip, k, slack):
+        # A record is held back or let through where it meets the link, well
+        # after its boundary, so records near a records_on change may go either way.
+        for record in chip.records:
+            if record["marker"] > k - 70 - slack:
+                record["optional"] = True
+                record["sent"] = True
+        chip.records_window = k + slack
 
     def mark_optional(self, chip, k, slack):
         # A record whose boundary came shortly before a stop or reset may be
@@ -1693,6 +1724,22 @@ def run_resets(hints=None):
     for name in ("ID", "CONTROL", "STATUS", "TURN_LENGTH", "FIR_TAPS", "DN_ERRORS", "BUFFER_COUNT"):
         run.read(name)
     run.wait_reads()
+
+    # In test_mode rst_n resets both sides of the capture FIFO directly. A
+    # read side left out of reset keeps its pointer and overflows the FIFO,
+    # so the gaps below leave a different pointer each time.
+    run.note("test mode resets")
+    start = run.settle() + 40
+    for gap in (0, 334, 332, 337):
+        start += gap
+        run.at(start)
+        run.test_mode(1)
+        run.pin_reset()
+        run.test_mode(0)
+        run.at(start + 120)
+        run.read("STATUS", 0x001F)
+        run.read("ID")
+        run.wait_reads()
     run.finish()
     return run
 
@@ -1750,7 +1797,145 @@ def run_bist(hints=None):
     return run
 
 
-RUNS = [run_workload, run_tune, run_trigger, run_config, run_turns, run_resets, run_bist]
+def run_history(hints=None):
+    rng = random.Random(18)
+    run = Run("history", 0x89ABCDE, 4800, 10000, 5000, 0, hints)
+    S = 32
+    N = tap_limit(S)
+    run.note("configure")
+    table = fir_coefficients(S, N, rng)
+    # A heavy last tap weighs the oldest CIC output of the first record, which
+    # holds the previous run's partial sums unless the restart clears them.
+    table[N - 1] = 12000
+    run.write("TURN_LENGTH", S)
+    run.write("FIR_TAPS", N)
+    load_coefficients(run, 0, table)
+    run.write("TRIG_CONFIG", 1)
+    run.write("TRK_POST", 24)
+    run.wait_reads()
+    first = run.settle() + 40
+    run.at(first - 40)
+    run.note("turn flags")
+    run.write("CONTROL", RUN | RECORDS_ON)
+    run.stimulus.block(0, 25, [0] * 8)
+    steady_beam(run, first, 80, S, 30, level=3000, seed=11)
+
+    # flags in many turns in a row, so that each lands in every FIR token slot
+    for turn in range(8, 32):
+        run.stimulus.event(first + turn * S + 3 + (7 * turn) % 27, 0x02)
+    for turn in range(10, 22):
+        run.stimulus.event(first + turn * S + 11, 0x04 << (turn % 4))
+    for turn in range(18, 30, 3):
+        run.stimulus.event(first + turn * S + 29, 0x08 | 0x10)
+
+    # Early markers in a full beam. At offsets of 2 mod 4 the restart word can
+    # meet the second CIC stage still taking the last halfband output.
+    run.note("early markers")
+    mark = run.stimulus.markers(first, 20, S)
+    for offset in (14, 18, 22, 26):
+        early = mark - S + offset
+        run.stimulus.marker(early)
+        mark = run.stimulus.markers(early + S, 8, S)
+    mark = run.stimulus.markers(mark, 4, S)
+    run.at(mark - S + 5)
+    run.read("STATUS", 0x0017)
+    run.write("STATUS", 4)
+    run.write("CONTROL", RECORDS_ON)
+    run.read("STATUS", 0x0017)
+    run.write("COMMAND", ARM_TRK)
+    run.wait_reads()
+
+    # Records stay off while the turn buffer fills past TRK0 and TRK1. The
+    # restart keeps the beam, so its first records show what the CIC cleared.
+    run.note("history")
+    second = run.settle() + 40
+    run.at(second - 40)
+    run.write("CONTROL", RUN)
+    trigger_turn = 560
+    run.stimulus.event(second + trigger_turn * S + 9, 0x02)
+    run.at(second + 200 * S + 5)
+    run.note("coef reads")
+    for word in (0, 9, 19):
+        run.read(0x1000 + word)
+    run.wait_reads()
+    run.at(second + (trigger_turn + 30) * S + 5)
+    run.read("STATUS", 0x3DFF)
+    run.read("BUFFER_COUNT", 0x7FF)
+    run.write("COMMAND", DUMP_TRK)
+    run.expect_dump()
+    run.wait_dumps()
+
+    # records on again in mid-run
+    run.note("records on")
+    t = next_turn(run, second, S)
+    run.at(second + t * S + 9)
+    run.write("CONTROL", RUN | RECORDS_ON)
+    run.after_record(second + (t + 6) * S)
+    run.read("STATUS", 0x3DFF)
+    run.wait_reads()
+    end = run.stimulus.markers(second, t + 12, S)
+    steady_beam(run, second, t + 14, S, 30, level=3000, seed=12)
+    run.length = end + 40
+    return run
+
+
+def run_stall(hints=None):
+    rng = random.Random(19)
+    run = Run("stall", 0x9ABCDEF, 3000, 2000, 8000, 0, hints)
+    S, N = 40, 20
+    run.note("configure")
+    configure(run, S, N, [0], rng)
+    run.write("THRESHOLD", 0x1111)
+    run.wait_reads()
+    first = run.settle() + 40
+    run.at(first - 40)
+    run.write("CONTROL", RUN | RECORDS_ON)
+    run.stimulus.block(0, 25, [0] * 8)
+    steady_beam(run, first, 80, S, 30, level=2800, seed=13)
+    mark = run.stimulus.markers(first, 16, S)
+    run.at(mark - S + 5)
+    run.write("CONTROL", RECORDS_ON)
+    run.read("STATUS", 0x001F)
+    run.read("DN_ERRORS")
+    run.wait_reads()
+
+    # Eight packets fill the command FIFO while core_clk is held and the
+    # ninth is dropped. One core_clk edge between the drop and the bad CRC
+    # makes both reach the error counter in the same cycle.
+    run.note("core clock held")
+    run.at(run.settle(50))
+    run.core_clock(CORE_STOP)
+    for name in ("ID", "CONTROL", "TURN_LENGTH", "FIR_TAPS", "NCO_INC", "TRK_POST", "THRESHOLD", "TUNE_RANGE"):
+        run.read(name)
+    run.send(0x01, REG["THRESHOLD"], 0x2222, dropped=True)
+    run.at(run.settle(4))
+    run.core_clock(CORE_PULSE)
+    run.send(0x01, REG["THRESHOLD"], 0x3333, bad_crc=True)
+    run.at(run.settle(4))
+    run.core_clock(CORE_RUN)
+    run.wait_reads()
+    run.read("DN_ERRORS")
+    run.read("THRESHOLD")
+    run.read("STATUS", 0x001F)
+    run.write("STATUS", 1)
+    run.read("STATUS", 0x001F)
+    run.wait_reads()
+
+    # the datapath starts again from a drained FIFO
+    run.note("restart")
+    second = run.settle() + 40
+    run.at(second - 40)
+    run.write("CONTROL", RUN | RECORDS_ON)
+    end = run.stimulus.markers(second, 14, S)
+    run.at(end - S + 5)
+    run.read("STATUS", 0x001F)
+    run.read("DN_ERRORS")
+    run.wait_reads()
+    run.length = end + 40
+    return run
+
+
+RUNS = [run_workload, run_tune, run_trigger, run_config, run_turns, run_resets, run_bist, run_history, run_stall]
 
 
 # self-checks of the arithmetic

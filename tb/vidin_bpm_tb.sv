@@ -20,6 +20,8 @@ module vidin_bpm_tb;
   localparam logic [7:0] OP_FAULT = 8'h0C;
   localparam logic [7:0] OP_CLEAR_FAULTS = 8'h0D;
   localparam logic [7:0] OP_PIN_RESET = 8'h0F;
+  localparam logic [7:0] OP_CORE_CLOCK = 8'h10;
+  localparam logic [7:0] OP_TEST_MODE = 8'h11;
   localparam logic [7:0] OP_NOTE = 8'h13;
 
   localparam realtime ADC_PERIOD = 21.2766;
@@ -120,6 +122,10 @@ module vidin_bpm_tb;
   int           dumps_seen;
   bit           finished;
 
+  // core_clk hold: no rising edge while held, except one per pulse asked for
+  bit           core_hold = 0;
+  int           core_pulses = 0;
+
   // clocks, asynchronous to one another
   initial begin
     real period;
@@ -131,6 +137,12 @@ module vidin_bpm_tb;
     #0.313;
     forever begin
       #(core_period / 2.0);
+      if (!core_clk && core_hold) begin
+        wait (!core_hold || core_pulses > 0);
+        if (core_hold) begin
+          core_pulses--;
+        end
+      end
       core_clk = ~core_clk;
     end
   end
@@ -371,8 +383,37 @@ module vidin_bpm_tb;
         #(200.0);
         rst_n = 1'b1;
         repeat (8) @(posedge core_clk);
-        up_enable = 1;
+        up_enable = !test_mode;
         sram_fault_pkg::check_bist_en = 1;
+      end
+      OP_CORE_CLOCK: begin
+        case (a[1:0])
+          2'd0: begin
+            core_hold = 1;
+            $display("bench: core_clk held at sample %0d", samples_formed);
+          end
+          2'd1: begin
+            core_hold = 0;
+            $display("bench: core_clk running again at sample %0d", samples_formed);
+          end
+          default: begin
+            core_pulses++;
+            wait (core_pulses == 0);
+            @(negedge core_clk);
+          end
+        endcase
+      end
+      // Scan outputs replace up_d[7:0] in test_mode, so the monitor rests.
+      OP_TEST_MODE: begin
+        if (a[0]) begin
+          up_enable = 0;
+          test_mode = 1'b1;
+        end else begin
+          test_mode = 1'b0;
+          repeat (8) @(posedge core_clk);
+          up_enable = 1;
+        end
+        $display("bench: test_mode %0d at sample %0d", test_mode, samples_formed);
       end
       OP_CLEAR_FAULTS: begin
         sram_fault_pkg::clear();

@@ -4,8 +4,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/bench
-runs=${*:-"workload tune trigger config turns resets bist"}
+build=${BENCH_BUILD:-build/bench}
+runs=${*:-"workload tune trigger config turns resets bist history stall"}
 period=8.5106
 mkdir -p "$build"
 
