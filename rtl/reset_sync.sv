@@ -21,7 +21,14 @@ module reset_sync (
     end
   end
 
-  // the tester drives the reset directly in test_mode
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // The tester drives the reset directly in test_mode. A kept kit multiplexer
+  // makes the bypass one cell, so case analysis on test_mode cuts the raw
+  // reset off every flip-flop in functional mode.
+  (* keep *) sg13g2_mux2_1 u_bypass (
+    .A0 (stage2),
+    .A1 (rst_in_n),
+    .S  (test_mode),
+    .X  (rst_out_n)
+  );
 
 endmodule
