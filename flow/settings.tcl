@@ -1,0 +1,123 @@
+# Layout settings shared by the stages
+
+# design inputs and outputs, from the environment
+foreach name {NETLIST SDC_FILE RESULTS_DIR NUM_CORES PDK_ROOT FLOW_HOME} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts stderr "ERROR: environment variable $name is not set"
+    exit 1
+  }
+}
+# synthesized netlist of vidin_bpm
+set netlist $::env(NETLIST)
+# func mode constraints
+set sdc_file $::env(SDC_FILE)
+# folder for the stages' databases, DEF files and reports
+set results_dir $::env(RESULTS_DIR)
+# threads for placement and timing
+set num_cores $::env(NUM_CORES)
+# kit folders
+set platform_dir [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
+set sram_dir [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_sram]
+
+file mkdir $results_dir
+set_thread_count $num_cores
+
+# technology and cell views
+set tech_lef [file join $platform_dir lef sg13g2_tech.lef]
+set cell_lefs [list \
+  [file join $platform_dir lef sg13g2_stdcell.lef] \
+  [file join $platform_dir lef sg13g2_io.lef] \
+  [file join $platform_dir lef bondpad_70x70.lef] \
+  [file join $sram_dir lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef] \
+  [file join $sram_dir lef RM_IHPSG13_1P_256x32_c2_bm_bist.lef]]
+set slow_libs [list \
+  [file join $platform_dir lib sg13g2_stdcell_slow_1p08V_125C.lib] \
+  [file join $platform_dir lib sg13g2_io_slow_1p08V_3p0V_125C.lib] \
+  [file join $platform_dir lib RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib] \
+  [file join $sram_dir lib RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib]]
+
+# core side from the area estimate, until RTL freeze
+set CORE_SIDE_UM 1950.0
+if {[info exists ::env(CORE_SIDE_UM)]} {
+  set CORE_SIDE_UM $::env(CORE_SIDE_UM)
+}
+# die margin on each side of the core, for the pad ring and the supply ring
+set CORE_MARGIN_UM 380.0
+# smallest die whose sides hold twenty pads
+set MIN_DIE_UM 2240.0
+
+# pad ring: pads behind the bond pads and the seal ring
+set IO_LENGTH 180.0
+set IO_BONDPAD_SIZE 70.0
+set IO_SEALRING_OFFSET 70.0
+set IO_BONDPAD_NAME bondpad_70x70
+# bond pad over the pad's outer pin, which starts 5 um in
+set IO_BONDPAD_OFFSET [list 5.0 [expr {-$IO_BONDPAD_SIZE}]]
+set IO_CORNER_CELL sg13g2_Corner
+set IO_FILLER_CELLS {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+# gap beside each supply pad, filled with I/O fillers
+set SUPPLY_PAD_GAP_UM 10.0
+
+# macro placement
+set sram_big RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram_small RM_IHPSG13_1P_256x32_c2_bm_bist
+set MACRO_HALO_UM 40.0
+set PIN_CHANNEL_UM 70.0
+set FFT_CHANNEL_UM 50.0
+set PAIR_GAP_UM 20.0
+set COLUMN_LIFT_UM 40.0
+set EAST_BAND_UM 100.0
+set KEEPOUT_UM 300.0
+
+# signal routing and the cells' track grid
+set MIN_ROUTING_LAYER Metal1
+set MAX_ROUTING_LAYER Metal5
+set TRACK_X_PITCH 0.48
+set TRACK_Y_PITCH 0.42
+
+proc fail {message} {
+  puts stderr "ERROR: $message"
+  exit 1
+}
+
+# Find a macro by master and by one level of its instance path
+proc find_macro {master key} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [regexp "(^|\[./\])${key}(\[./\]|\$)" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    fail "expected one $master under $key, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+# stage databases
+proc stage_db {name} {
+  return [file join $::results_dir $name.odb]
+}
+
+# read Liberty, then a stage's database, then the constraints unless told not to
+proc load_stage {name {with_sdc 1}} {
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+  set path [stage_db $name]
+  if {![file exists $path]} {
+    puts stderr "ERROR: $path is missing. Run the stage that writes it first."
+    exit 1
+  }
+  read_db $path
+  if {$with_sdc} {
+    read_sdc $::sdc_file
+  }
+  source [file join $::platform_dir setRC.tcl]
+}
+
+# write a stage's database and DEF
+proc save_stage {name} {
+  write_db [stage_db $name]
+  write_def [file join $::results_dir $name.def]
+}
