@@ -1,0 +1,46 @@
+# Vidin-BPM build
+
+PYTHON ?= /usr/bin/python3
+SIGNOFF ?= signoff
+CONFIG := signoff/vidin_bpm.toml
+BUILD := build
+
+.PHONY: all cases bench ci signoff signoff-early check-floorplan check-floorplan-selftest clean
+
+all: place
+
+# reference model and generated bench cases
+cases:
+	$(PYTHON) model/bpm_model.py --write tests/cases
+
+# the bench's own quick runs in the simulator
+bench:
+	bash tests/run_bench.sh
+
+# synthesis, layout stages, equivalence and hand-off views
+include tools/flow.mk
+
+# floorplan and scan targets on the placed design
+check-floorplan: $(PLACED_DEF)
+	bash scripts/check_floorplan.sh $(PLACED_DEF)
+
+check-floorplan-selftest: $(PLACED_DEF)
+	bash scripts/check_floorplan_selftest.sh $(PLACED_DEF)
+
+signoff-early: $(PLACED_DEF)
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
+
+# what CI runs on every landing
+ci:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
+	$(MAKE) place
+	$(MAKE) eqcheck
+	$(MAKE) signoff-early
+	$(MAKE) check-floorplan check-floorplan-selftest
+
+# the whole sign-off from a clean checkout
+signoff:
+	$(SIGNOFF) run $(CONFIG)
+
+clean:
+	rm -rf $(BUILD)/*
