@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/vidin_bpm.toml
 BUILD := build
 
-.PHONY: all cases bench ci signoff signoff-early check-floorplan check-floorplan-selftest clean
+.PHONY: all cases bench ci ci-signoff signoff signoff-early check-floorplan check-floorplan-selftest clean
 
 all: place
 
@@ -31,8 +31,10 @@ signoff-early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
 
 # what CI runs on every landing
-ci:
+ci-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
+
+ci: ci-signoff
 	$(MAKE) place
 	$(MAKE) eqcheck
 	$(MAKE) signoff-early

@@ -1,0 +1,63 @@
+Run table
+=========
+
+Each row is one run of the flow that decided something. Times are at 8 threads unless noted. WNS and TNS are setup in ``func`` at the slow corner, in ns. Area is the standard-cell area in mm² as placed (scan flip-flops in, no fill). Cells are synthesized cells, or placed instances (pads, bond pads, fillers, scan buffers and ties included) once placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - cells
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - first synthesis
+     - ``c8374b0``
+     - synthesis
+     - 62,922
+     - -1.29 (estimate)
+     -
+     -
+     -
+     -
+     -
+     - :doc:`synthesis_first`
+   * - CIC as half-band stages
+     - ``1f68757``
+     - synthesis
+     - 55,494
+     - -1.29 (estimate)
+     -
+     -
+     -
+     -
+     -
+     - :doc:`synthesis_first`
+   * - first placement
+     - ``1f68757``
+     - placement
+     - 63,336 placed instances
+     - -6.85
+     - -36.9
+     - not timed
+     - not routed
+     - not routed
+     - 1.08
+     - :doc:`placement_first`
+   * - scan data bounded
+     - ``80c77a3``
+     - placement
+     - 63,336 placed instances
+     - 0.000
+     - 0.000
+     - not timed
+     - not routed
+     - not routed
+     - 1.08
+     - :doc:`placement_first`
