@@ -56,9 +56,10 @@ module bpm_core #(
   logic        fifo_wr_rst_n;
   logic        fifo_rd_rst_n;
 
-  assign adc_side_rst_req_n = rst_n & ~cfg_adc_reset;
-  assign dp_side_rst_req_n  = rst_n & ~cfg_dp_reset;
-  assign fifo_rst_req_n     = rst_n & ~cfg_adc_reset & ~cfg_dp_reset;
+  // In test_mode the register bits are scan data, so only rst_n may reset.
+  assign adc_side_rst_req_n = rst_n & (test_mode | ~cfg_adc_reset);
+  assign dp_side_rst_req_n  = rst_n & (test_mode | ~cfg_dp_reset);
+  assign fifo_rst_req_n     = rst_n & (test_mode | (~cfg_adc_reset & ~cfg_dp_reset));
 
   reset_sync u_core_rst (
     .clk       (core_clk),
