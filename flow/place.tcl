@@ -84,7 +84,7 @@ if {[llength $unclocked] > 0} {
 }
 
 # Find synchronizer pairs: a first stage feeds only the D pin of a second
-# stage on its own clock, and takes its D from a constant, a pad or another
+# stage on its own clock and edge, and takes its D from a constant, a pad or another
 # clock's register. The pair stays together, so no chain ends on stage one.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -113,7 +113,7 @@ foreach inst [array names clock_of] {
     continue
   }
   set next [[lindex $loads 0] getInst]
-  if {![info exists clock_of($next)] || $clock_of($next) ne $clock_of($inst)} {
+  if {![info exists clock_of($next)] || $clock_of($next) ne $clock_of($inst) || $edge_of($next) ne $edge_of($inst)} {
     continue
   }
   set source [driver_of $d_net]
