@@ -20,6 +20,9 @@ bench:
 # synthesis, layout stages, equivalence and hand-off views
 include tools/flow.mk
 
+# the project's own checks of what the sign-off does not measure
+include scripts/own.mk
+
 # floorplan and scan targets on the placed design
 check-floorplan: $(PLACED_DEF)
 	bash scripts/check_floorplan.sh $(PLACED_DEF)

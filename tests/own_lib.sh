@@ -1,0 +1,54 @@
+# Settings shared by the own checks
+
+python=${PYTHON:-/usr/bin/python3}
+own_build=${OWN_BUILD:-build/own}
+sim_seconds=${SIM_SECONDS:-900}
+kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+
+# cell models of a netlist: the kit's cells and pads, the project's SRAMs
+netlist_models=(
+  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+  "$kit/sg13g2_io/verilog/sg13g2_io.v"
+  tb/sram_fault_pkg.sv
+  tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv
+  tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv
+)
+
+# models under the RTL: the project's SRAMs and hand-placed cells
+rtl_models=(
+  tb/sram_fault_pkg.sv
+  tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv
+  tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv
+  tb/cells/*.sv
+)
+
+# Fail unless every named file exists
+need_files() {
+  local file
+  for file in "$@"; do
+    if [ ! -f "$file" ]; then
+      echo "missing file: $file"
+      return 1
+    fi
+  done
+}
+
+# Run the simulation hook under a time limit
+simulate() {
+  local status
+  timeout "$sim_seconds" tools/simulate.sh "$@"
+  status=$?
+  if [ $status -eq 124 ]; then
+    echo "simulation stopped after $sim_seconds s"
+  elif [ $status -ne 0 ]; then
+    echo "simulation exited with $status"
+  fi
+  return $status
+}
+
+# Print how long the script has run
+start_time=$(date +%s.%N)
+took() {
+  echo "$1 took $(awk -v start="$start_time" -v now="$(date +%s.%N)" 'BEGIN { printf "%.1f", now - start }') s"
+}
