@@ -32,47 +32,61 @@ Floorplan
 Die and core
 ~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-
-   * - size
-     - value
-     - rule
-   * - core side
-     - 1,950 um
-     - ``CORE_SIDE_UM``, from the area estimate below
-   * - die side
-     - 2,710 um
-     - core side plus a 380 um margin on each side, never below 2,240 um
-   * - core origin
-     - (380.16, 381.78) um
-     - margin rounded up to the 0.48 um site and the 3.78 um row
-   * - core as built
-     - 1,949.76 x 1,946.70 um
-     - whole sites across, whole rows up
-   * - pad row
-     - 320 to 2,390 um on each side
-     - pads 140 um in from the die edge, behind the bond pads and the seal ring
-
-The core side follows the cell area of the current netlist until RTL freeze. You set it in ``flow/settings.tcl``, or pass ``CORE_SIDE_UM`` in the environment for a trial.
+The die was fixed at RTL freeze from 53% core utilization, as the specification defines it: the cell area of the placed scan netlist before the clock tree and timing repair, plus the macro area, over the core area less the keep-out. The cell area is measured on the placement stage's database, so it also holds the buffers of the electrical repair (slew, capacitance and fanout) that follows placement, about 1% of the cell area. ``scripts/check_floorplan.tcl`` measures it this way in CI.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - value
-   * - placed standard-cell area (58,748 cells from synthesis, with scan flip-flops, the ``scan_en`` tree, repair buffers and tie cells)
-     - 1.08 mm²
-   * - the same with 8% for the clock tree and timing repair
-     - 1.17 mm²
-   * - macros, their halos and channels, and the keep-out
-     - 1.61 mm²
-   * - free area for a placement density of 0.60
-     - 1.94 mm²
-   * - core area, and its side
-     - 3.55 mm², 1,885 um
+   * - placed scan netlist, standard cells (scan flip-flops, ``scan_en`` tree, ties, electrical repair)
+     - 1,041,634 um²
+   * - macros, six 512 x 64 and three 256 x 32
+     - 1,049,080 um²
+   * - free core area at 53%
+     - 3,945,000 um²
+   * - keep-out
+     - 90,000 um²
+   * - core area and side
+     - 4,035,000 um², 2,008.7 um, rounded up to 2,010 um
+   * - die side
+     - 2,770 um (core plus 380 um on each side)
+   * - die area
+     - 7,672,900 um²
+   * - utilization as built
+     - 53.0%
 
-The core side must also be at least 1,895 um, because the north signal pads end 1,390 um from the die's west edge and must stay west of the macro column. The side is set to 1,950 um, which also holds the 62,922 cells of the netlist before (1,929 um). At 1,950 um the cells and macros fill 57% of the core outside the keep-out.
+.. list-table::
+   :header-rows: 1
+
+   * - bound
+     - value
+     - margin at 2,010 um
+   * - smallest core that holds the SRAM column and the FFT pair (design review DR-7)
+     - 1,725.6 um
+     - 284 um
+   * - smallest core that keeps the north signal pads west of the macros (DR-6)
+     - 1,895 um
+     - 115 um
+   * - smallest die for the 20 pads of the west side
+     - 2,240 um
+     - 530 um
+
+The sizes as built follow the sites and rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - value
+   * - core origin
+     - (380.16, 381.78) um, the margin rounded up to the 0.48 um site and the 3.78 um row
+   * - core as built
+     - 2,009.76 x 2,007.18 um, whole sites across and whole rows up
+   * - pad row
+     - 140 um in from the die edge, behind the bond pads and the seal ring
+
+``CORE_SIDE_UM`` in ``flow/settings.tcl`` holds the frozen side. The die never grows after RTL freeze.
 
 Pads
 ~~~~

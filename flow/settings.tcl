@@ -36,8 +36,8 @@ set slow_libs [list \
   [file join $platform_dir lib RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib] \
   [file join $sram_dir lib RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib]]
 
-# core side from the area estimate, until RTL freeze
-set CORE_SIDE_UM 1950.0
+# core side fixed at RTL freeze from 53% utilization
+set CORE_SIDE_UM 2010.0
 if {[info exists ::env(CORE_SIDE_UM)]} {
   set CORE_SIDE_UM $::env(CORE_SIDE_UM)
 }

@@ -61,3 +61,14 @@ Each row is one run of the flow that decided something. Times are at 8 threads u
      - not routed
      - 1.08
      - :doc:`placement_first`
+   * - RTL freeze, core 2,010 um
+     - this record
+     - placement
+     - 63,336 placed instances
+     - -0.708
+     - -2.579
+     - not timed
+     - not routed
+     - not routed
+     - 1.04
+     - :doc:`rtl_freeze`
