@@ -35,13 +35,14 @@ signoff-early: $(PLACED_DEF)
 
 # what CI runs on every landing
 ci-signoff:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_ci
 
 ci: ci-signoff
 	$(MAKE) place
 	$(MAKE) eqcheck
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan check-floorplan-selftest
+	$(MAKE) scan-shift
 
 # the whole sign-off from a clean checkout
 signoff:
