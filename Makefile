@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/vidin_bpm.toml
 BUILD := build
 
-.PHONY: all cases bench ci ci-signoff signoff signoff-early check-floorplan check-floorplan-selftest clean
+.PHONY: all cases bench pad-order ci ci-signoff signoff signoff-early check-floorplan check-floorplan-selftest clean
 
 all: place
 
@@ -22,6 +22,10 @@ include tools/flow.mk
 
 # the project's own checks of what the sign-off does not measure
 include scripts/own.mk
+
+# pad-order table of the documents, from the placed design
+pad-order: $(PLACED_DEF)
+	$(PYTHON) scripts/pad_order.py $(PLACED_DEF) doc/pad_order.rst
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(PLACED_DEF)

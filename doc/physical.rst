@@ -117,6 +117,8 @@ Every side holds 25 slots of one pad width (80 um). Pads fill the slots from the
      - in the middle, after ``up_clk``
      - north end
 
+The full table of every pad's side, position, cell, signal and direction is in :doc:`pad_order`, which ``make pad-order`` writes from the placed layout.
+
 The script finds a signal pad through the net of its port and a supply pad by its master and side name, and places a 70 um bond pad on the outer pin of each pad. The ports get their terminals on the pads' outer pins.
 
 Macros
