@@ -522,9 +522,10 @@ class RawBuffer:
         self.undumped = True
 
     def expectation(self):
-        # count range, oldest sample range and the number of gaps in between
+        # count range, oldest sample range, the number of gaps in between, and
+        # the newest sample where a pin trigger and the post count fix it
         if not self.written:
-            return (0, 0, 0, 0, 0)
+            return (0, 0, 0, 0, 0, -1)
         nominal = len(self.written)
         slack = self.first_slack + self.newest_slack + self.gap_slack
         count_min = min(1024, max(1, nominal - slack))
@@ -537,7 +538,8 @@ class RawBuffer:
             oldest_slack = self.newest_slack + self.gap_slack + self.first_slack
         kept = self.written[-count_max:]
         gaps = sum(1 for a, b in zip(kept, kept[1:]) if b != a + 1)
-        return (count_min, count_max, oldest - oldest_slack, oldest + oldest_slack, gaps)
+        newest = self.written[-1] if self.newest_slack == 0 and self.gap_slack == 0 else -1
+        return (count_min, count_max, oldest - oldest_slack, oldest + oldest_slack, gaps, newest)
 
 
 class Chip:
@@ -856,6 +858,9 @@ OP = {
 }
 CORE_STOP, CORE_RUN, CORE_PULSE = 0, 1, 2
 SAMPLE_NS = 21.2766
+# The transform and peak search take about 5,000 core cycles after the
+# frame's last record.
+TRANSFORM_SAMPLES = 2200
 NIBBLE_SAMPLES = 20.0 / SAMPLE_NS
 
 
@@ -877,6 +882,9 @@ class Run:
         self.deframer = Deframer()
         self.faults = []
         self.timing = (adc_ps, marker_ps, dn_ps)
+        self.core_held = False
+        self.held = []
+        self.command_free = 0.0
 
     def op(self, name, a=0, b=0, m=0, c=0, ref=None):
         entry = {"op": OP[name], "a": a, "b": b, "m": m, "c": c, "ref": ref}
@@ -963,7 +971,7 @@ class Run:
 
     # downstream traffic
 
-    def queue_nibbles(self, nibbles, dropped=False):
+    def queue_nibbles(self, nibbles, dropped=False, read_entry=None):
         start = max(self.cursor, self.dn_free) + 0.5
         results = []
         for index, nibble in enumerate(nibbles):
@@ -978,14 +986,18 @@ class Run:
                 slack = 70
             else:
                 slack = 400
-            eff = end - 1.0
+            eff = max(end - 1.0, self.command_free)
             if kind == "bad" or dropped:
-                self.actions.append((eff, "dn_error", None, slack, None))
+                action = (eff, "dn_error", None, slack, None)
             else:
                 command = body[0]
                 address = body[1] << 8 | body[2]
                 data = int.from_bytes(bytes(body[3:7]), "big")
-                self.actions.append((eff, "packet", (command, address, data), slack, self.exact))
+                action = (eff, "packet", (command, address, data), slack, read_entry)
+            if self.core_held and action[1] == "packet":
+                self.held.append(action)
+            else:
+                self.actions.append(action)
 
     def send(self, command, address, data, bad_crc=False, dropped=False):
         nibbles = packet_nibbles(command, address, data, bad_crc)
@@ -1006,10 +1018,7 @@ class Run:
         self.send_read_nibbles(address, entry)
 
     def send_read_nibbles(self, address, entry):
-        before = len(self.actions)
-        self.queue_nibbles(packet_nibbles(0x02, address, 0))
-        eff, kind, payload, slack, exact = self.actions[before]
-        self.actions[before] = (eff, kind, payload, slack, entry)
+        self.queue_nibbles(packet_nibbles(0x02, address, 0), read_entry=entry)
 
     def nibbles(self, sequence):
         for offset in range(0, len(sequence), 16):
@@ -1041,6 +1050,17 @@ class Run:
         self.op("CORE_CLOCK", a=mode)
         if mode == CORE_STOP:
             self.actions.append((self.cursor, "core_stop", None, 0, None))
+            self.core_held = True
+        elif mode == CORE_RUN:
+            # Commands that waited in the FIFO act once the clock is back, in
+            # order and about four samples apart, so later packets queue behind.
+            if self.exact is not True:
+                raise ModelError(f"{self.name}: core_clk released at an unknown sample")
+            for index, (eff, kind, payload, slack, extra) in enumerate(self.held):
+                self.actions.append((self.cursor + 1 + 4 * index, kind, payload, 4 + 4 * index, extra))
+            self.command_free = self.cursor + 1 + 4 * len(self.held)
+            self.held = []
+            self.core_held = False
 
     def test_mode(self, value):
         self.op("TEST_MODE", a=value)
@@ -1103,7 +1123,9 @@ class Run:
         if kind == "core_stop":
             if chip.state != "stopped":
                 raise ModelError(f"{self.name}: core_clk held while the datapath runs")
-            chip.sticky |= 1
+            # A capture FIFO held in reset takes no words, so it cannot overflow.
+            if not chip.reg["CONTROL"] & (DP_RESET | ADC_RESET):
+                chip.sticky |= 1
             return
         command, address, data = payload
         if command == 0x02:
@@ -1174,6 +1196,7 @@ class Run:
                 else:
                     entry["a"] = 1 | dump[5] << 8
                     entry["b"] = dump[1] | dump[2] << 16
+                    entry["m"] = dump[6] + 1
                     entry["c"] = max(0, dump[3]) | dump[4] << 32
 
     def write_cases(self, folder):
@@ -1393,7 +1416,7 @@ def run_trigger(hints=None):
     run.at(first - 40)
     run.note("pm trigger")
     run.write("CONTROL", RUN | RECORDS_ON)
-    turns = 900
+    turns = 1300
     run.stimulus.block(0, 30, [0] * 8)
     steady_beam(run, first, turns + 2, S, 50, seed=3)
     run.stimulus.markers(first, turns + 1, S)
@@ -1479,6 +1502,50 @@ def run_trigger(hints=None):
     run.read("BUFFER_COUNT")
     run.read("STATUS", 0x3FFF)
     run.wait_reads()
+
+    # leave a longer history in the turn buffer before the early triggers
+    run.note("long history")
+    run.write("STATUS", 2)
+    run.write("TRIG_CONFIG", 1)
+    run.write("TRK_POST", 8)
+    t = next_turn(run, first, S)
+    run.at(first + t * S + 5)
+    run.write("COMMAND", ARM_TRK)
+    run.stimulus.event(first + (t + 149) * S + 21, 0x02)
+    run.at(first + (t + 160) * S + 5)
+    run.read("STATUS", 0x3DFF)
+    run.read("BUFFER_COUNT", 0x7FF)
+    run.wait_reads()
+
+    # trigger on the 100th sample set after the arm
+    run.note("early raw trigger")
+    run.write("RAW_POST", 8)
+    t = next_turn(run, first, S)
+    arm = first + t * S + 5
+    run.at(arm)
+    run.write("COMMAND", ARM_RAW)
+    run.stimulus.event(arm + 116, 0x02)
+    run.at(arm + 200)
+    run.read("STATUS", 0x3DFF)
+    run.write("COMMAND", DUMP_RAW)
+    run.expect_dump()
+    run.wait_dumps()
+
+    # trigger on the 100th record after the arm
+    run.note("early turn trigger")
+    run.write("TRK_POST", 4)
+    t = next_turn(run, first, S)
+    run.at(first + t * S + 5)
+    run.write("COMMAND", ARM_TRK)
+    run.stimulus.event(first + (t + 99) * S + 17, 0x02)
+    run.at(first + (t + 106) * S + 5)
+    run.read("STATUS", 0x3DFF)
+    run.read("BUFFER_COUNT", 0x7FF)
+    run.write("COMMAND", DUMP_TRK)
+    run.expect_dump()
+    run.wait_dumps()
+    run.read("BUFFER_COUNT", 0x7FF)
+    run.wait_reads()
     run.finish()
     return run
 
@@ -1494,6 +1561,42 @@ def run_config(hints=None):
     run.read(0x0012)
     run.read(0x0FFF)
     run.read(0x2000)
+
+    # send runs of up to 14 nibbles of 0xC in address, data and CRC
+    run.note("runs of 0xC")
+    run.write("TRK_POST", 0xCCCCCCCC)
+    run.write(0x1078, 0xCCCCCCCC)
+    run.write("NCO_INC", 0xCCCCCCCC)
+    run.read("TRK_POST")
+    run.read(0x1078)
+    run.read("NCO_INC")
+    for command, address in [(0x01, 0xCCCC), (0x21, 0xCCCC), (0xCC, 0xCCCC)]:
+        run.send(command, address, 0xCCCCCCCC)
+        run.read("STATUS", 0x0002)
+        run.write("STATUS", 2)
+    run.read("DN_ERRORS")
+    run.wait_reads()
+
+    # Hold core_clk so that accepted commands still wait in the FIFO when a
+    # cut packet and the resynchronization pattern arrive behind them.
+    run.note("resync on queue")
+    run.at(run.settle(50))
+    run.core_clock(CORE_STOP)
+    run.write("THRESHOLD", 0x0C0C)
+    run.write("TRK_POST", 0x01CC)
+    run.write("TUNE_RANGE", 0x5C0C)
+    run.write("NCO_INC", 0x12345678)
+    run.read("ID")
+    run.nibbles(packet_nibbles(0x01, REG["RAW_POST"], 0x0456)[:7] + [0xC] * 24)
+    run.write("BIST_MASK", 0x0155)
+    run.at(run.settle(4))
+    run.core_clock(CORE_RUN)
+    for name in ("THRESHOLD", "TRK_POST", "TUNE_RANGE", "NCO_INC", "BIST_MASK", "RAW_POST", "DN_ERRORS"):
+        run.read(name)
+    run.read("STATUS", 0x000F)
+    run.write("STATUS", 1)
+    run.read("STATUS")
+    run.wait_reads()
     run.note("range checks")
     for name, value in [("TURN_LENGTH", 31), ("TURN_LENGTH", 65), ("FIR_TAPS", 0), ("FIR_TAPS", 129)]:
         run.write(name, value)
@@ -1672,18 +1775,49 @@ def run_turns(hints=None):
 def run_resets(hints=None):
     rng = random.Random(16)
     run = Run("resets", 0x6789ABC, 4800, 3000, 1000, 0, hints)
-    S, N = 44, 30
+    S = 44
+    N = 3 * S // 4
     run.note("configure")
-    configure(run, S, N, [0], rng)
+    # The first record after a restart reaches back to CIC output 0, and a
+    # heavy last tap there shows any sample left over from before the gap.
+    table = fir_coefficients(S, N, rng)
+    table[N - 1] = 12000
+    run.write("TURN_LENGTH", S)
+    run.write("FIR_TAPS", N)
+    load_coefficients(run, 0, table)
+    run.true_range = 0x7E02
     run.wait_reads()
     first = run.settle() + 40
     run.at(first - 40)
-    run.write("CONTROL", RUN | RECORDS_ON)
-    turns = 60
+    base = RUN | RECORDS_ON | TUNE_ON
+    run.write("CONTROL", base)
+
+    # The tunes change at the late ADC reset, so a tune frame that kept its
+    # records from before the gap would report the old ones.
+    turns = 500
+    late = 232
+    old_tunes = (0.1836, 0.4219)
+    run.true_tunes = (0.2871, 0.3398)
     run.stimulus.block(0, 25, [0] * 8)
-    steady_beam(run, first, turns + 2, S, 40, level=3000, seed=9)
+    for turn in range(turns + 2):
+        tune_x, tune_y = old_tunes if turn < late else run.true_tunes
+        position_x = 0.08 + 0.12 * math.cos(2 * math.pi * tune_x * turn + 0.4)
+        position_y = -0.03 + 0.09 * math.cos(2 * math.pi * tune_y * turn + 1.1)
+        run.stimulus.block(first + turn * S, 30, beam_values(position_x, position_y, 3000, PHASES))
     end = run.stimulus.markers(first, turns + 1, S)
-    base = RUN | RECORDS_ON
+
+    # The release and the accesses after it wait in the command FIFO while
+    # core_clk is held, so that they follow one another as closely as the
+    # command decoder allows. The COEF read goes through the FIR.
+    def release(turn):
+        run.at(first + turn * S + 2)
+        run.core_clock(CORE_STOP)
+        run.write("CONTROL", base)
+        run.read(0x1000 + N // 2)
+        run.read("STATUS", 0x000F)
+        run.at(run.settle(4))
+        run.core_clock(CORE_RUN)
+        run.read("CONTROL")
 
     # the raw buffer keeps writing across the ADC-domain reset
     run.note("adc reset")
@@ -1691,11 +1825,8 @@ def run_resets(hints=None):
     run.write("COMMAND", ARM_RAW)
     run.at(first + 9 * S + 2)
     run.write("CONTROL", base | ADC_RESET)
-    run.at(first + 10 * S + 2)
-    run.write("CONTROL", base)
-    run.read("STATUS", 0x000F)
-    run.read("CONTROL")
-    run.at(first + 13 * S + 2)
+    release(10)
+    run.at(first + 14 * S + 2)
     run.write("COMMAND", DUMP_RAW)
     run.expect_dump()
 
@@ -1703,11 +1834,7 @@ def run_resets(hints=None):
     run.note("datapath reset")
     run.at(first + 25 * S + 2)
     run.write("CONTROL", base | DP_RESET)
-    run.read("STATUS", 0x000F)
-    run.at(first + 27 * S + 2)
-    run.write("CONTROL", base)
-    run.read("STATUS", 0x000F)
-    run.read("CONTROL")
+    release(26)
 
     run.note("resync")
     run.at(first + 40 * S + 2)
@@ -1717,6 +1844,18 @@ def run_resets(hints=None):
     run.read("DN_ERRORS")
     run.wait_reads()
     run.wait_dumps()
+
+    # take the first record and tune report after an ADC reset in mid-frame
+    run.note("adc reset late")
+    run.at(first + late * S + 2)
+    run.write("CONTROL", base | ADC_RESET)
+    run.at(first + (late + 1) * S + 2)
+    run.write("CONTROL", base)
+    restart = first + (late + 2) * S
+    run.after_record(restart + 3 * S)
+    run.wait_tunes(1, restart + (3 + 256) * S + TRANSFORM_SAMPLES)
+    run.read("TUNE_RESULT")
+    run.wait_reads()
 
     run.note("chip reset")
     run.at(max(end, run.settle()) + 40)
@@ -1752,7 +1891,8 @@ def run_bist(hints=None):
     configure(run, S, N, [0], rng, nco=0x41C37F11)
     run.write("TRIG_CONFIG", 2)
     run.write("TRK_POST", 3)
-    run.write("COMMAND", ARM_TRK)
+    run.write("RAW_POST", 16)
+    run.write("COMMAND", ARM_TRK | ARM_RAW)
     run.wait_reads()
     first = run.settle() + 40
     run.at(first - 40)
@@ -1762,6 +1902,8 @@ def run_bist(hints=None):
     run.stimulus.markers(first, 12, S)
     run.after_record(first + 3 * S)
     run.write("COMMAND", CMD_TRIGGER)
+
+    # refuse BIST start while running, then while a frozen history waits
     run.at(first + 9 * S + 20)
     run.write("COMMAND", BIST_START)
     run.read("STATUS", 0x0000FFFF)
@@ -1773,9 +1915,13 @@ def run_bist(hints=None):
     run.write("COMMAND", DUMP_TRK)
     run.expect_dump()
     run.wait_dumps()
-    run.note("clean")
-    run.write("STATUS", 0xF)
     run.write("COMMAND", BIST_START)
+    run.read("STATUS", 0x0000FFFF)
+
+    # give up the raw history with discard
+    run.note("clean, discard")
+    run.write("STATUS", 0xF)
+    run.write("COMMAND", BIST_START | DISCARD)
     run.write("COMMAND", ARM_TRK)
     run.wait_bist(0)
     run.read("STATUS", 0x006F)

@@ -146,6 +146,12 @@ module adc_source (
     if (stream_length == 0 || stream_length > 65000) begin
       fail($sformatf("cannot use the cases of run %s", test));
     end
+
+    // keep the launch delays inside the ADC's window
+    if (data_delay < 1.0 || data_delay > 4.8 || marker_delay < 1.0 || marker_delay > 10.0) begin
+      fail($sformatf("ADC launch delays %0.3f and %0.3f ns lie outside the window", data_delay, marker_delay));
+    end
+    $display("bench: ADC data valid %0.3f ns, marker %0.3f ns after the launch edge", data_delay, marker_delay);
     generate_sample(0);
     adca_d = next_ch[0];
     adcb_d = next_ch[2];

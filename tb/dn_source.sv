@@ -28,7 +28,7 @@ module dn_source (
     $readmemh($sformatf("%s/%s/setup.hex", cases, test), setup);
     data_delay = real'(setup[7]) / 1000.0;
     if (data_delay < 1.0 || data_delay > 9.0) begin
-      data_delay = 5.0;
+      fail($sformatf("dn_d launch delay %0.3f ns lies outside the window", data_delay));
     end
     dn_d = 4'h0;
   end

@@ -51,7 +51,8 @@ module up_monitor (
       end
       decode(word, edge_time);
       #1.0;
-      if (last_change > edge_time) begin
+      // A change in the rise's own time step may be seen only now.
+      if (last_change >= edge_time) begin
         fail($sformatf("up_d changed %0.3f ns after the up_clk rise", last_change - edge_time));
       end
     end

@@ -606,6 +606,15 @@ module vidin_bpm_tb;
     dump_cursor = found;
   endtask
 
+  // A pin trigger and the post count fix the newest sample set of a raw dump.
+  task automatic check_raw_newest();
+    int newest;
+    newest = int'(dump_expect[95:64]) - 1;
+    if (dump_expect[128] == 1'b1 && newest >= 0 && dump_cursor != newest) begin
+      fail($sformatf("raw dump ends at sample %0d, expected %0d", dump_cursor, newest));
+    end
+  endtask
+
   task automatic check_dump_data(input logic [7:0] tag, input logic [15:0] entry, input logic [63:0] data);
     logic [127:0] record;
     logic [63:0]  expected;
@@ -633,6 +642,7 @@ module vidin_bpm_tb;
     end
     if (dump_entry == dump_count) begin
       dump_active = 0;
+      check_raw_newest();
     end
   endtask
 
@@ -674,6 +684,10 @@ module vidin_bpm_tb;
     finished = 1;
     $display("bench: %0d turn records, %0d tune reports, %0d BIST packets, %0d dumps checked", records_seen,
              tune_next, bist_next, dumps_seen);
+    $display("bench: up_d window checked at %0d up_clk rises", u_up.words_seen);
+    if (u_up.words_seen == 0) begin
+      fail("the up_d window was never checked");
+    end
     if (records_seen > 0) begin
       $display("FIGURE latency_cycles %0.1f", latency_worst);
     end
