@@ -260,7 +260,7 @@ Commands that meet acquisition
      - refused
    * - ``COMMAND`` BIST start with discard
      - a buffer frozen and not dumped
-     - accepted, the history is lost
+     - accepted: each buffer whose macros are tested returns to idle with a count of 0
    * - ``COMMAND`` dump
      - a dump running, or BIST busy
      - refused
@@ -270,6 +270,9 @@ Commands that meet acquisition
    * - ``COMMAND`` arm
      - that buffer being dumped, or BIST busy
      - refused
+   * - read or write COEF
+     - ``CONTROL.dp_reset`` is 1
+     - refused, because the FIR that owns COEF is in reset; a read answers 0
    * - read COEF
      - running
      - accepted: the FIR's read has priority, the response waits at most 10 cycles

@@ -190,14 +190,16 @@ module regs #(
       ADDR_TUNE_RANGE:  write_ok = 1'b1;
       ADDR_COMMAND:     write_ok = !(arm_refused || dump_refused || bist_refused);
       ADDR_BIST_MASK:   write_ok = 1'b1;
-      default:          write_ok = is_coef && setup_open;
+      default:          write_ok = is_coef && setup_open && !dp_reset;
     endcase
   end
 
   // outcome of the command
   assign accept_write = exec && is_write && write_ok && !is_coef;
-  assign coef_go      = exec && is_coef && (is_read || (is_write && write_ok));
-  assign refuse       = exec && !is_read && !(is_write && write_ok);
+  // COEF sits behind the FIR, which is held in reset by dp_reset, so COEF
+  // accesses are refused then; a refused read answers 0.
+  assign coef_go      = exec && is_coef && !dp_reset && (is_read || (is_write && write_ok));
+  assign refuse       = exec && ((!is_read && !(is_write && write_ok)) || (is_read && is_coef && dp_reset));
   assign command_go   = accept_write && (address == ADDR_COMMAND);
   assign restart_go   = accept_write && (address == ADDR_CONTROL) && data[0] && (!run || (adc_reset && !data[2]));
   assign status_clear = (accept_write && address == ADDR_STATUS) ? data[3:0] : 4'd0;
