@@ -224,8 +224,16 @@ module capture_buffers (
         undumped_next = 1'b1;
       end
 
-      // A BIST run over this buffer's macros discards its history.
-      if (dump_finished[b] | tested[b]) begin
+      if (dump_finished[b]) begin
+        undumped_next = 1'b0;
+      end
+
+      // A BIST run over this buffer's macros overwrites them, so the buffer
+      // returns to idle with nothing to dump rather than dumping test patterns.
+      if (tested[b]) begin
+        state_next    = IDLE;
+        position_next = 10'd0;
+        count_next    = 11'd0;
         undumped_next = 1'b0;
       end
     end
