@@ -701,6 +701,10 @@ class Chip:
         if address == 0x000F:
             return self.trk.count | self.raw.count << 16
         if 0x1000 <= address <= 0x10FF:
+            # The FIR that owns COEF takes no access while dp_reset holds it.
+            if self.reg["CONTROL"] & DP_RESET:
+                self.refuse()
+                return 0
             value = self.coef[address - 0x1000]
             if value is None:
                 raise ModelError(f"read of unknown COEF word {address:#x}")
@@ -743,6 +747,8 @@ class Chip:
             return None
         if address in (0x0003, 0x0004, 0x0005) or 0x1000 <= address <= 0x10FF:
             if running or self.bist_busy:
+                return self.refuse()
+            if address >= 0x1000 and self.reg["CONTROL"] & DP_RESET:
                 return self.refuse()
             if address == 0x0003:
                 if not 32 <= data <= 64:
@@ -804,8 +810,6 @@ class Chip:
             if self.raw.state == ARMED:
                 self.raw.pending = (0, slack)
         if data & DUMP_TRK:
-            if self.trk.entries is None:
-                raise ModelError("dump of a turn buffer whose contents BIST destroyed")
             if self.trk.state in (ARMED, TRIGGERED):
                 self.trk.state = FROZEN
             if self.trk.state == FROZEN:
@@ -832,11 +836,15 @@ class Chip:
         self.bist_packets.append(bist_done_packet(self.bist_fail_count))
         self.bist_busy = True
         self.bist_done = False
-        self.coef = [None] * 256
-        self.trk.entries = None
-        self.trk.undumped = False
-        self.raw.written = []
-        self.raw.undumped = False
+
+        # clear what the March patterns overwrite
+        mask = self.reg["BIST_MASK"]
+        if mask & 0x001:
+            self.coef = [None] * 256
+        if mask & 0x078:
+            self.trk = TurnBuffer()
+        if mask & 0x180:
+            self.raw = RawBuffer()
 
     def bist_end(self):
         if not self.bist_busy:
@@ -1620,6 +1628,23 @@ def run_config(hints=None):
     run.read("STATUS")
     run.write("STATUS", 2)
     run.read("STATUS")
+
+    # refuse COEF reads and writes while dp_reset holds the FIR
+    run.note("coef in dp_reset")
+    run.write("CONTROL", DP_RESET)
+    run.read(0x1078)
+    run.read("STATUS", 0x001F)
+    run.write("STATUS", 2)
+    run.write(0x1078, 0x13572468)
+    run.read("STATUS", 0x001F)
+    run.write("STATUS", 2)
+    run.read("CONTROL")
+
+    # release it and reach COEF again
+    run.write("CONTROL", 0)
+    run.read("ID")
+    run.read(0x1078)
+    run.read("STATUS", 0x001F)
     run.note("tap limit")
     S = 32
     run.write("TURN_LENGTH", S)
@@ -1918,13 +1943,32 @@ def run_bist(hints=None):
     run.write("COMMAND", BIST_START)
     run.read("STATUS", 0x0000FFFF)
 
-    # give up the raw history with discard
+    # Test RAW0 alone with discard. The raw buffer returns to idle and dumps
+    # nothing, while the turn buffer stays frozen and dumps its records again.
+    run.note("discard raw only")
+    run.write("STATUS", 0xF)
+    run.write("BIST_MASK", 1 << 7)
+    run.write("COMMAND", BIST_START | DISCARD)
+    run.wait_bist(0)
+    run.read("STATUS", 0x3FFF)
+    run.read("BUFFER_COUNT")
+    run.write("COMMAND", DUMP_RAW)
+    run.expect_dump()
+    run.wait_dumps()
+    run.write("COMMAND", DUMP_TRK)
+    run.expect_dump()
+    run.wait_dumps()
+    run.read("STATUS", 0x3FFF)
+
+    # test every macro, so that the turn buffer goes idle too
     run.note("clean, discard")
+    run.write("BIST_MASK", 0x1FF)
     run.write("STATUS", 0xF)
     run.write("COMMAND", BIST_START | DISCARD)
     run.write("COMMAND", ARM_TRK)
     run.wait_bist(0)
-    run.read("STATUS", 0x006F)
+    run.read("STATUS", 0x3FFF)
+    run.read("BUFFER_COUNT")
     run.read("BIST_FAILS")
     run.note("faults")
     run.fault(0, 1, 0x35, 0x1FF, 7, 1)
