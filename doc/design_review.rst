@@ -29,7 +29,7 @@ Plan review
    * - DR-4
      - With a gated macro clock, the first edge that sees ``A_BIST_EN`` high is the first March write, which the macro datasheet forbids, so a good macro can log a false failure. On exit the first COEF reload write can be lost. A BIST start after acquisition overwrites an undumped post-mortem history.
      - ``mbist`` holds ``A_MEN`` and ``A_BIST_MEN`` low and forces the macro's clock gate open for one idle edge before and after each ``A_BIST_EN`` change. BIST start is refused while a buffer is frozen and undumped, or a dump or memory read runs, unless the discard bit is set.
-     - The project's SRAM model raises an error on any access within one cycle of an ``A_BIST_EN`` change, in every run. ``test=bist`` starts BIST with a frozen buffer and checks the refusal and that the history survives.
+     - The project's SRAM model raises an error on any access within one cycle of an ``A_BIST_EN`` change, in every run. ``test=bist`` starts BIST with a frozen buffer and checks the refusal and that the history survives, then starts it with discard over RAW0 alone and checks that only the raw buffer returns to idle.
    * - DR-5
      - The compare result reaches the log three edges after a read is issued, so when the log fills, two reads in flight are lost. With a stuck data bit every read of that bit fails, and 50 to 67% of failures go unlogged.
      - The March sequence stalls while the free log entries are no more than the reads in flight (two).
