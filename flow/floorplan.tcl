@@ -256,7 +256,11 @@ set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
 set pair_height [expr {2.0 * $big_height + $PIN_CHANNEL_UM}]
 set column_height [expr {3.0 * $pair_height + 2.0 * $PAIR_GAP_UM}]
-set fft_height [expr {2.0 * $small_height + $FFT_CHANNEL_UM}]
+# FFT0 stands back to back with TRK3 but a small gap above it: both macros
+# carry Metal4 supply pins to their edges, and VDD of one meets VSS of the other
+# where they abut.
+set fft_gap_um 4.2
+set fft_height [expr {$fft_gap_um + 2.0 * $small_height + $FFT_CHANNEL_UM}]
 set stack_height [expr {$COLUMN_LIFT_UM + $column_height + $fft_height}]
 if {$stack_height > $core_height} {
   fail [format "macro column and FFT pair need %.1f um of height, the core has %.1f um" $stack_height $core_height]
@@ -293,8 +297,9 @@ set fft_x0 [snap_down [expr {$keepout_x0 - $MACRO_HALO_UM - $small_width}] $site
 if {$fft_x0 < $core_x0} {
   fail "FFT pair does not fit west of the keep-out"
 }
-place_fixed $macro(u_fft0) $fft_x0 $column_top MX
-place_fixed $macro(u_fft1) $fft_x0 [expr {$column_top + $small_height + $FFT_CHANNEL_UM}] R0
+set fft0_y [expr {$column_top + $fft_gap_um}]
+place_fixed $macro(u_fft0) $fft_x0 $fft0_y MX
+place_fixed $macro(u_fft1) $fft_x0 [expr {$fft0_y + $small_height + $FFT_CHANNEL_UM}] R0
 
 # Place COEF in the middle of the logic, where the FIR gathers
 set logic_x1 [expr {$column_x0 - $MACRO_HALO_UM}]
@@ -369,7 +374,7 @@ foreach box $macro_boxes {
 }
 
 # Cut the rows under the macros and out of the keep-out
-cut_rows -halo_width_x 0 -halo_width_y 0
+cut_rows -halo_width_x 2 -halo_width_y 2
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$row getSite] ne $site || [$box yMax] <= [um $keepout_y0] || [$box xMax] <= [um $keepout_x0]} {

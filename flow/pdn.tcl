@@ -165,6 +165,28 @@ if {$top_via eq ""} {
 
 proc tile_vias {swire area} {
   lassign $area x0 y0 x1 y1
+
+  # The array replaces the grid's own vias of this net in the area, which
+  # would otherwise overlap it and break the cut spacing.
+  set margin [expr {round(2.0 * $::dbu)}]
+  foreach own [[$swire getNet] getSWires] {
+    foreach box [$own getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+        continue
+      }
+      set layers {}
+      foreach via_box [[$box getBlockVia] getBoxes] {
+        lappend layers [[$via_box getTechLayer] getName]
+      }
+      if {[lsearch -exact $layers TopVia2] < 0} {
+        continue
+      }
+      if {[$box xMin] < $x1 + $margin && $x0 - $margin < [$box xMax] && [$box yMin] < $y1 + $margin && $y0 - $margin < [$box yMax]} {
+        odb::dbSBox_destroy $box
+      }
+    }
+  }
+
   set size [expr {round($::strap_width_um * $::dbu)}]
   set step [expr {$size + round($::via_gap_um * $::dbu)}]
   set columns [expr {($x1 - $x0 + $step - $size) / $step}]
@@ -180,6 +202,53 @@ proc tile_vias {swire area} {
     }
   }
   return [expr {$columns * $rows}]
+}
+
+# Shorten each strap of the other net that runs into a pad strap's area on
+# the same layer, ending it a gap short of the pad strap, and remove the other
+# net's vias inside that area. The strap keeps its connection at its far end.
+set trim_gap_um 3.0
+proc trim_other_net {net_name layer_name area side} {
+  set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
+  set gap [expr {round($::trim_gap_um * $::dbu)}]
+  lassign $area ax0 ay0 ax1 ay1
+  set count 0
+  foreach swire [[$::block findNet $other] getSWires] {
+    foreach box [$swire getWires] {
+      lassign [box_list $box] bx0 by0 bx1 by1
+      if {!($bx0 < $ax1 + $gap && $ax0 - $gap < $bx1 && $by0 < $ay1 + $gap && $ay0 - $gap < $by1)} {
+        continue
+      }
+      if {[$box isVia]} {
+        set layers {}
+        foreach layer [[$box getBlockVia] getBoxes] {
+          lappend layers [[$layer getTechLayer] getName]
+        }
+        if {[lsearch -exact $layers $layer_name] >= 0} {
+          odb::dbSBox_destroy $box
+          incr count
+        }
+        continue
+      }
+      if {[[$box getTechLayer] getName] ne $layer_name} {
+        continue
+      }
+      set type [$box getWireShapeType]
+      switch $side {
+        west { set bx0 [expr {$ax1 + $gap}] }
+        east { set bx1 [expr {$ax0 - $gap}] }
+        south { set by0 [expr {$ay1 + $gap}] }
+        north { set by1 [expr {$ay0 - $gap}] }
+      }
+      set layer [$box getTechLayer]
+      odb::dbSBox_destroy $box
+      if {$bx1 > $bx0 && $by1 > $by0} {
+        odb::dbSBox_create $swire $layer $bx0 $by0 $bx1 $by1 $type
+      }
+      incr count
+    }
+  }
+  return $count
 }
 
 set inset [expr {round($pad_inset_um * $dbu)}]
@@ -243,6 +312,10 @@ foreach {master net_name pin landing_layer} {sg13g2_IOPadVdd VDD vdd TopMetal2 s
       set strap [list [expr {$px0 + $inset}] [expr {min([lindex $landing 1], [lindex $ring 1])}] \
         [expr {$px1 - $inset}] [expr {max([lindex $landing 3], [lindex $ring 3])}]]
     }
+    # Cut back the other net's straps and vias where this pad strap crosses
+    # them on its own layer, so that the two nets never share metal there.
+    set trimmed [trim_other_net $net_name $strap_layer $strap $side]
+
     odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $strap_layer] {*}$strap STRIPE
     set arrays 0
     if {$ring_layer ne $strap_layer} {
@@ -251,7 +324,7 @@ foreach {master net_name pin landing_layer} {sg13g2_IOPadVdd VDD vdd TopMetal2 s
     if {$landing_layer ne $strap_layer} {
       incr arrays [tile_vias $swire [overlap_box $strap $landing]]
     }
-    puts "[$inst getName]: $strap_layer strap to the $net_name ring, $arrays via arrays"
+    puts "[$inst getName]: $strap_layer strap to the $net_name ring, $arrays via arrays, $trimmed shapes of the other net cut back"
     incr pad_straps
   }
 }
