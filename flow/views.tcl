@@ -1,0 +1,66 @@
+# Hand-off views of the finished layout
+
+source [file join [file dirname [info script]] settings.tcl]
+
+# view to write and the folder for it, from the environment
+foreach name {VIEW VIEW_DIR} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts stderr "ERROR: environment variable $name is not set"
+    exit 1
+  }
+}
+set view $::env(VIEW)
+set view_dir $::env(VIEW_DIR)
+file mkdir $view_dir
+set finished [file join $results_dir 7_finish.odb]
+
+# one corner's Liberty: stdcells, pads and the two SRAMs
+proc corner_libs {corner} {
+  global platform_dir sram_dir
+  set io_names {slow slow_1p08V_3p0V_125C typ typ_1p2V_3p3V_25C fast fast_1p32V_3p6V_m40C}
+  set cell_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+  set sram_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+  return [list \
+    [file join $platform_dir lib sg13g2_stdcell_[dict get $cell_names $corner].lib] \
+    [file join $platform_dir lib sg13g2_io_[dict get $io_names $corner].lib] \
+    [file join $platform_dir lib RM_IHPSG13_1P_512x64_c2_bm_bist_[dict get $sram_names $corner].lib] \
+    [file join $sram_dir lib RM_IHPSG13_1P_256x32_c2_bm_bist_[dict get $sram_names $corner].lib]]
+}
+
+switch $view {
+  lef {
+    # abstract of the chip for the package and board views
+    read_db $finished
+    write_abstract_lef -bloat_occupied_layers [file join $view_dir vidin_bpm.lef]
+  }
+  netlist {
+    # netlist without the physical-only cells
+    read_db $finished
+    write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler* sg13g2_fill_*} [file join $view_dir vidin_bpm.v]
+  }
+  spef {
+    # parasitics extracted with the platform's rules
+    read_db $finished
+    extract_parasitics -ext_model_file [file join $platform_dir IHP_rcx_patterns.rules]
+    write_spef [file join $view_dir vidin_bpm.spef]
+  }
+  lib_slow -
+  lib_typ -
+  lib_fast {
+    # One corner a session, so that no view takes another corner's delays.
+    set corner [string range $view 4 end]
+    foreach lib [corner_libs $corner] {
+      read_liberty $lib
+    }
+    read_db $finished
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    read_spef [file join $view_dir vidin_bpm.spef]
+    write_timing_model -library_name vidin_bpm_$corner [file join $view_dir vidin_bpm_$corner.lib]
+  }
+  default {
+    puts stderr "ERROR: unknown view $view"
+    exit 1
+  }
+}
+puts "view $view written to $view_dir"
