@@ -170,3 +170,32 @@ check-tools:
 	@echo "$$($(PNR_TOOL) -version)"
 	@echo "$$($(EQ_TOOL) --version)"
 	@echo "$$($(SIM_TOOL) --version | head -1)"
+
+# GDS of the finished layout, with seal ring and fill, merged with the kit's cells
+PYTHON_EXE ?= /opt/eda/bin/python3
+FINAL_GDS := $(FLOW_DIR)/final.gds
+
+$(FINAL_GDS): $(FLOW_DIR)/7_finish.odb flow/gds.py
+	@echo "GDS of $(TOP), log in $(FLOW_DIR)/gds.log"
+	@$(PYTHON_EXE) flow/gds.py --def $(FLOW_DIR)/final.def --out $@ --threads $(THREADS) > $(FLOW_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/gds.log; rm -f $@; exit 1; }
+
+gds: $(FINAL_GDS)
+
+# hand-off views: LEF, netlist, SPEF, Liberty at each corner (one session a
+# corner), GDS and the constraints of every mode
+VIEW_DIR := $(BUILD)/views
+VIEWS := lef netlist spef lib_slow lib_typ lib_fast
+
+views: $(FLOW_DIR)/7_finish.odb $(FINAL_GDS)
+	@mkdir -p $(VIEW_DIR)
+	@for view in $(VIEWS); do \
+	  echo "view $$view, log in $(VIEW_DIR)/$$view.log"; \
+	  env $(PNR_ENV) VIEW=$$view VIEW_DIR=$(VIEW_DIR) $(PNR_TOOL) -threads $(THREADS) -no_splash -exit flow/views.tcl > $(VIEW_DIR)/$$view.log 2>&1 \
+	    || { tail -20 $(VIEW_DIR)/$$view.log; exit 1; }; \
+	done
+	@cp $(FINAL_GDS) $(VIEW_DIR)/$(TOP).gds
+	@cp $(SDC_FILES) $(VIEW_DIR)/
+	@ls $(VIEW_DIR)
+
+.PHONY: gds views
