@@ -1,7 +1,7 @@
 RTL freeze and the die
 ======================
 
-The RTL was frozen at commit ``ca9b208`` plus the core size change of this record. The chip's cell area was measured on the placed, scan-stitched database (``make place``, slow corner, 8 threads), and the core was sized for 53% utilization by the specification's definition.
+The RTL was frozen at commit ``3ea7894``, which also sets the core size of this record. The chip's cell area was measured on the placed, scan-stitched database (``make place``, slow corner, 8 threads), and the core was sized for 53% utilization by the specification's definition.
 
 ::
 

@@ -62,7 +62,7 @@ Each row is one run of the flow that decided something. Times are at 8 threads u
      - 1.08
      - :doc:`placement_first`
    * - RTL freeze, core 2,010 um
-     - this record
+     - ``3ea7894``
      - placement
      - 63,336 placed instances
      - -0.708
@@ -72,3 +72,25 @@ Each row is one run of the flow that decided something. Times are at 8 threads u
      - not routed
      - 1.04
      - :doc:`rtl_freeze`
+   * - first routing, 1,950 um core
+     - ``80c77a3``
+     - detailed route
+     - 63,336 placed instances
+     - 0.000
+     - 0.000
+     - -0.525 slow, -0.344 fast
+     - 0
+     - 1,123
+     - 1.08
+     - :doc:`route_first`
+   * - routing of the frozen die
+     - ``07be392``
+     - finish
+     - 2,010 um core
+     - 0.000
+     - 0.000
+     - -0.066 slow, -0.008 fast
+     - 0
+     - 0
+     - 1.06
+     - :doc:`route_first`
