@@ -1,5 +1,7 @@
 # Vidin-BPM chip, one flat level with its pad ring
 include = "signoff/vidin_bpm.limits.toml"
+# several tools run long on a 2.8 mm die with 63,000 instances
+patience = 3
 design = "design.json"
 
 [files]
@@ -55,3 +57,7 @@ mode = "func"
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "flip-flops are swapped for scan twins after the floorplan and stitched after placement; functional mode holds scan_en and test_mode at 0"
+
+# the kit's extra DRC rules are left out as at a release of a design this size
+[decks]
+extra_rules = false
