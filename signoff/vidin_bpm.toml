@@ -9,6 +9,16 @@ synth = "build/synth/vidin_bpm.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+# The pad ring's cells and its bond pads are views of the flow's platform, which
+# the kit's default list leaves out.
+[platform]
+lef = [
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
+]
+
 # the pad cells' timing views, one for each locked corner
 [[corner]]
 name = "slow_1p08V_125C"
