@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] settings.tcl]
 
 # Liberty of both corners. The SRAMs' views are the kit's, because the
 # platform's copy of the 512x64 view gives its read data's load limit in
-# farads, which no driver meets; the pads' are the kit's, as sign-off reads them.
+# farads, which no driver meets. The pads' views are the kit's, as sign-off
+# reads them.
 set io_lib_dir [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_io lib]
 set corner_libs(slow) [list \
   [file join $platform_dir lib sg13g2_stdcell_slow_1p08V_125C.lib] \
@@ -16,6 +17,8 @@ set corner_libs(fast) [list \
   [file join $io_lib_dir sg13g2_io_fast_1p32V_3p6V_m40C.lib] \
   [file join $sram_dir lib RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib] \
   [file join $sram_dir lib RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]]
+# scan shift constraints, beside the func ones
+set shift_sdc_file [file join [file dirname $sdc_file] shift.sdc]
 
 # Tree limits: the Liberty fanout limit of 8 holds on clock nets too
 set CTS_CLUSTER_SIZE 8
@@ -23,7 +26,7 @@ set CTS_MAX_SKEW 0.15
 # Hold margin, for the SRAMs' hold checks
 set HOLD_MARGIN 0.1
 
-# Read both corners, then the placed design and its constraints
+# Read both corners and the placed design
 define_corners slow fast
 foreach corner {slow fast} {
   foreach lib $corner_libs($corner) {
@@ -31,22 +34,42 @@ foreach corner {slow fast} {
   }
 }
 read_db [stage_db 4_place]
-read_sdc $sdc_file
-source [file join $platform_dir setRC.tcl]
 set block [ord::get_db_block]
+
+# Time the func mode at both corners, and the shift mode too, whose scan
+# inputs have their own hold checks against core_clk
+proc read_constraints {} {
+  set_mode func
+  read_sdc $::sdc_file
+  read_sdc -mode shift $::shift_sdc_file
+  # Leave the scan data pins out of func setup repair. The func mode holds
+  # scan_en at 0, and the setup checks that stay on these pins cross from
+  # the adca_d pads into other clocks. Their hold checks stay.
+  set_false_path -setup -to [get_pins -hierarchical */SCD]
+  # Repair the shift mode for hold alone. Its output setup is set by the
+  # tester's 5 pF on the pads, which no repair moves, and sign-off judges it.
+  set_mode shift
+  set_false_path -setup -to [all_outputs]
+  set_mode func
+}
+read_constraints
+foreach corner {slow fast} {
+  define_scene shift_$corner -mode shift -liberty $corner_libs($corner)
+}
+source [file join $platform_dir setRC.tcl]
 
 # Keep pads, clock gates and the special flip-flop out of repairs
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
-# Print and file the worst and total negative slack of each corner, in ns
+# Print and file the worst and total negative slack of each scene, in ns
 proc report_slacks {file} {
   set channel [open $file w]
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
+  foreach name {slow fast shift_slow shift_fast} {
+    set scene [sta::find_scene $name]
     foreach {check kind} {setup max hold min} {
-      set wns [expr {min(0.0, [sta::worst_slack_scene $scene $kind]) * 1e9}]
+      set worst [expr {[sta::worst_slack_scene $scene $kind] * 1e9}]
       set tns [expr {[sta::total_negative_slack_scene_cmd $scene $kind] * 1e9}]
-      set line [format "%-5s %-6s wns %8.3f  tns %10.3f" $corner $check $wns $tns]
+      set line [format "%-10s %-6s worst %8.3f  tns %10.3f" $name $check $worst $tns]
       puts $line
       puts $channel $line
     }
@@ -61,13 +84,7 @@ global_connect
 
 # Time the built trees from the same constraints
 set ::clock_tree_built 1
-read_sdc $sdc_file
-
-# Leave the scan data pins out of setup repair. The func mode holds scan_en
-# at 0, and the setup checks that stay on these pins cross from the adca_d
-# pads into other clocks. Their hold checks stay, so that shifting holds.
-set_false_path -setup -to [get_pins -hierarchical */SCD]
-
+read_constraints
 estimate_parasitics -placement
 report_slacks [file join $results_dir 5_cts_tree.rpt]
 report_clock_skew -digits 3
@@ -80,7 +97,7 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-# Report each corner and the skew
+# Report each scene and the skew
 estimate_parasitics -placement
 report_slacks [file join $results_dir 5_cts_slack.rpt]
 report_clock_skew -digits 3 > [file join $results_dir 5_cts_skew.rpt]

@@ -14,19 +14,22 @@ set corner_libs(fast) [list \
   [file join $io_lib_dir sg13g2_io_fast_1p32V_3p6V_m40C.lib] \
   [file join $sram_dir lib RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib] \
   [file join $sram_dir lib RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]]
-set rcx_rules [file join $platform_dir IHP_rcx_patterns.rules]
+# scan shift constraints, beside the func ones
+set shift_sdc_file [file join [file dirname $sdc_file] shift.sdc]
 
 # Global routing capacity taken off each layer. Metal2 keeps the most room,
 # since crowding it slows detailed routing. The usual 0.65 on Metal2 and 0.5
-# on Metal3 left the mouths of the SRAM pin channels over capacity.
-set layer_adjustments {Metal1 0.3 Metal2 0.45 Metal3 0.25 Metal4 0.1 Metal5 0.1}
-# Hold margin, as in the clock tree stage
-set HOLD_MARGIN 0.1
+# on Metal3 left the mouths of the SRAM pin channels hundreds of tracks over
+# capacity, and these lower shares still leave detailed routing short.
+set layer_adjustments {Metal1 0.2 Metal2 0.35 Metal3 0.15 Metal4 0.05 Metal5 0.05}
+# Hold margin of the repair on extracted wires
+set ROUTED_HOLD_MARGIN 0.05
+set rcx_rules [file join $platform_dir IHP_rcx_patterns.rules]
 # Plain fillers only: the kit's decap cells break rule M1.b
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_diode sg13g2_antennanp
 
-# Read both corners, then the clock tree stage's design and constraints
+# Read both corners and the clock tree stage's design
 define_corners slow fast
 foreach corner {slow fast} {
   foreach lib $corner_libs($corner) {
@@ -34,33 +37,88 @@ foreach corner {slow fast} {
   }
 }
 read_db [stage_db 5_cts]
-set ::clock_tree_built 1
-read_sdc $sdc_file
-source [file join $platform_dir setRC.tcl]
 set block [ord::get_db_block]
 
-# Leave the scan data pins out of setup repair, as in the clock tree stage
+# Time the func and shift modes at both corners, and leave the same paths
+# out of repair, as the clock tree stage does
+set ::clock_tree_built 1
+set_mode func
+read_sdc $sdc_file
+read_sdc -mode shift $shift_sdc_file
 set_false_path -setup -to [get_pins -hierarchical */SCD]
+set_mode shift
+set_false_path -setup -to [all_outputs]
+set_mode func
+foreach corner {slow fast} {
+  define_scene shift_$corner -mode shift -liberty $corner_libs($corner)
+}
+source [file join $platform_dir setRC.tcl]
 
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
-# Print and file the worst and total negative slack of each corner, in ns
+# Print and file the worst and total negative slack of each scene, in ns,
+# and return the worst of all
 proc report_slacks {file} {
   set channel [open $file w]
-  set worst 0.0
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
+  set least 0.0
+  foreach name {slow fast shift_slow shift_fast} {
+    set scene [sta::find_scene $name]
     foreach {check kind} {setup max hold min} {
-      set wns [expr {min(0.0, [sta::worst_slack_scene $scene $kind]) * 1e9}]
+      set worst [expr {[sta::worst_slack_scene $scene $kind] * 1e9}]
       set tns [expr {[sta::total_negative_slack_scene_cmd $scene $kind] * 1e9}]
-      set worst [expr {min($worst, $wns)}]
-      set line [format "%-5s %-6s wns %8.3f  tns %10.3f" $corner $check $wns $tns]
+      set least [expr {min($least, $worst)}]
+      set line [format "%-10s %-6s worst %8.3f  tns %10.3f" $name $check $worst $tns]
       puts $line
       puts $channel $line
     }
   }
   close $channel
+  return $least
+}
+
+# Extract the routed wires into a SPEF file and read it back. The nets of
+# the pads' pins are left out: with the pads' Liberty loaded, extraction
+# prices each pad's own pin metal as 1.5 pF of wire, which the pin's
+# capacitance already holds and sign-off's extraction leaves out.
+proc read_extraction {file} {
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $file.all
+  set channel [open $file.all r]
+  set text [read $channel]
+  close $channel
+  set channel [open $file w]
+  set starts [lmap pair [regexp -all -inline -indices -line {^\*D_NET } $text] {lindex $pair 0}]
+  puts -nonewline $channel [string range $text 0 [expr {[lindex $starts 0] - 1}]]
+  set dropped 0
+  foreach start $starts end [concat [lrange $starts 1 end] [string length $text]] {
+    set net [string range $text $start [expr {$end - 1}]]
+    if {[string first "*D sg13g2_IOPad" $net] >= 0} {
+      incr dropped
+    } else {
+      puts -nonewline $channel $net
+    }
+  }
+  close $channel
+  file delete $file.all
+  read_spef $file
+  puts "extracted parasitics of [expr {[llength $starts] - $dropped}] nets, $dropped nets of pad pins left out"
+}
+
+# Worst setup and hold slack of all scenes, in ns
+proc worst_slack {kind} {
+  set worst 1e3
+  foreach name {slow fast shift_slow shift_fast} {
+    set worst [expr {min($worst, [sta::worst_slack_scene [sta::find_scene $name] $kind] * 1e9)}]
+  }
   return $worst
+}
+
+proc worst_setup {} {
+  return [worst_slack max]
+}
+
+proc worst_hold {} {
+  return [worst_slack min]
 }
 
 # Route globally on Metal1 to Metal5
@@ -70,19 +128,27 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -congestion_report_file [file join $results_dir 6_route_congestion.rpt] -verbose
 
-# Repair timing on the global routes only where a corner misses
+# Repair setup on the global routes only where a scene misses it. Hold is
+# repaired after detailed routing, on extracted wires.
 estimate_parasitics -global_routing
-set worst [report_slacks [file join $results_dir 6_route_global.rpt]]
-if {$worst < 0.0} {
+report_slacks [file join $results_dir 6_route_global.rpt]
+if {[worst_setup] < 0.0} {
   global_route -start_incremental
   repair_design
   repair_timing -setup
-  repair_timing -hold -hold_margin $HOLD_MARGIN
   detailed_placement
   global_connect
   global_route -end_incremental
   estimate_parasitics -global_routing
   report_slacks [file join $results_dir 6_route_global_repaired.rpt]
+}
+
+# Count the markers in a report of the router's checker
+proc marker_count {file} {
+  set channel [open $file r]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
 }
 
 # Repair antennas on the global routes
@@ -91,10 +157,45 @@ global_connect
 check_placement
 
 # Route in detail
-detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER -spread_off_track \
-  -output_drc [file join $results_dir 6_route_drc.rpt] -verbose 1
-set antenna_count [check_antennas -report_file [file join $results_dir 6_route_antenna.rpt]]
+set route_args [list -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER -verbose 1]
+detailed_route {*}$route_args -output_drc [file join $results_dir 6_route_drc.rpt]
+
+# Repair the antennas that the router left, with diodes, and route again.
+# The router mends antennas itself only on a route that closes.
+set antenna_count [check_antennas]
 puts "antenna violations after detailed routing: $antenna_count"
+for {set round 1} {$round <= 3 && $antenna_count > 0} {incr round} {
+  repair_antennas $antenna_diode
+  global_connect
+  detailed_route {*}$route_args -output_drc [file join $results_dir 6_route_drc.rpt]
+  set antenna_count [check_antennas]
+  puts "antenna violations after repair $round: $antenna_count"
+}
+check_antennas -report_file [file join $results_dir 6_route_antenna.rpt]
+
+# Repair hold on the extracted wires, where the global routes' estimates
+# were too kind: they put the clock of the mbist registers 0.3 ns late and
+# so hid hold misses at the SRAMs' BIST data pins
+set spef_file [file join $results_dir 6_route.spef]
+read_extraction $spef_file
+report_slacks [file join $results_dir 6_route_extracted.rpt]
+if {[worst_hold] < $ROUTED_HOLD_MARGIN} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $ROUTED_HOLD_MARGIN
+  detailed_placement
+  global_connect
+  global_route -end_incremental
+  detailed_route {*}$route_args -output_drc [file join $results_dir 6_route_drc.rpt]
+  set antenna_count [check_antennas]
+  for {set round 1} {$round <= 3 && $antenna_count > 0} {incr round} {
+    repair_antennas $antenna_diode
+    global_connect
+    detailed_route {*}$route_args -output_drc [file join $results_dir 6_route_drc.rpt]
+    set antenna_count [check_antennas]
+  }
+  puts "antenna violations after the hold repair: $antenna_count"
+  check_antennas -report_file [file join $results_dir 6_route_antenna.rpt]
+}
 
 # Fill the rows and connect the fillers' supply pins. The rows run up to
 # the macros, so drop the fillers within half a rail of one: their rails
@@ -127,21 +228,15 @@ global_connect
 check_placement
 
 # Check the routed design with the fillers in place
-set drc_count [detailed_route -check_only -output_drc [file join $results_dir 6_route_drc_final.rpt]]
-puts "router violations with fillers: $drc_count"
+set drc_file [file join $results_dir 6_route_drc_final.rpt]
+detailed_route -check_only -output_drc $drc_file
+puts "router violations with fillers: [marker_count $drc_file]"
 
 save_stage 6_route
 
-# Report timing on extracted parasitics, read back from SPEF. Extraction
-# handed straight to the timer prices the bond pads' plates on the ports'
-# nets (1.6 pF on each), which sign-off's extraction leaves out. Faults
-# only warn here, because the router's check above counts them.
-set spef_file [file join $results_dir 6_route.spef]
-extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
-write_spef $spef_file
-read_spef $spef_file
+# Report timing on the extracted wires
+read_extraction $spef_file
 report_slacks [file join $results_dir 6_route_slack.rpt]
 report_clock_skew -digits 3 > [file join $results_dir 6_route_skew.rpt]
 report_checks -path_delay max -group_path_count 5 -format end > [file join $results_dir 6_route_setup_ends.rpt]
 report_checks -path_delay min -group_path_count 5 -format end > [file join $results_dir 6_route_hold_ends.rpt]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $results_dir 6_route_limits.rpt]
