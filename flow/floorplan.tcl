@@ -239,6 +239,27 @@ connect_by_abutment
 place_bondpad -bond $IO_BONDPAD_NAME -offset $IO_BONDPAD_OFFSET [lmap inst $all_pads {$inst getName}]
 remove_io_rows
 
+# Keep each signal port's terminal on its bond pad's Metal5, so that no
+# signal shape lies above Metal5; the bond pad's own stack joins it to the top.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set moved_terminals 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "Metal5"} {
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbBox_destroy $box
+        odb::dbBox_create $bpin $metal5 {*}$rect
+        incr moved_terminals
+      }
+    }
+  }
+}
+puts "signal port terminals moved to Metal5: $moved_terminals"
+
 # Find the macros by master and name
 foreach key {u_raw0 u_raw1 u_trk0 u_trk1 u_trk2 u_trk3} {
   set macro($key) [find_macro $sram_big $key]

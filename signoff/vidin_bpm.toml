@@ -71,3 +71,31 @@ reason = "flip-flops are swapped for scan twins after the floorplan and stitched
 # the kit's extra DRC rules are left out as at a release of a design this size
 [decks]
 extra_rules = false
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_adc_fifo.wr_gray", "u_core.u_adc_fifo.rd_gray", "u_core.u_adc_fifo.drop_toggle", "u_core.u_dn_link.u_cmd_fifo.wr_gray", "u_core.u_dn_link.u_cmd_fifo.rd_gray", "u_core.u_dn_link.u_cmd_fifo.drop_toggle", "u_core.u_dn_link.u_deframer.bad_toggle"]
+reason = "Gray-coded FIFO pointers, and toggles that count dropped words and bad packets, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.u_regs.adc_reset", "u_core.u_regs.dp_reset"]
+reason = "the chip reset pin and the two reset-request register bits, asserted asynchronously and released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_adc_fifo.storage"]
+reason = "capture FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_dn_link.u_cmd_fifo.storage"]
+to = ["u_core.u_regs.address", "u_core.u_regs.data", "u_core.u_regs.opcode"]
+reason = "command FIFO words, taken by the register block only once the synchronized write pointer shows them written"
+
+# The outside pins of the upstream output pads see the board's 5 pF load,
+# which lies beyond the pad's Liberty limits but within its delay tables.
+[[timing.macro_pin]]
+name = ["u_pad_up_d*/pad", "u_pad_up_clk/pad"]
+reason = "a board load of 5 pF on each upstream pin, within the output pad's delay tables (up to 30 pF) but above its Liberty capacitance and slew limits"
