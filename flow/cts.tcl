@@ -26,6 +26,25 @@ set CTS_MAX_SKEW 0.15
 # Hold margin, for the SRAMs' hold checks
 set HOLD_MARGIN 0.1
 
+# Source the platform's wire values, then scale their capacitance by 1.12
+# for the slow corner's scenes and by 0.88 for the fast ones, as sign-off
+# takes the kit's one set of extraction rules to its max and min corners
+set rc_scales {slow 1.12 fast 0.88 shift_slow 1.12 shift_fast 0.88}
+proc source_rc {} {
+  set script [file join $::platform_dir setRC.tcl]
+  source $script
+  set channel [open $script r]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  foreach {scene scale} $::rc_scales {
+    foreach line $lines {
+      if {[regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)-capacitance\s+(\S+)(.*)$} $line -> command before value after]} {
+        eval "$command $before -capacitance [expr {$value * $scale}] $after -corner $scene"
+      }
+    }
+  }
+}
+
 # Read both corners and the placed design
 define_corners slow fast
 foreach corner {slow fast} {
@@ -56,7 +75,7 @@ read_constraints
 foreach corner {slow fast} {
   define_scene shift_$corner -mode shift -liberty $corner_libs($corner)
 }
-source [file join $platform_dir setRC.tcl]
+source_rc
 
 # Keep pads, clock gates and the special flip-flop out of repairs
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -88,6 +107,112 @@ read_constraints
 estimate_parasitics -placement
 report_slacks [file join $results_dir 5_cts_tree.rpt]
 report_clock_skew -digits 3
+
+# Find the driver, or the first input, of a net or an instance
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Latency of a rising edge at a pin, from the clock's port edge that causes
+# it. Arrivals are the worst of all scenes, and the shift mode's slower
+# clocks set both terms, so the difference holds in every mode.
+proc latency {pin clock edge} {
+  set port [get_ports $clock]
+  return [expr {[get_property $pin arrival_max_rise] - [get_property $port arrival_max_$edge]}]
+}
+
+proc driver_latency {iterm clock} {
+  return [latency [get_pins [$iterm getName]] $clock rise]
+}
+
+# Mean clock latency of a clock's registers on one edge
+proc mean_latency {clock edge} {
+  set total 0.0
+  set count 0
+  foreach cell [all_registers -${edge}_clock [get_clocks $clock] -cells] {
+    set pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$pin ne ""} {
+      set total [expr {$total + [latency $pin $clock $edge]}]
+      incr count
+    }
+  }
+  return [expr {$count ? $total / $count : 0.0}]
+}
+
+# Move each falling-edge branch of a clock up its tree. Synthesis clocks
+# these registers through an inverter of its own, and the tree builder hangs
+# that inverter on a leaf, so that they came about 0.5 ns after the others:
+# the ADC capture registers against their pins, and the up_clk divider
+# against the up_d word. The inverter goes to the tree net of the same
+# polarity whose time best makes up the difference.
+proc raise_falling_branches {clock} {
+  set excess [expr {[mean_latency $clock fall] - [mean_latency $clock rise]}]
+  if {$excess < 0.1} {
+    return
+  }
+  set inverters {}
+  foreach cell [all_registers -fall_clock [get_clocks $clock] -cells] {
+    set pin [[$::block findInst [get_full_name $cell]] findITerm CLK]
+    if {$pin eq "NULL"} {
+      continue
+    }
+    set driver [[driver_of [$pin getNet]] getInst]
+    while {[string match clkbuf_* [$driver getName]]} {
+      set driver [[driver_of [[input_of $driver] getNet]] getInst]
+    }
+    dict set inverters [$driver getName] $driver
+  }
+  dict for {name inverter} $inverters {
+    set input [input_of $inverter]
+    set start [latency [get_pins [$input getName]] $clock rise]
+    set best ""
+    set best_error $excess
+    set net [$input getNet]
+    while {[set driver [driver_of $net]] ne "" && [string match clkbuf_* [[$driver getInst] getName]]} {
+      set net [[input_of [$driver getInst]] getNet]
+      set driver [driver_of $net]
+      set time [driver_latency $driver $clock]
+      set loads [expr {[llength [$net getITerms]] - 1}]
+      # an inverted net's rising edge comes from the falling one, half a period later
+      if {$time < 4.0 && $loads < $::CTS_CLUSTER_SIZE} {
+        set error [expr {abs($start - $time - $excess)}]
+        if {$error < $best_error} {
+          set best $net
+          set best_error $error
+        }
+      }
+    }
+    if {$best ne ""} {
+      $input disconnect
+      $input connect $best
+      puts [format "%s: %s moved to %s, %.3f ns of %.3f ns made up" $clock $name [$best getName] \
+        [expr {$excess - $best_error}] $excess]
+    }
+  }
+}
+
+foreach clock {adc_clk core_clk} {
+  raise_falling_branches $clock
+}
+estimate_parasitics -placement
+foreach clock {core_clk adc_clk dn_clk} {
+  puts [format "%s mean latency: rising edge %.3f ns, falling edge %.3f ns" $clock \
+    [mean_latency $clock rise] [mean_latency $clock fall]]
+}
 
 # Repair setup, then hold with the margin, at both corners
 repair_design

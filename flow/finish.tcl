@@ -87,8 +87,20 @@ close $summary
 save_stage 7_finish
 write_def [file join $results_dir final.def]
 
-# Time the design on the extracted parasitics
-read_spef $spef_file
+# Time the design on the extracted parasitics, with the capacitance of the
+# slow corner's scenes 12% over the rules and that of the fast ones 12% under,
+# as sign-off takes the kit's one set of rules to its max and min corners
+foreach {scene scale} {slow 1.12 fast 0.88 shift_slow 1.12 shift_fast 0.88} {
+  set channel [open $spef_file r]
+  set text [read $channel]
+  close $channel
+  regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text
+  set channel [open $spef_file.scaled w]
+  puts -nonewline $channel $text
+  close $channel
+  read_spef -corner $scene $spef_file.scaled
+}
+file delete $spef_file.scaled
 report_slacks [file join $results_dir 7_finish_slack.rpt]
 report_clock_skew -digits 3 > [file join $results_dir 7_finish_skew.rpt]
 report_clock_skew -hold -digits 3 >> [file join $results_dir 7_finish_skew.rpt]

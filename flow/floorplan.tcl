@@ -395,7 +395,7 @@ foreach box $macro_boxes {
 }
 
 # Cut the rows under the macros and out of the keep-out
-cut_rows -halo_width_x 2 -halo_width_y 2
+cut_rows -halo_width_x 6 -halo_width_y 6
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$row getSite] ne $site || [$box yMax] <= [um $keepout_y0] || [$box xMax] <= [um $keepout_x0]} {

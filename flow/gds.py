@@ -151,13 +151,14 @@ def fill_cell(layout, name, layer, pattern):
 # Fill one kind of box into a region, in a scratch cell, and return what is
 # left of the region clear of the new boxes by their own spacing. Boxes keep
 # half their spacing from the tile's edges, and so from the next tile's boxes.
+# The pattern starts at the origin, so that every box lies on the 5 nm grid.
 def fill_into(layout, scratch, region, tile, cell, pattern, layer):
     width, height = (um(layout, value) for value in pattern["size"])
     step_x, step_y = (um(layout, value) for value in pattern["step"])
     gap_x, gap_y = step_x - width, step_y - height
     inner = region & db.Region(tile.enlarged(-((gap_x + 1) // 2), -((gap_y + 1) // 2)))
     scratch.fill_region(inner, cell.cell_index(), db.Box(0, 0, width, height),
-                        db.Vector(step_x, 0), db.Vector(0, step_y), None, None, db.Vector(0, 0), None)
+                        db.Vector(step_x, 0), db.Vector(0, step_y), db.Point(0, 0), None, db.Vector(0, 0), None)
     placed = db.Region(scratch.begin_shapes_rec(layout.layer(layer, FILLER)))
     return region - placed.sized(max(gap_x, gap_y))
 

@@ -17,17 +17,37 @@ set corner_libs(fast) [list \
 # scan shift constraints, beside the func ones
 set shift_sdc_file [file join [file dirname $sdc_file] shift.sdc]
 
-# Global routing capacity taken off each layer. Metal2 keeps the most room,
-# since crowding it slows detailed routing. The usual 0.65 on Metal2 and 0.5
-# on Metal3 left the mouths of the SRAM pin channels hundreds of tracks over
-# capacity, and these lower shares still leave detailed routing short.
-set layer_adjustments {Metal1 0.2 Metal2 0.35 Metal3 0.15 Metal4 0.05 Metal5 0.05}
+# Global routing capacity taken off each layer: none. The usual 0.65 on
+# Metal2, 0.5 on Metal3 and 0.15 above left the mouths of the SRAM pin
+# channels and the gaps between the pairs hundreds of tracks over, where the
+# logic placed in the channels meets the west side. The reserve only speeds
+# up detailed routing, which takes under 20 s here.
+set layer_adjustments {Metal1 0 Metal2 0 Metal3 0 Metal4 0 Metal5 0}
 # Hold margin of the repair on extracted wires
 set ROUTED_HOLD_MARGIN 0.05
 set rcx_rules [file join $platform_dir IHP_rcx_patterns.rules]
 # Plain fillers only: the kit's decap cells break rule M1.b
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_diode sg13g2_antennanp
+
+# Source the platform's wire values, then scale their capacitance by 1.12
+# for the slow corner's scenes and by 0.88 for the fast ones, as sign-off
+# takes the kit's one set of extraction rules to its max and min corners
+set rc_scales {slow 1.12 fast 0.88 shift_slow 1.12 shift_fast 0.88}
+proc source_rc {} {
+  set script [file join $::platform_dir setRC.tcl]
+  source $script
+  set channel [open $script r]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  foreach {scene scale} $::rc_scales {
+    foreach line $lines {
+      if {[regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)-capacitance\s+(\S+)(.*)$} $line -> command before value after]} {
+        eval "$command $before -capacitance [expr {$value * $scale}] $after -corner $scene"
+      }
+    }
+  }
+}
 
 # Read both corners and the clock tree stage's design
 define_corners slow fast
@@ -52,28 +72,25 @@ set_mode func
 foreach corner {slow fast} {
   define_scene shift_$corner -mode shift -liberty $corner_libs($corner)
 }
-source [file join $platform_dir setRC.tcl]
+source_rc
 
+# Keep pads, clock gates and the special flip-flop out of repairs
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
-# Print and file the worst and total negative slack of each scene, in ns,
-# and return the worst of all
+# Print and file the worst and total negative slack of each scene, in ns
 proc report_slacks {file} {
   set channel [open $file w]
-  set least 0.0
   foreach name {slow fast shift_slow shift_fast} {
     set scene [sta::find_scene $name]
     foreach {check kind} {setup max hold min} {
       set worst [expr {[sta::worst_slack_scene $scene $kind] * 1e9}]
       set tns [expr {[sta::total_negative_slack_scene_cmd $scene $kind] * 1e9}]
-      set least [expr {min($least, $worst)}]
       set line [format "%-10s %-6s worst %8.3f  tns %10.3f" $name $check $worst $tns]
       puts $line
       puts $channel $line
     }
   }
   close $channel
-  return $least
 }
 
 # Extract the routed wires into a SPEF file and read it back. The nets of
@@ -100,7 +117,17 @@ proc read_extraction {file} {
   }
   close $channel
   file delete $file.all
-  read_spef $file
+  foreach {scene scale} $::rc_scales {
+    set channel [open $file r]
+    set text [read $channel]
+    close $channel
+    regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text
+    set channel [open $file.scaled w]
+    puts -nonewline $channel $text
+    close $channel
+    read_spef -corner $scene $file.scaled
+  }
+  file delete $file.scaled
   puts "extracted parasitics of [expr {[llength $starts] - $dropped}] nets, $dropped nets of pad pins left out"
 }
 
@@ -126,6 +153,7 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+file delete [file join $results_dir 6_route_congestion.rpt]
 global_route -congestion_report_file [file join $results_dir 6_route_congestion.rpt] -verbose
 
 # Repair setup on the global routes only where a scene misses it. Hold is
@@ -173,14 +201,15 @@ for {set round 1} {$round <= 3 && $antenna_count > 0} {incr round} {
 }
 check_antennas -report_file [file join $results_dir 6_route_antenna.rpt]
 
-# Repair hold on the extracted wires, where the global routes' estimates
-# were too kind: they put the clock of the mbist registers 0.3 ns late and
-# so hid hold misses at the SRAMs' BIST data pins
+# Repair setup and hold on the extracted wires. The global routes'
+# estimates put the clock of the mbist registers 0.3 ns late, which hid hold
+# misses at the SRAMs' BIST data pins.
 set spef_file [file join $results_dir 6_route.spef]
 read_extraction $spef_file
 report_slacks [file join $results_dir 6_route_extracted.rpt]
-if {[worst_hold] < $ROUTED_HOLD_MARGIN} {
+if {[worst_setup] < 0.0 || [worst_hold] < $ROUTED_HOLD_MARGIN} {
   global_route -start_incremental
+  repair_timing -setup
   repair_timing -hold -hold_margin $ROUTED_HOLD_MARGIN
   detailed_placement
   global_connect

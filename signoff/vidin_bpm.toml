@@ -4,10 +4,14 @@ include = "signoff/vidin_bpm.limits.toml"
 patience = 3
 design = "design.json"
 
+# the build folder of the layout to judge, "-D build=FOLDER" for another
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/vidin_bpm.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$build/synth/vidin_bpm.v"
+def = "$build/flow/final.def"
+gds = "$build/flow/final.gds"
 
 # The pad ring's cells and its bond pads are views of the flow's platform, which
 # the kit's default list leaves out.
