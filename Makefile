@@ -48,9 +48,16 @@ ci: ci-signoff
 	$(MAKE) check-floorplan check-floorplan-selftest
 	$(MAKE) scan-shift
 
-# the whole sign-off from a clean checkout
+# the whole sign-off from a clean checkout: layout to GDS, the command, and
+# the project's own checks on the same layout; the own checks run whatever the
+# command's verdict, and the target fails if either failed
 signoff:
-	$(SIGNOFF) run $(CONFIG)
+	$(MAKE) gds
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/vidin_bpm || status=1; \
+	$(MAKE) check-floorplan scan-shift xcheck bist-netlist check-em check-ir own-selftest \
+	  PLACED_DEF=$(BUILD)/flow/4_place.def OWN_DEF=$(BUILD)/flow/final.def || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*
