@@ -124,7 +124,7 @@ The script finds a signal pad through the net of its port and a supply pad by it
 Macros
 ~~~~~~
 
-The six 512 x 64 SRAMs form a column at the east side in three back-to-back pairs. All pins of these macros lie on one edge, so the lower macro of each pair is mirrored (FS) and both face a shared pin channel. FFT0 is mirrored too and sits back to back on the top of the column, and FFT1 faces it across its channel. Both FFT macros stand against the keep-out's halo.
+The six 512 x 64 SRAMs form a column at the east side in three back-to-back pairs. All pins of these macros lie on one edge, so the lower macro of each pair is mirrored (FS) and both face a shared pin channel. FFT0 is mirrored too and sits back to back on the top of the column, 4.2 um above it, because both macros carry Metal4 supply pins to that edge and would join VDD to VSS if they abutted. FFT1 faces FFT0 across its channel. Both FFT macros stand against the keep-out's halo. The positions below are those of the frozen die.
 
 .. list-table::
    :header-rows: 1
@@ -133,31 +133,31 @@ The six 512 x 64 SRAMs form a column at the east side in three back-to-back pair
      - lower left (um)
      - orientation
    * - RAW0
-     - 1,445.28, 422.10
+     - 1,505.28, 422.10
      - FS
    * - RAW1
-     - 1,445.28, 683.44
+     - 1,505.28, 683.44
      - N
    * - TRK0
-     - 1,445.28, 894.78
+     - 1,505.28, 894.78
      - FS
    * - TRK1
-     - 1,445.28, 1,156.12
+     - 1,505.28, 1,156.12
      - N
    * - TRK2
-     - 1,445.28, 1,367.46
+     - 1,505.28, 1,367.46
      - FS
    * - TRK3
-     - 1,445.28, 1,628.80
+     - 1,505.28, 1,628.80
      - N
    * - FFT0
-     - 1,572.96, 1,820.14
+     - 1,632.96, 1,824.34
      - FS
    * - FFT1
-     - 1,572.96, 1,988.92
+     - 1,632.96, 1,993.12
      - N
    * - COEF
-     - 684.00, 1,295.70
+     - 714.24, 1,325.94
      - N
 
 .. list-table::
@@ -199,7 +199,7 @@ Blockages, rows and tracks
      - between facing macros
      - soft placement, so that global placement leaves them free and repair buffers may still go there
 
-The rows are cut under the macros and end at the keep-out, so no Metal1 rail runs there. Tracks on Metal1 to Metal5 have a pitch of 0.48 um in x and 0.42 um in y from the die origin, on the cells' grid. Signals route on Metal1 to Metal5, and TopMetal1 and TopMetal2 carry only the supply.
+The rows are cut under the macros, end 6 um from every macro edge and stop at the keep-out, so no Metal1 rail runs there and no cell's well comes within the kit's well spacing of a macro's. Tracks on Metal1 to Metal5 have a pitch of 0.48 um in x and 0.42 um in y from the die origin, on the cells' grid. Signals route on Metal1 to Metal5, and TopMetal1 and TopMetal2 carry only the supply.
 
 Power grid
 ----------
