@@ -63,8 +63,8 @@ The die was fixed at RTL freeze from 53% core utilization, as the specification 
      - value
      - margin at 2,010 um
    * - smallest core that holds the SRAM column and the FFT pair (design review DR-7)
-     - 1,725.6 um
-     - 284 um
+     - 1,729.8 um
+     - 280 um
    * - smallest core that keeps the north signal pads west of the macros (DR-6)
      - 1,895 um
      - 115 um
@@ -178,7 +178,7 @@ The six 512 x 64 SRAMs form a column at the east side in three back-to-back pair
    * - halo on every macro side that faces logic
      - 40 um
 
-The column and the FFT pair need 1,725.6 um of core height, and the column and the band need 884.5 um of core width. The floorplan stage stops with an error when the core it is given is smaller, when the column would reach the keep-out, or when a side's pads do not fit its row.
+The column, the 4.2 um gap and the FFT pair need 1,729.8 um of core height, and the column and the band need 884.5 um of core width. The floorplan stage stops with an error when the core it is given is smaller, when the column would reach the keep-out, or when a side's pads do not fit its row.
 
 Blockages, rows and tracks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
