@@ -94,3 +94,14 @@ Each row is one run of the flow that decided something. Times are at 8 threads u
      - 0
      - 1.06
      - :doc:`route_first`
+   * - second whole sign-off
+     - ``95d02e3``
+     - sign-off
+     - 55,357 synthesized
+     - met
+     - met
+     - met
+     - 0
+     - 10 (deck)
+     - 1.04
+     - :doc:`signoff_second`
