@@ -48,4 +48,4 @@ Diagnosis:
 * The three M1.e markers stand at y = 1,156.02 um, 0.1 um below TRK1's lower edge, which faces the TRK0-TRK1 pin channel. Rows end 6 um from the edge, so a routed Metal1 shape at a pin is the likely cause; it is not yet found.
 * M2Fil.h and M3Fil.h are density windows over the logic, where the router leaves little Metal2 and Metal3 and the tiled fill does not make up the 25%.
 
-The DRC took 43 minutes of the run's time. LVS had passed on the first whole run's layout (22 of 22 items); on this layout it had not finished when this record was written.
+The DRC took 43 minutes of the run's time, and LVS passed. The whole run took 52 minutes and ended ``SIGNOFF FAIL`` with 27 checks passed and drc and exceptions failed. Its figures are in ``runs/signoff.csv``: setup slack 0.246 ns, hold slack 0.09 ns, 72.9 mW.
