@@ -61,10 +61,6 @@ proc read_constraints {} {
   set_mode func
   read_sdc $::sdc_file
   read_sdc -mode shift $::shift_sdc_file
-  # Leave the scan data pins out of func setup repair. The func mode holds
-  # scan_en at 0, and the setup checks that stay on these pins cross from
-  # the adca_d pads into other clocks. Their hold checks stay.
-  set_false_path -setup -to [get_pins -hierarchical */SCD]
   # Repair the shift mode for hold alone. Its output setup is set by the
   # tester's 5 pF on the pads, which no repair moves, and sign-off judges it.
   set_mode shift

@@ -50,7 +50,7 @@ DEVICE_KEEPOUT = 1.1
 # still below the aim. Tiles of the pad ring and the margin take large boxes
 # only, so that no 800 um window passes the upper limit of 75%.
 LARGE_BOX = {"size": (3.0, 3.0), "step": (4.2, 4.2)}
-SMALL_BOX = {"size": (1.2, 1.2), "step": (1.8, 1.8)}
+SMALL_BOX = {"size": (1.0, 1.0), "step": (1.5, 1.5)}
 METAL_FILL = [LARGE_BOX, SMALL_BOX]
 METAL_AIM = 0.45
 METAL_KEEPOUT = 0.43
@@ -148,19 +148,38 @@ def fill_cell(layout, name, layer, pattern):
     return cell
 
 
-# Fill one kind of box into a region, in a scratch cell, and return what is
-# left of the region clear of the new boxes by their own spacing. Boxes keep
+# Fill one kind of box into a region and return the arrays of boxes and
+# what is left of the region clear of them by their own spacing. Boxes keep
 # half their spacing from the tile's edges, and so from the next tile's boxes.
-# The pattern starts at the origin, so that every box lies on the 5 nm grid.
-def fill_into(layout, scratch, region, tile, cell, pattern, layer):
+# Each piece of the region takes the pattern's offset that fits the most
+# boxes, counted in steps of the 5 nm grid, in a layout of that unit.
+GRID = 0.005
+GRID_LAYOUT = db.Layout()
+
+
+def fill_into(layout, region, tile, pattern):
+    grid = um(layout, GRID)
     width, height = (um(layout, value) for value in pattern["size"])
     step_x, step_y = (um(layout, value) for value in pattern["step"])
     gap_x, gap_y = step_x - width, step_y - height
     inner = region & db.Region(tile.enlarged(-((gap_x + 1) // 2), -((gap_y + 1) // 2)))
-    scratch.fill_region(inner, cell.cell_index(), db.Box(0, 0, width, height),
-                        db.Vector(step_x, 0), db.Vector(0, step_y), db.Point(0, 0), None, db.Vector(0, 0), None)
-    placed = db.Region(scratch.begin_shapes_rec(layout.layer(layer, FILLER)))
-    return region - placed.sized(max(gap_x, gap_y))
+    inner = inner.sized(-grid).transformed(db.ICplxTrans(1.0 / grid, 0, False, 0, 0))
+    box_cell = GRID_LAYOUT.create_cell("BOX")
+    box_layer = GRID_LAYOUT.layer(1, 0)
+    box = db.Box(0, 0, width // grid, height // grid)
+    box_cell.shapes(box_layer).insert(box)
+    scratch = GRID_LAYOUT.create_cell("SCRATCH")
+    scratch.fill_region(inner, box_cell.cell_index(), box, db.Vector(step_x // grid, 0),
+                        db.Vector(0, step_y // grid), None, None, db.Vector(0, 0), None)
+    arrays = []
+    for instance in scratch.each_inst():
+        array = instance.cell_inst
+        arrays.append((array.trans.disp.x * grid, array.trans.disp.y * grid, array.a.x * grid, array.a.y * grid,
+                       array.b.x * grid, array.b.y * grid, array.na, array.nb))
+    placed = db.Region(scratch.begin_shapes_rec(box_layer)).transformed(db.ICplxTrans(float(grid), 0, False, 0, 0))
+    GRID_LAYOUT.delete_cell(scratch.cell_index())
+    GRID_LAYOUT.delete_cell(box_cell.cell_index())
+    return arrays, placed, region - placed.sized(max(gap_x, gap_y))
 
 
 # The fill kinds: name, layer of the keep-outs' metal, patterns
@@ -176,7 +195,7 @@ STATE = {}
 
 # Work out the fill of one tile, as arrays of fill cells relative to the top
 def fill_tile(tile):
-    layout, top, seal_inside, cells = STATE["layout"], STATE["top"], STATE["seal_inside"], STATE["cells"]
+    layout, top, seal_inside = STATE["layout"], STATE["top"], STATE["seal_inside"]
     halo = tile.enlarged(um(layout, HALO), um(layout, HALO))
 
     def shapes_near(layer, datatypes=(DRAWING,)):
@@ -221,16 +240,10 @@ def fill_tile(tile):
         for number, pattern in enumerate(patterns):
             if region.is_empty() or (covered is not None and covered >= METAL_AIM * area.area()):
                 break
-            scratch = layout.create_cell("SCRATCH")
-            cell = cells[(name, number)]
-            region = fill_into(layout, scratch, region, tile, cell, pattern, layer or ACTIV)
+            arrays, placed, region = fill_into(layout, region, tile, pattern)
             if covered is not None:
-                covered += db.Region(scratch.begin_shapes_rec(layout.layer(layer, FILLER))).area()
-            for instance in scratch.each_inst():
-                array = instance.cell_inst
-                result.append((name, number, array.trans.disp.x, array.trans.disp.y,
-                               array.a.x, array.a.y, array.b.x, array.b.y, array.na, array.nb))
-            layout.delete_cell(scratch.cell_index())
+                covered += placed.area()
+            result += [(name, number) + array for array in arrays]
     return result
 
 

@@ -59,13 +59,12 @@ foreach corner {slow fast} {
 read_db [stage_db 5_cts]
 set block [ord::get_db_block]
 
-# Time the func and shift modes at both corners, and leave the same paths
-# out of repair, as the clock tree stage does
+# Time the func and shift modes at both corners, and leave the shift mode's
+# output setup out of repair, as the clock tree stage does
 set ::clock_tree_built 1
 set_mode func
 read_sdc $sdc_file
 read_sdc -mode shift $shift_sdc_file
-set_false_path -setup -to [get_pins -hierarchical */SCD]
 set_mode shift
 set_false_path -setup -to [all_outputs]
 set_mode func
@@ -94,9 +93,10 @@ proc report_slacks {file} {
 }
 
 # Extract the routed wires into a SPEF file and read it back. The nets of
-# the pads' pins are left out: with the pads' Liberty loaded, extraction
-# prices each pad's own pin metal as 1.5 pF of wire, which the pin's
-# capacitance already holds and sign-off's extraction leaves out.
+# the pads' outer pins are left out: with the pads' Liberty loaded,
+# extraction prices each pad's own pin metal as 1.5 pF of wire, which the
+# pin's capacitance already holds, and the ports' 70 um terminals as 0.39 pF.
+# Sign-off's extraction prices neither.
 proc read_extraction {file} {
   extract_parasitics -ext_model_file $::rcx_rules
   write_spef $file.all
@@ -109,7 +109,7 @@ proc read_extraction {file} {
   set dropped 0
   foreach start $starts end [concat [lrange $starts 1 end] [string length $text]] {
     set net [string range $text $start [expr {$end - 1}]]
-    if {[string first "*D sg13g2_IOPad" $net] >= 0} {
+    if {[regexp {:pad [IOB] \*D sg13g2_IOPad} $net]} {
       incr dropped
     } else {
       puts -nonewline $channel $net
@@ -128,7 +128,7 @@ proc read_extraction {file} {
     read_spef -corner $scene $file.scaled
   }
   file delete $file.scaled
-  puts "extracted parasitics of [expr {[llength $starts] - $dropped}] nets, $dropped nets of pad pins left out"
+  puts "extracted parasitics of [expr {[llength $starts] - $dropped}] nets, $dropped nets of the pads' outer pins left out"
 }
 
 # Worst setup and hold slack of all scenes, in ns
@@ -146,6 +146,20 @@ proc worst_setup {} {
 
 proc worst_hold {} {
   return [worst_slack min]
+}
+
+# Keep Metal1 wires 0.28 um from the SRAMs' edges. The SRAMs draw wide
+# Metal1 along their edges, which needs 0.22 um of space (rule M1.e) where
+# their obstruction asks the router for 0.18 um only.
+set edge_gap_um 0.1
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    create_obstruction -layer Metal1 -region [list \
+      [expr {[$box xMin] / double($dbu) - $edge_gap_um}] [expr {[$box yMin] / double($dbu) - $edge_gap_um}] \
+      [expr {[$box xMax] / double($dbu) + $edge_gap_um}] [expr {[$box yMax] / double($dbu) + $edge_gap_um}]]
+  }
 }
 
 # Route globally on Metal1 to Metal5
@@ -203,7 +217,8 @@ check_antennas -report_file [file join $results_dir 6_route_antenna.rpt]
 
 # Repair setup and hold on the extracted wires. The global routes'
 # estimates put the clock of the mbist registers 0.3 ns late, which hid hold
-# misses at the SRAMs' BIST data pins.
+# misses at the SRAMs' BIST data pins. This extraction keeps the router's
+# patches, and the router's check below runs after it.
 set spef_file [file join $results_dir 6_route.spef]
 read_extraction $spef_file
 report_slacks [file join $results_dir 6_route_extracted.rpt]
@@ -226,9 +241,9 @@ if {[worst_setup] < 0.0 || [worst_hold] < $ROUTED_HOLD_MARGIN} {
   check_antennas -report_file [file join $results_dir 6_route_antenna.rpt]
 }
 
-# Fill the rows and connect the fillers' supply pins. The rows run up to
-# the macros, so drop the fillers within half a rail of one: their rails
-# would touch the macro's Metal1 obstruction.
+# Fill the rows and connect the fillers' supply pins. Drop any filler
+# within half a rail of a macro, whose rail would touch the macro's Metal1
+# obstruction where a row ends at its edge.
 filler_placement $filler_cells
 set macro_boxes {}
 foreach inst [$block getInsts] {
