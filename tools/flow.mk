@@ -44,6 +44,8 @@ endif
 
 SDC_FUNC := constraints/func.sdc
 SDC_FUNC_FILES := $(SDC_FUNC) constraints/shared.sdc
+# the tree, routing and finish stages also time the shift mode
+SDC_LAYOUT_FILES := $(SDC_FUNC_FILES) constraints/shift.sdc
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 comma := ,
@@ -82,8 +84,8 @@ synth: $(NETLIST)
 PNR_ENV := NETLIST=$(NETLIST) SDC_FILE=$(SDC_FUNC) RESULTS_DIR=$(FLOW_DIR) NUM_CORES=$(THREADS) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) $(if $(CORE_SIDE_UM),CORE_SIDE_UM=$(CORE_SIDE_UM))
 
 define stage_rule
-$(FLOW_DIR)/$(2).md5: flow/$(1).tcl flow/settings.tcl $(3) $(SDC_FUNC_FILES) FORCE
-	$$(call write_stamp,$$@,flow/$(1).tcl flow/settings.tcl $(3) $(SDC_FUNC_FILES),$(PNR_ENV) $(PNR_TOOL) -exit flow/$(1).tcl $$(shell $(PNR_TOOL) -version))
+$(FLOW_DIR)/$(2).md5: flow/$(1).tcl flow/settings.tcl $(3) $(SDC_LAYOUT_FILES) FORCE
+	$$(call write_stamp,$$@,flow/$(1).tcl flow/settings.tcl $(3) $(SDC_LAYOUT_FILES),$(PNR_ENV) $(PNR_TOOL) -exit flow/$(1).tcl $$(shell $(PNR_TOOL) -version))
 
 $(FLOW_DIR)/$(2).odb: $(FLOW_DIR)/$(2).md5
 	@echo "stage $(1), log in $(FLOW_DIR)/$(2).log"
@@ -177,7 +179,7 @@ FINAL_GDS := $(FLOW_DIR)/final.gds
 
 $(FINAL_GDS): $(FLOW_DIR)/7_finish.odb flow/gds.py
 	@echo "GDS of $(TOP), log in $(FLOW_DIR)/gds.log"
-	@$(PYTHON_EXE) flow/gds.py --def $(FLOW_DIR)/final.def --out $@ --threads $(THREADS) > $(FLOW_DIR)/gds.log 2>&1 \
+	@env FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) $(PYTHON_EXE) flow/gds.py --def $(FLOW_DIR)/final.def --out $@ --threads $(THREADS) > $(FLOW_DIR)/gds.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/gds.log; rm -f $@; exit 1; }
 
 gds: $(FINAL_GDS)
