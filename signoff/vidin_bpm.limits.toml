@@ -118,3 +118,8 @@ max = 110.5
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 120
+
+# die fixed at RTL freeze from 53% core utilization: 2,770 um square; it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 7672900
