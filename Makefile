@@ -3,6 +3,8 @@
 PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 CONFIG := signoff/vidin_bpm.toml
+# cores and options of the whole sign-off; make signoff SIGNOFF_FLAGS='-j 8' runs without recording
+SIGNOFF_FLAGS ?= -j 10 --record
 BUILD := build
 
 .PHONY: all cases bench pad-order ci ci-signoff signoff signoff-early check-floorplan check-floorplan-selftest clean
@@ -54,7 +56,7 @@ ci: ci-signoff
 signoff:
 	$(MAKE) gds
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/vidin_bpm || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -D build=$(BUILD) --out $(BUILD)/signoff/vidin_bpm || status=1; \
 	$(MAKE) check-floorplan scan-shift xcheck bist-netlist check-em check-ir own-selftest \
 	  PLACED_DEF=$(BUILD)/flow/4_place.def OWN_DEF=$(BUILD)/flow/final.def || status=1; \
 	exit $$status
