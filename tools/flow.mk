@@ -105,7 +105,7 @@ $(eval $(call stage_rule,floorplan,1_floorplan,$(NETLIST)))
 $(eval $(call stage_rule,scan_swap,2_scan_swap,$(FLOW_DIR)/1_floorplan.odb))
 $(eval $(call stage_rule,pdn,3_pdn,$(FLOW_DIR)/2_scan_swap.odb))
 $(eval $(call stage_rule,place,4_place,$(FLOW_DIR)/3_pdn.odb))
-$(eval $(call stage_rule,cts,5_cts,$(FLOW_DIR)/4_place.odb))
+$(eval $(call stage_rule,cts,5_cts,$(FLOW_DIR)/4_place.odb flow/spares.tcl))
 $(eval $(call stage_rule,route,6_route,$(FLOW_DIR)/5_cts.odb))
 $(eval $(call stage_rule,finish,7_finish,$(FLOW_DIR)/6_route.odb))
 
