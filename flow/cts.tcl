@@ -92,6 +92,9 @@ proc report_slacks {file} {
   close $channel
 }
 
+# Place the spare cells, whose flip-flops join the core_clk tree
+source [file join [file dirname [info script]] spares.tcl]
+
 # Build the trees of core_clk, adc_clk and dn_clk
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $CTS_CLUSTER_SIZE -max_skew $CTS_MAX_SKEW

@@ -1,0 +1,1 @@
+# Spare cells for metal-only changes
