@@ -197,7 +197,7 @@ views: $(FLOW_DIR)/7_finish.odb $(FINAL_GDS)
 	    || { tail -20 $(VIEW_DIR)/$$view.log; exit 1; }; \
 	done
 	@cp $(FINAL_GDS) $(VIEW_DIR)/$(TOP).gds
-	@cp $(SDC_FILES) $(VIEW_DIR)/
+	@cp constraints/*.sdc $(VIEW_DIR)/
 	@ls $(VIEW_DIR)
 
 .PHONY: gds views
