@@ -17,13 +17,14 @@ set finished [file join $results_dir 7_finish.odb]
 # one corner's Liberty: stdcells, pads and the two SRAMs
 proc corner_libs {corner} {
   global platform_dir sram_dir
+  set io_dir [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_io lib]
   set io_names {slow slow_1p08V_3p0V_125C typ typ_1p2V_3p3V_25C fast fast_1p32V_3p6V_m40C}
   set cell_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
   set sram_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
   return [list \
     [file join $platform_dir lib sg13g2_stdcell_[dict get $cell_names $corner].lib] \
-    [file join $platform_dir lib sg13g2_io_[dict get $io_names $corner].lib] \
-    [file join $platform_dir lib RM_IHPSG13_1P_512x64_c2_bm_bist_[dict get $sram_names $corner].lib] \
+    [file join $io_dir sg13g2_io_[dict get $io_names $corner].lib] \
+    [file join $sram_dir lib RM_IHPSG13_1P_512x64_c2_bm_bist_[dict get $sram_names $corner].lib] \
     [file join $sram_dir lib RM_IHPSG13_1P_256x32_c2_bm_bist_[dict get $sram_names $corner].lib]]
 }
 
@@ -39,10 +40,18 @@ switch $view {
     write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler* sg13g2_fill_*} [file join $view_dir vidin_bpm.v]
   }
   spef {
-    # parasitics extracted with the platform's rules
-    read_db $finished
-    extract_parasitics -ext_model_file [file join $platform_dir IHP_rcx_patterns.rules]
-    write_spef [file join $view_dir vidin_bpm.spef]
+    # The finish stage's extraction, with each corner's capacitance scale as
+    # the timing stages take it from the platform's one set of rules
+    set channel [open [file join $results_dir 7_finish.spef] r]
+    set text [read $channel]
+    close $channel
+    foreach {corner scale} {slow 1.12 typ 1.00 fast 0.88} {
+      set scaled $text
+      regsub {\*C_UNIT 1 PF} $scaled "*C_UNIT $scale PF" scaled
+      set channel [open [file join $view_dir vidin_bpm_$corner.spef] w]
+      puts -nonewline $channel $scaled
+      close $channel
+    }
   }
   lib_slow -
   lib_typ -
@@ -55,7 +64,7 @@ switch $view {
     read_db $finished
     set ::clock_tree_built 1
     read_sdc $sdc_file
-    read_spef [file join $view_dir vidin_bpm.spef]
+    read_spef [file join $view_dir vidin_bpm_$corner.spef]
     write_timing_model -library_name vidin_bpm_$corner [file join $view_dir vidin_bpm_$corner.lib]
   }
   default {
