@@ -213,10 +213,261 @@ foreach clock {core_clk adc_clk dn_clk} {
     [mean_latency $clock rise] [mean_latency $clock fall]]
 }
 
+# Reorder each chain against the built tree. In the column walk of the
+# placement stage a link often runs into a flip-flop on another leaf or
+# clock gate whose clock comes 0.1 to 0.2 ns later, and hold repair then
+# pads that link. Within each run of one edge the next flip-flop is picked
+# from the next few of the walk: the nearest one whose clock comes at most
+# a little later than that of the last one picked. Falls in latency cost a
+# little too, so that the chain keeps room to fall. The early arrivals are
+# those of the fast corner, where hold binds. The head and the tail of
+# every chain stay, and a flip-flop that takes its D from the one before it
+# (such as a synchronizer's second stage) stays behind it.
+set chain_file [file join $results_dir 5_cts_scan_chains.txt]
+# flip-flops of the walk to pick from, and how long one may wait
+set reorder_pool 6
+set reorder_wait 12
+# latency rise that a link may take free, in ns, the cost in um of each ns
+# beyond it, and that of each ns of fall
+set latency_allowance 0.03
+set latency_cost 10000.0
+set fall_cost 300.0
+
+# Trace a chain back from its scan-out mux through buffers, head first
+proc is_repeater {inst} {
+  return [regexp {^sg13g2_(buf|dlygate|dlyb)} [[$inst getMaster] getName]]
+}
+
+proc trace_chain {mux} {
+  set traced {}
+  set net [[$mux findITerm A1] getNet]
+  while {[set driver [driver_of $net]] ne ""} {
+    set inst [$driver getInst]
+    if {[$inst findITerm SCD] ne "NULL" && [[$driver getMTerm] getName] eq "Q"} {
+      lappend traced $inst
+      set net [[$inst findITerm SCD] getNet]
+    } elseif {[is_repeater $inst]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return [lreverse $traced]
+}
+
+# Flip-flop that drives a scan data pin, through buffers
+proc scan_source {inst} {
+  set net [[$inst findITerm SCD] getNet]
+  while {[set driver [driver_of $net]] ne "" && [is_repeater [$driver getInst]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [expr {$driver eq "" ? "" : [$driver getInst]}]
+}
+
+foreach inst [$block getInsts] {
+  if {[regexp {u_scan_port[./]g_bit\\?\[([0-9]+)\\?\][./]u_mux$} [$inst getName] -> bit]} {
+    set scan_mux($bit) $inst
+  }
+}
+for {set chain 0} {$chain < 8} {incr chain} {
+  if {![info exists scan_mux($chain)]} {
+    fail "no scan-out mux of chain $chain"
+  }
+  set chain_cells($chain) [trace_chain $scan_mux($chain)]
+  if {[llength $chain_cells($chain)] == 0} {
+    fail "chain $chain has no flip-flops"
+  }
+}
+
+array set falling {}
+foreach cell [all_registers -fall_clock [all_clocks] -cells -edge_triggered] {
+  set falling([$block findInst [get_full_name $cell]]) 1
+}
+
+proc clock_arrival {inst} {
+  return [get_property [get_pins [$inst getName]/CLK] arrival_min_rise]
+}
+
+proc distance {from to} {
+  lassign [$from getLocation] x0 y0
+  lassign [$to getLocation] x1 y1
+  return [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($::dbu)}]
+}
+
+# Pick the units of one run in a new order
+proc reorder_run {units last} {
+  set order {}
+  set pool {}
+  set next 0
+  set picks 0
+  while {$next < [llength $units] || [llength $pool] > 0} {
+    while {[llength $pool] < $::reorder_pool && $next < [llength $units]} {
+      lappend pool [list [lindex $units $next] $picks]
+      incr next
+    }
+    set choice 0
+    if {$picks - [lindex $pool 0 1] < $::reorder_wait} {
+      set best ""
+      set last_time $::arrival($last)
+      for {set index 0} {$index < [llength $pool]} {incr index} {
+        set first [lindex $pool $index 0 0]
+        set rise [expr {($::arrival($first) - $last_time) * 1e9}]
+        set cost [expr {[distance $last $first] + $::latency_cost * max(0.0, $rise - $::latency_allowance) \
+          + $::fall_cost * max(0.0, -$rise)}]
+        if {$best eq "" || $cost < $best} {
+          set best $cost
+          set choice $index
+        }
+      }
+    }
+    set unit [lindex $pool $choice 0]
+    lappend order $unit
+    set last [lindex $unit end]
+    set pool [lreplace $pool $choice $choice]
+    incr picks
+  }
+  return $order
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set old_scan_nets {}
+set rises_before 0
+set rises_after 0
+set rise_limit [expr {0.06e-9}]
+for {set chain 0} {$chain < 8} {incr chain} {
+  set cells $chain_cells($chain)
+  foreach inst $cells {
+    set arrival($inst) [clock_arrival $inst]
+  }
+
+  # Join each flip-flop that takes its D from the one before it to that one
+  set units {}
+  set unit [list [lindex $cells 0]]
+  foreach inst [lrange $cells 1 end] {
+    if {[[$inst findITerm D] getNet] eq [[[lindex $unit end] findITerm Q] getNet]} {
+      lappend unit $inst
+    } else {
+      lappend units $unit
+      set unit [list $inst]
+    }
+  }
+  lappend units $unit
+
+  # Reorder the runs of one edge between the fixed head and tail
+  set order [list [lindex $units 0]]
+  set run {}
+  foreach unit [lrange $units 1 end-1] {
+    if {[llength $run] > 0 && [info exists falling([lindex $run 0 0])] != [info exists falling([lindex $unit 0])]} {
+      lappend order {*}[reorder_run $run [lindex $order end end]]
+      set run {}
+    }
+    lappend run $unit
+  }
+  if {[llength $units] > 1} {
+    lappend order {*}[reorder_run $run [lindex $order end end]] [lindex $units end]
+  }
+  set new_cells [concat {*}$order]
+  if {[lsort $new_cells] ne [lsort $cells]} {
+    fail "chain $chain lost flip-flops in the reordering"
+  }
+
+  # Count the links whose capture clock comes over 60 ps later
+  foreach before [lrange $cells 0 end-1] after [lrange $cells 1 end] {
+    incr rises_before [expr {$arrival($after) - $arrival($before) > $rise_limit}]
+  }
+  foreach before [lrange $new_cells 0 end-1] after [lrange $new_cells 1 end] {
+    incr rises_after [expr {$arrival($after) - $arrival($before) > $rise_limit}]
+  }
+
+  # Stitch the new order
+  foreach before [lrange $new_cells 0 end-1] after [lrange $new_cells 1 end] {
+    if {[scan_source $after] ne $before} {
+      set scd [$after findITerm SCD]
+      lappend old_scan_nets [$scd getNet]
+      $scd disconnect
+      $scd connect [[$before findITerm Q] getNet]
+    }
+  }
+  set chain_cells($chain) $new_cells
+}
+puts "chain links whose capture clock comes over 60 ps later at the fast corner: $rises_before before reordering, $rises_after after"
+
+# Drop the buffers that drove only the old links
+set dropped 0
+foreach net [lsort -unique $old_scan_nets] {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set iterm [lindex [$net getITerms] 0]
+    set driver [$iterm getInst]
+    if {![$iterm isOutputSignal] || ![is_repeater $driver]} {
+      break
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr dropped
+    set net $input
+  }
+}
+puts "buffers of old links dropped: $dropped"
+
+# Trace every chain again and check it against the new order
+for {set chain 0} {$chain < 8} {incr chain} {
+  if {[trace_chain $scan_mux($chain)] ne $chain_cells($chain)} {
+    fail "chain $chain does not trace as its new order of [llength $chain_cells($chain)] flip-flops"
+  }
+}
+
+# Write the new order for the tester and the shift tests. The placement
+# stage's scan_chains.txt keeps the order of its own layout.
+set channel [open $chain_file w]
+for {set chain 0} {$chain < 8} {incr chain} {
+  foreach inst $chain_cells($chain) {
+    puts $channel "$chain [$inst getName]"
+  }
+}
+close $channel
+estimate_parasitics -placement
+
+# Save the built trees before any repair, for the scan report
+write_db [file join $results_dir 5_cts_unrepaired.odb]
+
+# Count the cells, the hold cells and the cell area after each repair
+proc tally {} {
+  set cells 0
+  set hold_cells 0
+  set area 0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isCore] && ![$master isFiller]} {
+      incr cells
+      incr hold_cells [string match hold* [$inst getName]]
+      incr area [expr {[$master getWidth] * [$master getHeight]}]
+    }
+  }
+  return [list $cells $hold_cells $area]
+}
+set tallies [list before [tally]]
+
 # Repair setup, then hold with the margin, at both corners
 repair_design
-repair_timing -setup
+lappend tallies repair_design [tally]
+repair_timing -setup -setup_margin $SETUP_MARGIN
+lappend tallies "repair_timing -setup" [tally]
 repair_timing -hold -hold_margin $HOLD_MARGIN
+lappend tallies "repair_timing -hold" [tally]
+
+# File what each repair added. The setup repair runs a hold pass of its own.
+set dbu [$block getDbUnitsPerMicron]
+set channel [open [file join $results_dir 5_cts_repair.rpt] w]
+puts $channel [format "%-22s %8s %8s %10s" repair cells "hold cells" "area um2"]
+foreach {step counts} [lrange $tallies 2 end] {previous_step previous} [lrange $tallies 0 end-2] {
+  set line [format "%-22s %+8d %+8d %+10.1f" $step [expr {[lindex $counts 0] - [lindex $previous 0]}] \
+    [expr {[lindex $counts 1] - [lindex $previous 1]}] \
+    [expr {([lindex $counts 2] - [lindex $previous 2]) / double($dbu * $dbu)}]]
+  puts $line
+  puts $channel $line
+}
+close $channel
 detailed_placement
 check_placement -verbose
 global_connect

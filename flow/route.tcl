@@ -170,14 +170,14 @@ foreach {layer adjustment} $layer_adjustments {
 file delete [file join $results_dir 6_route_congestion.rpt]
 global_route -congestion_report_file [file join $results_dir 6_route_congestion.rpt] -verbose
 
-# Repair setup on the global routes only where a scene misses it. Hold is
-# repaired after detailed routing, on extracted wires.
+# Repair setup on the global routes only where a scene falls short of the
+# margin. Hold is repaired after detailed routing, on extracted wires.
 estimate_parasitics -global_routing
 report_slacks [file join $results_dir 6_route_global.rpt]
-if {[worst_setup] < 0.0} {
+if {[worst_setup] < $SETUP_MARGIN} {
   global_route -start_incremental
   repair_design
-  repair_timing -setup
+  repair_timing -setup -setup_margin $SETUP_MARGIN
   detailed_placement
   global_connect
   global_route -end_incremental
@@ -222,9 +222,9 @@ check_antennas -report_file [file join $results_dir 6_route_antenna.rpt]
 set spef_file [file join $results_dir 6_route.spef]
 read_extraction $spef_file
 report_slacks [file join $results_dir 6_route_extracted.rpt]
-if {[worst_setup] < 0.0 || [worst_hold] < $ROUTED_HOLD_MARGIN} {
+if {[worst_setup] < $SETUP_MARGIN || [worst_hold] < $ROUTED_HOLD_MARGIN} {
   global_route -start_incremental
-  repair_timing -setup
+  repair_timing -setup -setup_margin $SETUP_MARGIN
   repair_timing -hold -hold_margin $ROUTED_HOLD_MARGIN
   detailed_placement
   global_connect

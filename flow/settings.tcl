@@ -41,6 +41,10 @@ set CORE_SIDE_UM 2010.0
 if {[info exists ::env(CORE_SIDE_UM)]} {
   set CORE_SIDE_UM $::env(CORE_SIDE_UM)
 }
+# Setup slack that the tree and routing stages repair to. Sign-off's own
+# extraction has read the mbist log paths across the SRAM column up to
+# 0.08 ns worse than the flow's, so the flow keeps more than that in hand.
+set SETUP_MARGIN 0.15
 # die margin on each side of the core, for the pad ring and the supply ring
 set CORE_MARGIN_UM 380.0
 # smallest die whose sides hold twenty pads
