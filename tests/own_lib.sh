@@ -52,3 +52,19 @@ start_time=$(date +%s.%N)
 took() {
   echo "$1 took $(awk -v start="$start_time" -v now="$(date +%s.%N)" 'BEGIN { printf "%.1f", now - start }') s"
 }
+
+# Print the log lines that match a pattern while a background job writes
+# them, then return the job's status
+follow() {
+  local log=$1 pattern=$2 job=$3 shown=0 count
+  while kill -0 "$job" 2> /dev/null; do
+    sleep 2
+    count=$(grep -cE "$pattern" "$log" 2> /dev/null)
+    if [ "${count:-0}" -gt "$shown" ]; then
+      grep -E "$pattern" "$log" | sed -n "$((shown + 1)),${count}p"
+      shown=$count
+    fi
+  done
+  grep -E "$pattern" "$log" 2> /dev/null | tail -n +$((shown + 1))
+  wait "$job"
+}

@@ -8,6 +8,8 @@ import sys
 
 CHAIN_CLOCKS = ["core_clk"] * 6 + ["adc_clk", "dn_clk"]
 MIN_COMPARED = 64
+# Spare cells for metal-only changes, whose flip-flops stay out of the chains
+SPARE_PREFIX = "spare_"
 
 
 class NetlistError(Exception):
@@ -203,8 +205,9 @@ def find_chains(netlist, models):
             edges.append("fall" if clock_inverted else "rise")
         chains.append({"chain": chain, "clock": CHAIN_CLOCKS[chain], "flops": flops,
                        "edges": edges, "inverted": inverted})
-    flop_count = sum(1 for cell, _ in instances.values() if cell_kind(cell) == "scan_flop")
-    return chains, flop_count
+    flops = [name for name, (cell, _pins) in instances.items() if cell_kind(cell) == "scan_flop"]
+    spares = sorted(name for name in flops if name.startswith(SPARE_PREFIX))
+    return chains, len(flops) - len(spares), spares
 
 
 def shift_cycles(edges):
@@ -240,7 +243,7 @@ def read_order(path):
 
 
 def command_chains(args):
-    chains, flop_count = find_chains(args.netlist, args.models)
+    chains, flop_count, spares = find_chains(args.netlist, args.models)
     failed = False
     order = read_order(args.order) if args.order else None
     total = 0
@@ -270,14 +273,23 @@ def command_chains(args):
             else:
                 line += "; agrees with the chain list"
         print(line)
+        chained_spares = [flop for flop in item["flops"] if flop.startswith(SPARE_PREFIX)]
+        if chained_spares:
+            print(f"FAIL chain {chain} holds spare flip-flops: {' '.join(chained_spares[:3])}")
+            failed = True
     if order is not None and sorted(order) != list(range(8)):
         print(f"FAIL chain list names chains {sorted(order)}")
         failed = True
-    if total != flop_count:
-        print(f"FAIL chains hold {total} of {flop_count} scan flip-flops")
+    chained = total - sum(1 for item in chains for flop in item["flops"] if flop.startswith(SPARE_PREFIX))
+    if chained != flop_count:
+        print(f"FAIL chains hold {chained} of {flop_count} scan flip-flops that are not spares")
         failed = True
     else:
-        print(f"chains hold all {flop_count} scan flip-flops")
+        print(f"chains hold all {flop_count} scan flip-flops that are not spares")
+    in_chains = {flop for item in chains for flop in item["flops"]}
+    outside = [flop for flop in spares if flop not in in_chains]
+    if outside:
+        print(f"spare flip-flops outside the chains: {len(outside)}, named {SPARE_PREFIX}*")
     with open(args.json, "w") as handle:
         json.dump([{key: item[key] for key in ("chain", "clock", "expected_cycles", "nominal_cycles", "late_falls",
                                                "inverted")}

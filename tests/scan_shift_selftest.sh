@@ -43,6 +43,87 @@ PY
 # Drop one flip-flop of that chain from the chain list
 awk -v chain="$target" '$1 == chain && !dropped && ++seen == 3 { dropped = 1; next } { print }' "$chain_list" > "$work/short_list.txt"
 
+# Give the middle flip-flop of that chain a spare's name, and add a copy of it
+# outside every chain under a name that is not a spare's
+"$python" - "$netlist" "$chain_list" "$target" "$work/spare_in_chain.v" "$work/spare_list.txt" "$work/unchained.v" <<'PY' || exit 1
+import re, sys
+netlist, chain_list, target, spare_netlist, spare_list, unchained_netlist = sys.argv[1:]
+lines = open(chain_list).read().splitlines()
+names = [line.split()[1].replace("\\", "") for line in lines if line.split()[:1] == [target]]
+name = names[len(names) // 2]
+text = open(netlist).read()
+match = re.search(r"(\\" + re.escape(name) + r" |\b" + re.escape(name) + r"\s*\()", text)
+if not match:
+    sys.exit(f"no instance {name}")
+start = match.start()
+end = text.index(";", start)
+renamed = "spare_sdff_selftest" + text[match.end() - 1:end] if match.group(0).endswith("(") else "spare_sdff_selftest " + text[match.end():end]
+open(spare_netlist, "w").write(text[:start] + renamed + text[end:])
+with open(spare_list, "w") as handle:
+    for line in lines:
+        fields = line.split()
+        handle.write(f"{target} spare_sdff_selftest\n" if fields[:1] == [target] and fields[1].replace("\\", "") == name else line + "\n")
+statement_start = text.rindex(";", 0, start) + 1
+copy, count = re.subn(r"\.Q\([^)]*\)", ".Q()", text[statement_start:end])
+if count != 1:
+    sys.exit(f"no single Q pin on {name}")
+copy = copy.replace(match.group(0), "selftest_unchained_flop " if match.group(0).startswith("\\") else "selftest_unchained_flop (", 1)
+open(unchained_netlist, "w").write(text[:end + 1] + copy + ";" + text[end + 1:])
+print(f"selftest: {name} of chain {target} named as a spare, and copied outside the chains")
+PY
+
+# Pick a compared flip-flop whose D input comes straight from an inverter.
+# Turn that inverter into a buffer in the reference only, tie the same
+# flip-flop's SCE high in a copy of the netlist, and leave its D open in another.
+if ! grep -q '^scan shift PASS' "$work/baseline.log"; then
+  grep -E '^(FAIL|scan shift)' "$work/baseline.log"
+  echo "scan shift selftest FAIL: the netlist as it is fails, so a broken capture cannot be told apart"
+  exit 1
+fi
+capture=$("$python" - "$netlist" "$work/baseline/scan_shift/capture.json" "$work/inverter.v" \
+    "$work/capture_scan_enable.v" "$work/floating.v" <<'PY'
+import json, re, sys
+netlist, records, inverter_netlist, scan_enable_netlist, floating_netlist = sys.argv[1:]
+text = open(netlist).read()
+
+def statement(name):
+    match = re.search(r"\\" + re.escape(name) + r" |\b" + re.escape(name) + r"\s*\(", text)
+    if not match:
+        return None
+    return match.start(), text.index(";", match.start())
+
+for record in json.load(open(records)):
+    if record["expected"] not in "01" or record["seen"] != record["expected"] or record["held"]:
+        continue
+    start, end = statement(record["flop"])
+    pin = re.search(r"\.D\((\\\S+ |[^()\s]+)\s*\)", text[start:end])
+    if not pin:
+        continue
+    output = re.search(r"\.Y\(" + re.escape(pin.group(1).strip()) + r"\s*\)", text)
+    if not output:
+        continue
+    inverter_start = text.rindex(";", 0, output.start()) + 1
+    inverter_end = text.index(";", output.start())
+    inverter = text[inverter_start:inverter_end]
+    if inverter.split()[0] != "sg13g2_inv_1":
+        continue
+    buffer = inverter.replace("sg13g2_inv_1", "sg13g2_buf_1", 1).replace(".Y(", ".X(", 1)
+    open(inverter_netlist, "w").write(text[:inverter_start] + buffer + text[inverter_end:])
+    flop, count = re.subn(r"\.SCE\([^)]*\)", ".SCE(1'b1)", text[start:end])
+    if count != 1:
+        sys.exit(f"no single SCE pin on {record['flop']}")
+    open(scan_enable_netlist, "w").write(text[:start] + flop + text[end:])
+    flop = text[start:end].replace(pin.group(0), ".D(selftest_floating)", 1)
+    open(floating_netlist, "w").write(text[:start] + flop + text[end:])
+    print(record["chain"], record["position"], record["flop"])
+    break
+else:
+    sys.exit("no compared flip-flop is driven by an inverter")
+PY
+) || { echo "scan shift selftest FAIL: no flip-flop to break the capture with"; exit 1; }
+read -r capture_chain capture_position capture_flop <<< "$capture"
+echo "selftest: $capture_flop, position $capture_position of chain $capture_chain, is broken for the capture"
+
 # Expect the check to fail on the named chain
 expect_fail() {
   local label=$1 line=$2
@@ -60,6 +141,14 @@ expect_fail() {
 
 expect_fail scan_enable "^FAIL chain $target: pattern not seen" "$work/scan_enable.v" "$chain_list"
 expect_fail chain_list "^FAIL chain $target: the chain list has" "$netlist" "$work/short_list.txt"
+expect_fail spare_in_chain "^FAIL chain $target holds spare flip-flops" "$work/spare_in_chain.v" "$work/spare_list.txt"
+expect_fail unchained "^FAIL chains hold [0-9]+ of [0-9]+ scan flip-flops that are not spares" "$work/unchained.v" "$chain_list"
+expect_fail capture_reference "^FAIL chain $capture_chain position $capture_position: " \
+  "$netlist" "$chain_list" "$work/inverter.v"
+expect_fail capture_scan_enable "^FAIL .* takes its scan input at the .* of the capture" \
+  "$work/capture_scan_enable.v" "$chain_list"
+expect_fail floating "^FAIL nets read but not driven: 1, such as selftest_floating" \
+  "$work/floating.v" "$chain_list"
 
 if [ $failed -ne 0 ]; then
   echo "scan shift selftest FAIL"
