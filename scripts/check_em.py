@@ -456,21 +456,35 @@ def judge_net(net, rows, layers, dbu, wires, placed, scale, share):
 
 def report_dir_def(report_dir):
     """The DEF that the sign-off run read, from its report.json, checked
-    against the sum that the run recorded."""
+    against the sum that the run recorded. A run that records no DEF among its
+    inputs has analysed its own export of the database, layout/final.def."""
     path = os.path.join(report_dir, "report.json")
     if not os.path.isfile(path):
         raise CheckError(f"no report.json in {report_dir} to name the DEF: give --def")
     inputs = json.load(open(path)).get("inputs", {})
     defs = [name for name in inputs if name.endswith(".def")]
+    exported = os.path.join(report_dir, "layout", "final.def")
+    if not defs and os.path.isfile(exported):
+        return exported
     if len(defs) != 1:
-        raise CheckError(f"report.json names {len(defs)} DEF files: give --def")
+        raise CheckError(f"report.json names {len(defs)} DEF files and the run has no layout/final.def: "
+                         f"give --def")
+    # A relative path is the project root's, which holds the run's folder.
+    found = defs[0]
+    if not os.path.isabs(found):
+        folder = os.path.abspath(report_dir)
+        while folder != os.path.dirname(folder) and not os.path.isfile(os.path.join(folder, defs[0])):
+            folder = os.path.dirname(folder)
+        found = os.path.join(folder, defs[0])
+    if not os.path.isfile(found):
+        raise CheckError(f"the run's DEF {defs[0]} is in no folder above {report_dir}")
     digest = hashlib.sha256()
-    with open(defs[0], "rb") as handle:
+    with open(found, "rb") as handle:
         for block in iter(lambda: handle.read(1 << 20), b""):
             digest.update(block)
     if digest.hexdigest() != inputs[defs[0]]:
-        raise CheckError(f"{defs[0]} has changed since the sign-off run that wrote the currents")
-    return defs[0]
+        raise CheckError(f"{found} has changed since the sign-off run that wrote the currents")
+    return found
 
 
 def default_cell_lefs():

@@ -46,6 +46,9 @@ expect short_row fail 'unparsed line'
 expect no_vss fail 'no current file'
 expect off_metal fail 'segments lie on no metal of the DEF'
 expect def_changed fail 'has changed since the sign-off run'
+expect exported pass 'electromigration PASS'
+expect no_def fail 'names 0 DEF files and the run has no layout/final.def'
+expect relative pass 'electromigration PASS'
 
 if [ $failed -ne 0 ]; then
   echo "check_em selftest FAIL"

@@ -80,6 +80,27 @@ def csv_drop(report_dir, rail, supply):
     return worst, count
 
 
+def judge(report_dir, supply=1.2, scale=1.25, limit_pct=2.0, agree_pct=5.0):
+    """Each rail's drop from report.json and its voltage file, at the workload
+    and at the margin, with a verdict. Raises CheckError when an input is missing."""
+    limit = supply * limit_pct * 10.0
+    drops, figure = report_drops(report_dir)
+    rails = {}
+    for rail in RAILS:
+        (drop, instance, x, y), count = csv_drop(report_dir, rail, supply)
+        result = {"reported": drops[rail], "file": drop, "instance": instance, "x": x, "y": y, "nodes": count,
+                  "limit": limit}
+        if abs(drop - drops[rail]) > max(agree_pct / 100.0 * drops[rail], 0.1):
+            result["verdict"] = "FAIL"
+            result["stale"] = True
+        else:
+            result["worst"] = max(drop, drops[rail])
+            result["scaled"] = result["worst"] * scale
+            result["verdict"] = "PASS" if result["scaled"] <= limit else "FAIL"
+        rails[rail] = result
+    return rails, figure
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report_dir", help="the sign-off's report folder, with report.json and ir/")
@@ -91,32 +112,27 @@ def main():
     args = parser.parse_args()
     started = time.monotonic()
 
-    limit = args.supply * args.limit_pct * 10.0
-    failed = False
     try:
-        drops, figure = report_drops(args.report_dir)
-        print(f"report.json: ir drop {', '.join(f'{rail} {drops[rail]:.3f} mV' for rail in RAILS)}"
-              + (f", figure ir_drop_mv {figure:.3f}" if isinstance(figure, (int, float)) else ""))
-        for rail in RAILS:
-            (drop, instance, x, y), count = csv_drop(args.report_dir, rail, args.supply)
-            print(f"{rail}: {count} nodes, worst {drop:.3f} mV at {instance} ({x:g}, {y:g})")
-            if abs(drop - drops[rail]) > max(args.agree_pct / 100.0 * drops[rail], 0.1):
-                print(f"{rail} FAIL: the voltage file gives {drop:.3f} mV and report.json {drops[rail]:.3f} mV, "
-                      f"so they are not of one run")
-                failed = True
-                continue
-            worst = max(drop, drops[rail])
-            scaled = worst * args.scale
-            verdict = "PASS" if scaled <= limit else "FAIL"
-            failed |= verdict == "FAIL"
-            print(f"{rail} {verdict}: {worst:.3f} mV at the workload, {scaled:.3f} mV at {args.scale:g} times, "
-                  f"limit {limit:.3f} mV ({args.limit_pct:g}% of {args.supply:g} V)")
+        rails, figure = judge(args.report_dir, args.supply, args.scale, args.limit_pct, args.agree_pct)
     except (CheckError, OSError, ValueError) as error:
         print(f"ir drop check took {time.monotonic() - started:.1f} s")
         print(f"ir drop FAIL: {error}")
         return 1
+    reported = ", ".join(f"{rail} {rails[rail]['reported']:.3f} mV" for rail in RAILS)
+    print(f"report.json: ir drop {reported}"
+          + (f", figure ir_drop_mv {figure:.3f}" if isinstance(figure, (int, float)) else ""))
+    for rail in RAILS:
+        result = rails[rail]
+        print(f"{rail}: {result['nodes']} nodes, worst {result['file']:.3f} mV at {result['instance']} "
+              f"({result['x']:g}, {result['y']:g})")
+        if result.get("stale"):
+            print(f"{rail} FAIL: the voltage file gives {result['file']:.3f} mV and report.json "
+                  f"{result['reported']:.3f} mV, so they are not of one run")
+            continue
+        print(f"{rail} {result['verdict']}: {result['worst']:.3f} mV at the workload, {result['scaled']:.3f} mV at "
+              f"{args.scale:g} times, limit {result['limit']:.3f} mV ({args.limit_pct:g}% of {args.supply:g} V)")
     print(f"ir drop check took {time.monotonic() - started:.1f} s")
-    if failed:
+    if any(result["verdict"] == "FAIL" for result in rails.values()):
         print("ir drop FAIL")
         return 1
     print("ir drop PASS")

@@ -1,4 +1,5 @@
-# Own sign-off checks: scan shift, unknown outputs, BIST on the netlist, EM and IR
+# Own sign-off checks: scan shift, unknown outputs, BIST on the netlist, EM and IR,
+# pad order, and the IR and EM reports
 
 PYTHON ?= /usr/bin/python3
 BUILD ?= build
@@ -9,13 +10,17 @@ OWN_TIMEOUT ?= 1800
 PLACED_DEF ?= $(BUILD)/flow/4_place.def
 OWN_DEF ?= $(PLACED_DEF)
 OWN_NETLIST ?= $(OWN_BUILD)/netlist/$(basename $(notdir $(OWN_DEF))).v
-SCAN_CHAINS ?= $(dir $(OWN_DEF))scan_chains.txt
+# the tree stage reorders the chains, so a layout from it on takes its list
+SCAN_CHAINS ?= $(dir $(OWN_DEF))$(if $(filter 1_% 2_% 3_% 4_%,$(notdir $(OWN_DEF))),,5_cts_)scan_chains.txt
 SIGNOFF_REPORT ?= $(BUILD)/signoff/vidin_bpm
+OWN_REPORTS ?= $(OWN_BUILD)/reports
 
-OWN_ENV := PYTHON=$(PYTHON) OWN_BUILD=$(OWN_BUILD)
+OWN_ENV := PYTHON=$(PYTHON) OWN_BUILD=$(OWN_BUILD) OWN_DEF=$(OWN_DEF)
 
 .PHONY: own-netlist scan-shift xcheck bist-netlist check-em check-ir own-selftest \
-  scan-shift-selftest xcheck-selftest bist-netlist-selftest check-em-selftest check-ir-selftest
+  scan-shift-selftest xcheck-selftest bist-netlist-selftest check-em-selftest check-ir-selftest \
+  exception-report exception-report-selftest check-pad-order check-pad-order-selftest ir-report em-report \
+  report-selftest
 
 $(OWN_NETLIST): $(OWN_DEF) scripts/write_netlist.sh scripts/write_netlist.tcl
 	bash scripts/write_netlist.sh $(OWN_DEF) $@
@@ -37,6 +42,16 @@ check-em:
 check-ir:
 	timeout $(OWN_TIMEOUT) $(PYTHON) scripts/check_ir.py $(SIGNOFF_REPORT)
 
+check-pad-order: $(PLACED_DEF)
+	$(PYTHON) scripts/pad_order.py --check $(PLACED_DEF)
+
+# reports of the sign-off's ir and power outputs, for the hand-off
+ir-report:
+	timeout $(OWN_TIMEOUT) $(PYTHON) scripts/ir_report.py $(SIGNOFF_REPORT) --out $(OWN_REPORTS)
+
+em-report:
+	timeout $(OWN_TIMEOUT) $(PYTHON) scripts/em_report.py $(SIGNOFF_REPORT) --out $(OWN_REPORTS)
+
 scan-shift-selftest: $(OWN_NETLIST)
 	$(OWN_ENV) bash tests/scan_shift_selftest.sh $(OWN_NETLIST) $(SCAN_CHAINS)
 
@@ -52,14 +67,109 @@ check-em-selftest:
 check-ir-selftest:
 	$(OWN_ENV) timeout $(OWN_TIMEOUT) bash scripts/check_ir_selftest.sh
 
+check-pad-order-selftest: $(PLACED_DEF)
+	$(OWN_ENV) timeout $(OWN_TIMEOUT) bash scripts/pad_order_selftest.sh $(PLACED_DEF)
+
+# the reports must fail on a sign-off run that lacks one of their inputs
+report-selftest:
+	$(OWN_ENV) timeout $(OWN_TIMEOUT) bash scripts/report_selftest.sh $(SIGNOFF_REPORT)
+
+# Endpoints that each timing exception covers in every mode, on OWN_DEF
+EXCEPTION_DIR ?= $(OWN_BUILD)/exceptions
+EXCEPTION_ENV = NETLIST=$(NETLIST) SDC_FILE=$(SDC_FUNC) NUM_CORES=$(THREADS) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+  EXCEPTION_DEF=$(OWN_DEF) EXCEPTION_COMMIT=$$(git describe --always --dirty)
+
+exception-report: $(OWN_DEF)
+	@mkdir -p $(EXCEPTION_DIR)
+	@for mode in func shift bist total; do \
+	  echo "exceptions of $$mode, log in $(EXCEPTION_DIR)/$$mode.log"; \
+	  env $(EXCEPTION_ENV) RESULTS_DIR=$(EXCEPTION_DIR) EXCEPTION_MODE=$$mode timeout $(OWN_TIMEOUT) \
+	    $(PNR_TOOL) -threads $(THREADS) -no_splash -exit scripts/exception_report.tcl > $(EXCEPTION_DIR)/$$mode.log 2>&1 \
+	    || { grep -E "^(FAIL|ERROR)" $(EXCEPTION_DIR)/$$mode.log || tail -5 $(EXCEPTION_DIR)/$$mode.log; exit 1; }; \
+	done
+	@cat $(EXCEPTION_DIR)/exceptions.txt
+
+# A scan enable pin tied away from scan_en must fail the report
+exception-report-selftest: $(OWN_DEF)
+	@mkdir -p $(EXCEPTION_DIR)_selftest
+	@echo "exception report on a layout with one scan enable pin off scan_en"
+	@if env $(EXCEPTION_ENV) RESULTS_DIR=$(EXCEPTION_DIR)_selftest EXCEPTION_MODE=func EXCEPTION_SELFTEST=1 timeout $(OWN_TIMEOUT) \
+	    $(PNR_TOOL) -threads $(THREADS) -no_splash -exit scripts/exception_report.tcl > $(EXCEPTION_DIR)_selftest/func.log 2>&1; then \
+	  echo "selftest FAILED: the report passed"; exit 1; \
+	fi
+	@grep -q "not held at 0" $(EXCEPTION_DIR)_selftest/func.tsv || { echo "selftest FAILED: the report failed for another reason"; tail -5 $(EXCEPTION_DIR)_selftest/func.log; exit 1; }
+	@grep "^FAIL" $(EXCEPTION_DIR)_selftest/func.log
+	@echo "selftest passed: the report fails on the loose scan enable"
+
 # Run every selftest, even after one fails, and count them
-own-selftest: $(OWN_NETLIST)
+own-selftest: $(OWN_NETLIST) $(PLACED_DEF)
 	@passed=0; failed=0; \
 	for selftest in "tests/scan_shift_selftest.sh $(OWN_NETLIST) $(SCAN_CHAINS)" \
 	    "tests/xcheck_selftest.sh $(OWN_NETLIST)" "tests/bist_netlist_selftest.sh $(OWN_NETLIST)" \
-	    scripts/check_em_selftest.sh scripts/check_ir_selftest.sh; do \
+	    scripts/check_em_selftest.sh scripts/check_ir_selftest.sh "scripts/pad_order_selftest.sh $(PLACED_DEF)"; do \
 	  echo "== $$selftest"; \
 	  if $(OWN_ENV) timeout $(OWN_TIMEOUT) bash $$selftest; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "selftests: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# hand-off views against the finished layout
+VIEW_DIR ?= $(BUILD)/views
+
+.PHONY: check-views check-views-selftest
+check-views: views
+	$(PYTHON) scripts/check_views.py $(BUILD)/flow/final.def $(VIEW_DIR)
+
+check-views-selftest: views
+	PYTHON=$(PYTHON) bash scripts/check_views_selftest.sh $(BUILD)/flow/final.def $(VIEW_DIR)
+
+# Clock tree report of the routed layout, with the flow's own extraction, or
+# with the sign-off's files of each corner in CLOCK_SPEF_SLOW and
+# CLOCK_SPEF_FAST. It reads the layout as it stands and never rebuilds it.
+CLOCK_DB ?= $(FLOW_DIR)/7_finish.odb
+CLOCK_SPEF ?= $(FLOW_DIR)/7_finish.spef
+CLOCK_SPEF_SLOW ?=
+CLOCK_SPEF_FAST ?=
+CLOCK_REPORT := $(OWN_BUILD)/clock_report.txt
+
+.PHONY: clock-report
+
+clock-report:
+	@test -f $(CLOCK_DB) && test -f $(or $(CLOCK_SPEF_SLOW),$(CLOCK_SPEF)) || { echo "$(CLOCK_DB) or its parasitics are missing: run make finish first"; exit 1; }
+	@mkdir -p $(OWN_BUILD)
+	@echo "clock report of $(CLOCK_DB), log in $(OWN_BUILD)/clock_report.log"
+	@env $(PNR_ENV) CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SPEF_SLOW=$(CLOCK_SPEF_SLOW) CLOCK_SPEF_FAST=$(CLOCK_SPEF_FAST) CLOCK_REPORT=$(CLOCK_REPORT) CLOCK_COMMIT=$$(git describe --always --dirty) \
+	  timeout $(OWN_TIMEOUT) $(PNR_TOOL) -threads $(THREADS) -no_splash -exit scripts/clock_report.tcl > $(OWN_BUILD)/clock_report.log 2>&1 \
+	  || { tail -20 $(OWN_BUILD)/clock_report.log; exit 1; }
+	@cat $(CLOCK_REPORT)
+
+# Scan links and hold repair, read from the tree and routing stages' databases
+SCAN_REPORT_DIR ?= $(OWN_BUILD)/scan_report
+SCAN_REPORT_STAGES ?= 5_cts_unrepaired 5_cts 6_route
+
+.PHONY: scan-report
+scan-report:
+	@mkdir -p $(SCAN_REPORT_DIR)
+	@for stage in $(SCAN_REPORT_STAGES); do \
+	  echo "scan report of $$stage, log in $(SCAN_REPORT_DIR)/$$stage.log"; \
+	  env $(PNR_ENV) SCAN_REPORT_STAGE=$$stage SCAN_REPORT_DIR=$(SCAN_REPORT_DIR) \
+	    $(PNR_TOOL) -threads $(THREADS) -no_splash -exit scripts/scan_report.tcl > $(SCAN_REPORT_DIR)/$$stage.log 2>&1 \
+	    || { tail -20 $(SCAN_REPORT_DIR)/$$stage.log; exit 1; }; \
+	done
+	@test -f $(FLOW_DIR)/5_cts_repair.rpt || { echo "$(FLOW_DIR)/5_cts_repair.rpt is missing: run the tree stage"; exit 1; }
+	@cp $(FLOW_DIR)/5_cts_repair.rpt $(SCAN_REPORT_DIR)/
+	@echo "cells that the tree stage's repairs added"; cat $(SCAN_REPORT_DIR)/5_cts_repair.rpt
+	@echo "reports in $(SCAN_REPORT_DIR)"
+
+# Pictures of the routed layout: units, routing usage and clock trees
+PICTURE_DEF ?= $(FLOW_DIR)/final.def
+PICTURE_DIR := $(OWN_BUILD)/images
+PICTURE_CAPTION ?= $(PICTURE_DEF)|work tree at $$(git describe --always --dirty)
+
+.PHONY: pictures
+
+pictures:
+	@test -f $(PICTURE_DEF) || { echo "$(PICTURE_DEF) is missing: run make finish first"; exit 1; }
+	@mkdir -p $(PICTURE_DIR)
+	@timeout $(OWN_TIMEOUT) $(PYTHON_EXE) scripts/layout_pictures.py --def $(PICTURE_DEF) --out $(PICTURE_DIR) \
+	  --lef $(LEF_FILES) $(PLATFORM_DIR)/lef/bondpad_70x70.lef --caption "$(PICTURE_CAPTION)"

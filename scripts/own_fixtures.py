@@ -75,6 +75,9 @@ def em_cases(folder, lef):
         "no_vss": (STRAP_PASS, VIA_PASS, {"no_vss": True}),
         "off_metal": (STRAP_PASS, VIA_PASS, {"off_metal": True}),
         "def_changed": (STRAP_PASS, VIA_PASS, {"def_changed": True}),
+        "exported": (STRAP_PASS, VIA_PASS, {"exported": True}),
+        "no_def": (STRAP_PASS, VIA_PASS, {"no_def": True}),
+        "relative": (STRAP_PASS, VIA_PASS, {"relative": True}),
     }
     for name, (strap, via, flaws) in cases.items():
         if os.path.isdir(os.path.join(folder, name)):
@@ -89,7 +92,14 @@ def em_cases(folder, lef):
             vss[1] = vss[1].split(",", 1)[1]
         # report.json names the DEF with its sum, as a sign-off run does
         recorded = "0" * 64 if flaws.get("def_changed") else digest
-        write(os.path.join(folder, name, "report.json"), json.dumps({"inputs": {grid: recorded}}, indent=1))
+        inputs = {} if flaws.get("exported") or flaws.get("no_def") else {grid: recorded}
+        # a run names its inputs from the project root, a folder above its own
+        if flaws.get("relative"):
+            inputs = {"grid.def": recorded}
+        write(os.path.join(folder, name, "report.json"), json.dumps({"inputs": inputs}, indent=1))
+        # a run that lists no DEF keeps the export of its database
+        if flaws.get("exported"):
+            write(os.path.join(folder, name, "layout", "final.def"), GRID_DEF)
         write(os.path.join(folder, name, "ir", "VDD.current.csv"), CURRENT_HEADER + "".join(vdd))
         if not flaws.get("no_vss"):
             write(os.path.join(folder, name, "ir", "VSS.current.csv"), CURRENT_HEADER + "".join(vss))

@@ -1,0 +1,91 @@
+#!/bin/bash
+# IR and EM reports against sign-off folders with one input taken away
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+run=${1:?usage: report_selftest.sh SIGNOFF_REPORT}
+python=${PYTHON:-/usr/bin/python3}
+work=${OWN_BUILD:-build/own}/report_selftest
+failed=0
+
+if [ ! -f "$run/report.json" ]; then
+  echo "report selftest FAIL: no sign-off run at $run"
+  exit 1
+fi
+run=$(cd "$run" && pwd)
+# The run may name its DEF from its own root, which the linked copies do not lie under.
+def_given=()
+if [ -f "$run/layout/final.def" ]; then
+  def_given=(--def "$run/layout/final.def")
+fi
+rm -rf "$work"
+mkdir -p "$work"
+
+# Link a copy of the run's folder, leaving out one path, which may then be written anew
+copy_without() {
+  local case=$1 left_out=${2:-}
+  mkdir -p "$work/$case"
+  for part in "$run"/*; do
+    ln -s "$part" "$work/$case/$(basename "$part")"
+  done
+  [ -n "$left_out" ] || return 0
+  local top=${left_out%%/*}
+  if [ "$top" != "$left_out" ]; then
+    rm "$work/$case/$top"
+    mkdir "$work/$case/$top"
+    for part in "$run/$top"/*; do
+      [ "$top/$(basename "$part")" = "$left_out" ] || ln -s "$part" "$work/$case/$top/$(basename "$part")"
+    done
+  else
+    rm "$work/$case/$left_out"
+  fi
+}
+
+# Run one report on a case and expect its verdict and a line of its output
+expect() {
+  local report=$1 case=$2 verdict=$3 line=$4
+  shift 4
+  local log=$work/$case.log
+  "$python" "scripts/$report.py" "$work/$case" --out "$work/$case.out" "${def_given[@]}" "$@" > "$log" 2>&1
+  local status=$?
+  if [ "$verdict" = pass ] && [ $status -ne 0 ]; then
+    echo "FAIL selftest $case: $report failed on the whole run"
+    failed=1
+  elif [ "$verdict" = fail ] && [ $status -eq 0 ]; then
+    echo "FAIL selftest $case: $report wrote a report without its input"
+    failed=1
+  elif ! grep -qE "$line" "$log"; then
+    echo "FAIL selftest $case: $report gave the right verdict without the line '$line'"
+    failed=1
+  else
+    echo "PASS selftest $case: $(grep -m1 -E "$line" "$log")"
+  fi
+}
+
+copy_without whole
+expect ir_report whole pass '^ir_report: .*ir_report.rst written'
+
+copy_without no_ir_check report.json
+"$python" -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["checks"]["ir"]; json.dump(report, open(sys.argv[2], "w"))' \
+  "$run/report.json" "$work/no_ir_check/report.json"
+expect ir_report no_ir_check fail 'ir_report FAIL: report.json holds no ir check'
+
+copy_without no_instances power/instances.tsv
+expect ir_report no_instances fail 'ir_report FAIL: no per-instance power file'
+
+copy_without no_dump_step activity/run.log
+grep -v ': dump turns' "$run/activity/run.log" > "$work/no_dump_step/activity/run.log"
+expect ir_report no_dump_step fail "ir_report FAIL: .* has no 'dump turns' step"
+
+copy_without short_instances power/instances.tsv
+head -1000 "$run/power/instances.tsv" > "$work/short_instances/power/instances.tsv"
+expect ir_report short_instances fail 'ir_report FAIL: the instances add up to'
+
+copy_without no_vss_current ir/VSS.current.csv
+expect em_report no_vss_current fail 'em_report FAIL: no current file'
+
+if [ $failed -ne 0 ]; then
+  echo "report selftest FAIL"
+  exit 1
+fi
+echo "report selftest PASS"
