@@ -7,7 +7,7 @@ CONFIG := signoff/vidin_bpm.toml
 SIGNOFF_FLAGS ?= -j 10 --record
 BUILD := build
 
-.PHONY: all cases bench pad-order ci ci-signoff signoff signoff-early check-floorplan check-floorplan-selftest clean
+.PHONY: all cases bench pad-order ci ci-signoff signoff signoff-early check-floorplan check-floorplan-selftest reports clean
 
 all: place
 
@@ -57,9 +57,14 @@ signoff:
 	$(MAKE) gds
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -D build=$(BUILD) --out $(BUILD)/signoff/vidin_bpm || status=1; \
-	$(MAKE) check-floorplan scan-shift xcheck bist-netlist check-em check-ir own-selftest \
+	$(MAKE) -k check-floorplan check-pad-order scan-shift xcheck bist-netlist check-em check-ir check-views own-selftest \
 	  PLACED_DEF=$(BUILD)/flow/4_place.def OWN_DEF=$(BUILD)/flow/final.def || status=1; \
 	exit $$status
+
+# the hand-off reports of a signed layout, from its sign-off outputs
+reports:
+	$(MAKE) -k ir-report em-report clock-report scan-report pictures \
+	  exception-report OWN_DEF=$(BUILD)/flow/final.def
 
 clean:
 	rm -rf $(BUILD)/*
