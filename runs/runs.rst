@@ -105,3 +105,25 @@ Each row is one run of the flow that decided something. Times are at 8 threads u
      - 10 (deck)
      - 1.04
      - :doc:`signoff_second`
+   * - third whole sign-off, from one commit
+     - ``459cdd1``
+     - sign-off
+     - 67,393 placed
+     - 0.212 (sign-off)
+     - 0.000
+     - 0.107 (sign-off)
+     - 0
+     - 0 (deck)
+     - 1.09
+     - :doc:`signoff_third`
+   * - spares, chain reorder, 0.15 ns setup margin
+     - ``76367bd``
+     - finish
+     - 67,393 placed, 57 spare clusters
+     - 0.251 (sign-off ``slack``)
+     - 0.000
+     - 0.077 (sign-off ``slack``)
+     - 0
+     - 0 (router)
+     - 1.10
+     - :doc:`signoff_third`
