@@ -47,7 +47,7 @@ ci: ci-signoff
 	$(MAKE) place
 	$(MAKE) eqcheck
 	$(MAKE) signoff-early
-	$(MAKE) check-floorplan check-floorplan-selftest
+	$(MAKE) check-floorplan check-floorplan-selftest check-pad-order check-pad-order-selftest
 	$(MAKE) scan-shift
 
 # the whole sign-off from a clean checkout: layout to GDS, the command, and
