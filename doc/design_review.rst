@@ -78,3 +78,37 @@ Second review
      - A trigger soon after arming dumped the previous event's entries, or power-up contents, as pre-trigger history.
      - Each buffer counts entries written since arming, saturating at 1,024, and dumps only that many, oldest first. The dump header gives the count, and ``BUFFER_COUNT`` shows it.
      - ``test=trigger``: a trigger 100 entries after arming dumps exactly the entries written since arming.
+
+Implementation review
+---------------------
+
+The routed layout was reviewed by reading what the repository held. Each row is a question that the layout's reports did not answer, the change it led to, and the run that answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - id
+     - finding
+     - change
+     - covering test or run
+   * - IM-1
+     - The ``func`` constraints said that shift-mode hold repair had lengthened flip-flop-to-scan-data links until ``func`` setup missed by 0.42 ns. A link between neighbours that needs that much delay points at skew in the tree or a chain that jumps across the die, and no report showed which.
+     - The tree stage reorders each chain against the built tree (nearest flip-flop whose clock is not later by more than 30 ps), and the repairs keep 0.15 ns of setup in hand. The scan data cut in ``func`` stays.
+     - ``make scan-report``: hold cells by role and binding scene, the ten longest links, the worst shift hold before repair with its skew (:doc:`physical`, scan chain order and hold repair).
+   * - IM-2
+     - The sign-off recorded 18,848 of 43,421 endpoints as excepted, which reads as 43% of the chip untimed.
+     - None to the constraints. The exceptions are tabulated by class with their endpoints and reasons, the two figures are explained, and each exception inside one clock names its covering check.
+     - ``make exception-report`` and its selftest (:doc:`physical`, timing exceptions).
+   * - IM-3
+     - No report gave insertion delay and skew of the trees, the ADC capture clock against its 1.0 ns input delay, or the skew of the upstream link.
+     - A clock report of the routed layout at both corners and in every mode.
+     - ``make clock-report`` (:doc:`physical`, clock trees).
+   * - IM-4
+     - The layout picture showed macros and the grid but no cells, so whether the placement follows the data flow could not be judged.
+     - Pictures of the placement by unit, of routing usage and of the clock trees, and a table of each unit's place against the plan.
+     - ``make pictures`` (:doc:`physical`, layout pictures).
+   * - IM-5
+     - The block had no spare gates, so a late logic fix would need a new base layer.
+     - 627 spare gates (0.99% of the cells) and 171 tie cells in 57 clusters, placed before the trees.
+     - The whole sign-off of the layout with spares, and the scan checks that list them (:doc:`physical`, spare cells).

@@ -1,7 +1,7 @@
 Physical design
 ===============
 
-Vidin-BPM is laid out as one flat block inside a ring of 72 pads. The core holds the standard cells, a column of six 512 x 64 SRAMs on its east side with the two FFT memories on top, the COEF memory in the middle of the logic, and a keep-out at its northeast corner. The layout stages are Tcl scripts in ``flow/`` that use OpenROAD's commands. Each stage reads the database of the stage before and writes its own ``.odb`` and ``.def`` into the results folder. The make targets ``floorplan``, ``scan_swap``, ``pdn`` and ``place`` run them in that order, and ``tools/`` tells which tool runs each step.
+Vidin-BPM is laid out as one flat block inside a ring of 72 pads. The core holds the standard cells, a column of six 512 x 64 SRAMs on its east side with the two FFT memories on top, the COEF memory in the middle of the logic, and a keep-out at its northeast corner. The layout stages are Tcl scripts in ``flow/`` that use OpenROAD's commands. Each stage reads the database of the stage before and writes its own ``.odb`` and ``.def`` into the results folder. The make targets ``floorplan``, ``scan_swap``, ``pdn``, ``place``, ``cts``, ``route``, ``finish`` and ``gds`` run them in that order, and ``tools/`` tells which tool runs each step.
 
 .. list-table::
    :header-rows: 1
@@ -21,6 +21,21 @@ Vidin-BPM is laid out as one flat block inside a ring of 72 pads. The core holds
    * - placement
      - ``flow/place.tcl``
      - ``4_place``, with placed cells, scan chains, the ``scan_en`` tree and timing reports
+   * - clock trees
+     - ``flow/cts.tcl``, ``flow/spares.tcl``
+     - ``5_cts``, with the spare cells, the three trees, the chains reordered against the trees and the setup and hold repairs
+   * - routing
+     - ``flow/route.tcl``
+     - ``6_route``, routed with antenna repair, repaired again on extracted wires, with filler cells
+   * - finish
+     - ``flow/finish.tcl``
+     - ``7_finish`` and ``final.def``, with the router's checks, extraction and timing of both corners and both modes
+   * - GDS
+     - ``flow/gds.py``
+     - ``final.gds``, merged with the kit's cells, with metal fill and the seal ring
+   * - views
+     - ``flow/views.tcl``
+     - the hand-off views (``make views``), checked against the layout by ``make check-views``
 
 The stages take their inputs from the environment: ``NETLIST`` (the synthesized netlist), ``SDC_FILE`` (the ``func`` constraints), ``RESULTS_DIR``, ``NUM_CORES``, ``PDK_ROOT`` and ``FLOW_HOME`` (the kit and the OpenROAD platform). Sizes and names that several stages share are in ``flow/settings.tcl``.
 
@@ -91,7 +106,7 @@ The sizes as built follow the sites and rows:
 Pads
 ~~~~
 
-Every side holds 25 slots of one pad width (80 um). Pads fill the slots from the corner in the order below, and a supply pair starts at its fraction of the side or at the first free slot after the pads before it. A pair at the end of a side sits against the far corner. Some supply pads of the kit break its rules where they abut another pad, so every supply pad keeps a 10 um gap to its neighbours, filled with an I/O filler. Corner cells close the ring, and I/O fillers fill the free slots.
+Every side holds 26 slots of one pad width (80 um) along its 2,130 um pad row. Pads fill the slots from the corner in the order below, and a supply pair starts at its fraction of the side or at the first free slot after the pads before it. A pair at the end of a side sits against the far corner. Some supply pads of the kit break its rules where they abut another pad, so every supply pad keeps a 10 um gap to its neighbours, filled with an I/O filler. Corner cells close the ring, and I/O fillers fill the free slots.
 
 .. list-table::
    :header-rows: 1
@@ -340,7 +355,7 @@ The estimates below are upper bounds by hand.
      - 1 mA
      - 5.6 mA
 
-The placed layout was also analysed for static drop with every net toggling at a rate of 0.2 at the slow corner, which draws about 98 mA on VDD. Half of the cells see 2.5 mV or less, and 99.9% see 7.4 mV or less, on either net. The worst cells, up to 18.4 mV, sit around the tune estimator's clock gate, which drives its whole gated clock net until the clock tree is built. You should look at that spot again after the clock tree. Sign-off's ``ir`` check, with the workload's own power, has not been run on this grid.
+The placed layout was also analysed for static drop with every net toggling at a rate of 0.2 at the slow corner, which draws about 98 mA on VDD. Half of the cells see 2.5 mV or less, and 99.9% see 7.4 mV or less, on either net. The worst cells, up to 18.4 mV, sit around the tune estimator's clock gate, which drives its whole gated clock net until the clock tree is built. You should look at that spot again after the clock tree. On the routed layout, sign-off's ``ir`` check with the workload's own power reads 3.3 mV on each rail, and the hand-off's IR report (:doc:`reports/ir_report`) gives the drop at 1.25 times with its map.
 
 Placement
 ---------
@@ -372,7 +387,7 @@ The scan swap stage replaces each flip-flop with the kit cell of the same name b
 
 The placement stage stitches the chains of the specification after global placement. It splits the ``core_clk`` flip-flops into six bands by height, and each chain walks its band from west to east in 60 um columns, up one column and down the next. Falling-edge flip-flops come first in each chain. The first stage of a synchronizer (a flip-flop that feeds only its own clock's second stage and takes its data from a constant, a pad or another clock) is always followed by its second stage, so no chain ends on it. The stage then traces every chain back from its scan-out multiplexer to its ``adca_d`` pad, and stops with an error if a chain breaks, changes clock or misses a flip-flop.
 
-``scan_en`` is buffered as a tree of up to eight loads a buffer, built by splitting the loads in halves by place. ``scan_chains.rpt`` in the results folder lists each chain's clock, length, head and tail, and ``scan_chains.txt`` gives every chain's flip-flops in shift order, one line each, for flushing the chains in simulation.
+``scan_en`` is buffered as a tree of up to eight loads a buffer, built by splitting the loads in halves by place. ``scan_chains.rpt`` in the results folder lists each chain's clock, length, head and tail, and ``scan_chains.txt`` gives every chain's flip-flops in shift order, one line each. The clock tree stage reorders the chains (see below) and writes the final order to ``5_cts_scan_chains.txt``, which the tester and the scan simulation of the final netlist use.
 
 .. list-table::
    :header-rows: 1
@@ -386,7 +401,7 @@ The placement stage stitches the chains of the specification after global placem
      - ``core_clk``
      - ``adca_d[0..5]``
      - ``up_d[0..5]``
-     - 1,281 to 1,287
+     - 1,268 to 1,275
    * - 6
      - ``adc_clk``
      - ``adca_d[6]``
@@ -397,3 +412,393 @@ The placement stage stitches the chains of the specification after global placem
      - ``adca_d[7]``
      - ``up_d[7]``
      - 608
+
+Spare cells
+-----------
+
+The chip carries spare gates, so that a later logic fix can be made in the metal layers alone. ``flow/spares.tcl`` adds them in the clock tree stage, just before the trees are built. They stand in clusters of eleven gates and three tie cells, each cluster in one row at a point of a regular grid over the logic area. Grid points that fall on an SRAM with its halo, a blockage, the keep-out or a channel between SRAMs are dropped, and a point on a macro moves by whole rows up to a third of the grid step. The number of clusters is chosen so that the spare gates come to about 1% of the placed standard cells.
+
+On the layout of commit ``d57a449`` the placed design holds 63,554 standard cells. The script asked for 58 clusters and placed 57 on a grid of 10 by 10 points at a pitch of 201 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per cluster
+     - count
+     - area (um²)
+   * - NAND2, NOR2
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - 114 each
+     - 827 each
+   * - AND2, XOR2
+     - ``sg13g2_and2_1``, ``sg13g2_xor2_1``
+     - 1 each
+     - 57 each
+     - 517, 827
+   * - inverter, buffer
+     - ``sg13g2_inv_2``, ``sg13g2_buf_2``
+     - 2, 1
+     - 114, 57
+     - 827, 517
+   * - 2:1 multiplexer
+     - ``sg13g2_mux2_1``
+     - 1
+     - 57
+     - 1,034
+   * - scan flip-flop
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 57
+     - 3,620
+   * - tie cells
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 2 and 1
+     - 171
+     - 1,241
+   * - total
+     -
+     - 14
+     - 627 gates (0.99%) and 171 tie cells
+     - 10,239
+
+Every input of a spare is tied and every output is left open. NAND2 and AND2 inputs and the flip-flops' ``RESET_B`` are tied high, and all other inputs low, the flip-flops' ``D``, ``SCD`` and ``SCE`` among them. A tie cell drives at most eight inputs of its own cluster. The spare flip-flop is the scan flip-flop of the chains, with its ``CLK`` on ``core_clk``, so the tree builder balances it with the other registers. It joins no scan chain, and the scan checks list it as a spare. Spares pass every sign-off check like the other cells.
+
+Each spare is named ``spare_<kind>_<n>`` (``spare_nand2_12``, ``spare_sdff_3``), and the tie cells ``spare_tie_<n>`` drive the nets ``spare_low_<n>`` and ``spare_high_<n>``. To use a spare, you find the kind you need (``get_cells spare_nand2_*``), take the one nearest the fix, move its inputs from the tie nets to the nets of the fix, connect its output, and route the changed nets again. A spare flip-flop that must run on another clock has its ``CLK`` moved to a leaf of that clock's tree.
+
+Clock trees
+-----------
+
+The chip has three source clocks, each entering at its own pad: ``core_clk`` (8.5106 ns), ``adc_clk`` (21.2766 ns) and ``dn_clk`` (20 ns). The clock tree stage builds one tree for each, from the pad's core-side pin to every flip-flop and macro clock pin of its domain, with clusters of at most eight sinks (the Liberty fanout limit) and a skew target of 0.15 ns. The falling-edge branches are then raised to the mean latency of their clock. ``up_clk`` has no tree. It is a generated clock at its output pad, ``core_clk`` divided by two on its falling edges, forwarded from the divider flip-flop ``u_core.u_up_link.up_clk`` through three repair cells and the pad.
+
+After the trees, the stage reorders the scan chains (below), then repairs electrical limits, setup with 0.15 ns in hand (``SETUP_MARGIN`` in ``flow/settings.tcl``) and hold with 0.1 ns in hand, at the slow and fast corners of the ``func`` and ``shift`` modes together. The routing stage repairs again on the extracted wires, setup with the same margin and hold with 0.05 ns. The setup margin covers the difference between the flow's extraction and sign-off's, which reached 0.08 ns on the BIST log paths across the SRAM column.
+
+To report the trees of a routed layout, you run ``make clock-report``. The router runs ``scripts/clock_report.tcl`` on ``7_finish.odb`` with the finish stage's extraction (capacitance scaled by 1.12 for the slow corner and 0.88 for the fast one), and writes ``build/own/clock_report.txt``. Insertion delays and skews are taken without the derates, so that they describe the tree alone. The figures below are from the layout of commit ``d57a449``.
+
+.. list-table:: Tree cells
+   :header-rows: 1
+
+   * - clock
+     - buffers (um²)
+     - inverters (um²)
+     - clock gates
+     - sinks
+     - levels from the pad
+   * - ``core_clk``
+     - 1,069 (18,262)
+     - 352 (4,991)
+     - 12 ``sg13g2_slgcp_1`` (370 um²)
+     - 7,697
+     - 9 to 14
+   * - ``adc_clk``
+     - 95 (2,928)
+     - 15 (383)
+     - none
+     - 594
+     - 3 to 7
+   * - ``dn_clk``
+     - 16 (704)
+     - 79 (1,450)
+     - none
+     - 608
+     - 7
+
+.. list-table:: Insertion delay and skew (ns), the same in every mode
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - smallest
+     - largest
+     - global skew
+     - port registers, ``func``
+     - port skew, ``func``
+     - port skew, ``shift``
+   * - ``core_clk``
+     - slow
+     - 1.833
+     - 2.182
+     - 0.348
+     - 11
+     - 0.136
+     - 0.182
+   * - ``core_clk``
+     - fast
+     - 0.770
+     - 0.877
+     - 0.107
+     - 11
+     - 0.020
+     - 0.059
+   * - ``adc_clk``
+     - slow
+     - 1.427
+     - 1.587
+     - 0.160
+     - 62
+     - 0.138
+     - 0.074
+   * - ``adc_clk``
+     - fast
+     - 0.578
+     - 0.653
+     - 0.076
+     - 62
+     - 0.066
+     - 0.030
+   * - ``dn_clk``
+     - slow
+     - 1.243
+     - 1.259
+     - 0.016
+     - 4
+     - 0.002
+     - 0.008
+   * - ``dn_clk``
+     - fast
+     - 0.517
+     - 0.522
+     - 0.005
+     - 4
+     - 0.000
+     - 0.002
+
+The port registers are the flip-flops that the timer checks against a data pad: the ADC, marker, trigger and ``dn_d`` captures and the ``up_d`` word register in ``func``, and the chain heads and tails in ``shift``. Of the 7,697 ``core_clk`` sinks, 1,635 lie behind the twelve clock gates (the buffers with 300 sinks, the BIST with 556, the tune estimator with 761, and one gate in front of each of the nine macros), and 6,062 are ungated. A gate's clock pin is reached 0.9 to 2.0 ns after the pad at the slow corner, and the tree below it brings its sinks within the spread of the ungated ones (1.85 to 2.16 ns behind the gates against 1.83 to 2.18 ns ungated).
+
+ADC capture
+~~~~~~~~~~~
+
+The ADC launches each value at least 1.0 ns after its clock edge. At the fast corner the ``adc_clk`` insertion at the 62 capture flip-flops is 0.59 to 0.65 ns, below the input delay, and hold needs no added delay. At the slow corner it is 1.45 to 1.59 ns, 0.45 to 0.59 ns longer, so the repair puts delay cells between the pads and the flip-flops: 87 cells in front of 52 of the 62 (``sg13g2_dlygate4sd1_1`` to ``sd3_1`` and small buffers). The worst hold path of each edge shows where the delay stands (ns from the capture edge, with the derates).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, edge
+     - input delay and board driver
+     - pad
+     - hold cells
+     - other
+     - arrival
+     - clock insertion
+     - required
+     - slack
+   * - slow, rise
+     - 1.218
+     - 0.247
+     - 2, 0.398
+     - 0.034
+     - 1.896
+     - 1.599
+     - 1.408
+     - 0.489
+   * - slow, fall
+     - 1.218
+     - 0.203
+     - 2, 0.585
+     - 0.026
+     - 2.032
+     - 1.665
+     - 1.471
+     - 0.561
+   * - fast, rise
+     - 1.091
+     - 0.082
+     - 2, 0.153
+     - 0.026
+     - 1.352
+     - 0.654
+     - 0.604
+     - 0.748
+   * - fast, fall
+     - 1.091
+     - 0.061
+     - 1, 0.050
+     - 0.166
+     - 1.368
+     - 0.686
+     - 0.604
+     - 0.763
+
+The worst setup slack of the bus is 4.04 ns at the slow corner and 4.74 ns at the fast one on either capture edge, and ``bist`` equals ``func``.
+
+Upstream link
+~~~~~~~~~~~~~
+
+The word register launches ``up_d`` on a ``core_clk`` rise, and the divider launches ``up_clk`` on a ``core_clk`` fall. From the launching edges to the pads, ``up_clk`` takes 7.37 ns at the slow corner and 2.94 ns at the fast one, and the ``up_d`` pads 6.10 to 7.74 ns and 2.31 to 3.05 ns. The skew of ``up_d`` against ``up_clk`` at the pads is therefore -1.27 to +0.37 ns (slow) and -0.64 to +0.11 ns (fast), most of it the 5 pF board load on each pad. A word is launched 12.77 ns before the ``up_clk`` rise that samples it, and the ``up_d`` ports meet the 6.8 ns setup and 1.0 ns hold window at the board with 4.32 and 1.26 ns to spare at the slow corner (5.05 and 2.31 ns at the fast one).
+
+Scan chain order and hold repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placement stage stitches each chain in 60 um columns before any tree exists. Once the tree is built, neighbouring flip-flops of a chain often hang on different leaves or behind different clock gates, and at the fast corner the capture clock of a link then comes 0.12 to 0.17 ns after the launch clock. A link of 20 to 50 um misses the hold margin and collects hold cells. No link needs nanoseconds of delay. The 0.42 ns of ``func`` setup that the constraints' scan data cut once recovered came from an older flow whose repairs lengthened those links against the cut itself.
+
+The tree stage therefore reorders every chain after the tree is built and before any repair. Within each run of one clock edge it takes the next flip-flop from the next six of the walk: the nearest one whose early clock arrival is at most 30 ps later than that of the last one. Heads, tails, clocks, lengths and synchronizer pairs stay as stitched, and the stage traces every chain again from its scan-out multiplexer. ``make scan-report`` reads the databases before repair, after the tree stage and after routing (``build/own/scan_report``). The reorder was measured on one build with and without it (build ``build3``, flow of commit ``d841ed2``, 4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - column walk
+     - reordered
+   * - flip-flop links under the 0.1 ns hold margin before repair (fast)
+     - 35
+     - 5
+   * - hold cells in the routed layout, area
+     - 1,221, 14,256 um²
+     - 1,086, 12,672 um²
+   * - of these on scan links (links padded)
+     - 210 (125)
+     - 89 (46)
+   * - slowest of the ten longest links, slow and fast
+     - 1.623, 0.552 ns
+     - 0.777, 0.279 ns
+   * - sum of link spans, links over 500 um
+     - 252,400 um, 5
+     - 310,100 um, 18
+
+On the layout of commit ``d57a449``, which also has the spares and the setup margin, the figures are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - worst ``shift`` hold before repair, any path (slow, fast)
+     - -0.614 ns, -0.277 ns, both on ``u_mbist.bist_din[49]`` to RAW1's ``A_BIST_DIN[49]``: launch latency 1.976 ns and capture 2.248 ns at the slow corner (0.272 ns skew, 0.543 ns of data delay)
+   * - worst hold on a flip-flop link before repair (slow, fast)
+     - +0.366 ns (0.335 ns skew), +0.049 ns (0.223 ns skew)
+   * - endpoints under the 0.1 ns margin before repair, fast corner
+     - 45 scan links and 496 functional endpoints
+   * - cells added in the tree stage: electrical repair, setup repair, hold repair
+     - 497 (4,730 um²), 39 (-2,312 um², cells sized down), 441 (5,830 um²)
+   * - hold cells in the routed layout
+     - 808, 9,361 um²: 570 bound by the fast corner of both modes, 119 that feed no endpoint directly, 58 bound at the slow corner, 44 on scan links and 9 at scan inputs
+   * - ten longest links (Q to the next ``SCD``)
+     - 712 to 1,244 um of wire with 0 to 2 repeaters, 0.03 to 1.77 ns at the slow corner, with 17 ns or more of ``shift`` setup slack
+   * - worst ``shift`` hold after routing (slow, fast)
+     - 0.300 ns, 0.112 ns
+
+Hold repair is bound by functional paths at the fast corner, where the tree's local skew sets it, in ``func`` and ``shift`` alike. The setup cut into the scan data pins in ``func`` stays, because ``scan_en`` is 0 there.
+
+Routing, fill and GDS
+---------------------
+
+Signals route on Metal1 to Metal5 with no capacity taken off any layer, antennas are repaired with diodes and routed again up to three times, and the routing stage draws a Metal1 obstruction 0.1 um outside each SRAM. The macros' LEF gives their edge metal only as an obstruction, which the router spaces at the plain Metal1 spacing of 0.18 um, while the wide metal at the macro edge needs 0.22 um (rule M1.e). Filler cells without decap fill the rows, since the kit's decap cells break rule M1.b. ``flow/gds.py`` merges the kit's cell layouts into the routed DEF, places metal fill in each free area with an offset chosen for that area (the density rules ask 25% of Metal2 and Metal3 in every 800 um window, and the router leaves 10 to 15% over the logic), and adds the kit's seal ring.
+
+Timing exceptions
+-----------------
+
+Every exception in the constraints has its reason written above it. ``make exception-report`` counts, for each one, the endpoints that it covers in each mode: an endpoint is covered if at least one setup or hold path matches the exception's ``-from``, ``-through`` and ``-to``, counted before any exception cuts a path, which is how sign-off counts its ``excepted_endpoints``. A case analysis counts the endpoints that lose a check when the constant is applied. The report also fails if any ``SCE`` pin is not held at 0 by ``scan_en`` in ``func`` and ``bist``, the premise of the scan data cut. The counts are from the layout of commit ``d57a449``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - site
+     - modes
+     - endpoints
+     - reason
+   * - false path, setup, inside ``adc_clk``
+     - ``func.sdc:42``, ``:44``
+     - func, bist
+     - 30 and 31
+     - A value launched on one edge of ``adc_clk`` is captured on the next opposite edge, so the setup check to the next same edge times the wrong value. The hold check stays.
+   * - false path, setup, inside each clock
+     - ``func.sdc:65``
+     - func, bist
+     - 8,816
+     - With ``scan_en`` at 0 every scan flip-flop takes ``D``, so no path into a scan data pin carries data. The ``shift`` mode times these paths.
+   * - multicycle, setup 2 and hold 1 (``-start``)
+     - ``func.sdc:87``, ``:89``
+     - func, bist
+     - 11
+     - The upstream word register loads only on the ``core_clk`` rises at which ``up_clk`` is high, so a new word reaches ``up_d`` 1.5 core periods before the ``up_clk`` rise that samples it (DR-1).
+   * - max delay 8.5 ns with a hold false path, between clocks
+     - ``shared.sdc:14`` to ``:28``
+     - all three
+     - 85, 8 (4 in shift), 62 and 4
+     - The source clocks have no fixed phase. Every crossing is a synchronizer, a Gray-coded pointer or FIFO data qualified by the pointers, so its delay is bounded to one core period and its hold check is cut.
+   * - max delay 8.5 ns with a hold false path, scan inputs
+     - ``func.sdc:53`` to ``:59``
+     - func, bist
+     - 6 and 1
+     - The scan inputs on ``adca_d[5:0]`` and ``adca_d[7]`` reach the chain heads in ``core_clk`` and ``dn_clk`` across clocks.
+   * - max delay 8.5 ns with a hold false path, ``rst_n``
+     - ``func.sdc:93``, ``:95``
+     - func, bist
+     - 19
+     - The chip reset is asserted asynchronously and released through the reset synchronizers.
+   * - case analysis
+     - ``func.sdc:25``, ``:27``, ``shift.sdc:11``, ``:13``, ``bist.sdc:7``
+     - each mode
+     - 1, 8,837 and 9
+     - ``test_mode`` and ``scan_en`` select the mode, and ``A_BIST_EN`` hands the macros to the BIST. No case analysis removes a timed check.
+
+The sign-off's 18,848 excepted endpoints are the sum of these rows over the three modes: a pair of commands counts its endpoints twice, and ``bist`` repeats ``func``. Distinct endpoints covered are 9,069 in ``func``, 155 in ``shift`` and 9,069 in ``bist``. Its 43,421 timed endpoints are those with a setup check left, over the three modes (11,537, 20,347 and 11,537). The scan data cut takes the only setup check of 8,816 ``SCD`` pins in ``func`` and ``bist``, which ``shift`` times. Apart from them, 30 endpoints have no hold check in ``func`` and ``bist`` and 19 in ``shift``: the first stages of synchronizers, four reset-synchronizer pins in the ADC domain and the chain heads' scan data pins.
+
+Each exception inside one clock is covered as follows, and each was seen to fail on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - covered by
+     - bad input and result
+   * - upstream multicycle pair (DR-1)
+     - the bench's window check in ``tb/up_monitor.sv``: ``up_d`` stable from 6.8 ns before to 1.0 ns after each ``up_clk`` rise, in every run
+     - the word register loaded on the other phase of ``up_clk``: all nine runs fail
+   * - ADC same-edge setup cuts
+     - the bench's comparison of turn records with the model, with the pins driven at 1.0 to 4.8 ns and their complement before that
+     - channels 0 and 2 captured on the rise, or 1 and 3 on the fall: all nine runs fail for each
+   * - scan data cut
+     - ``make exception-report``: every ``SCE`` pin held at 0 by ``scan_en`` in ``func`` and ``bist``; and the equivalence proof with ``scan_en`` and ``test_mode`` at 0
+     - one ``SCE`` pin reconnected to its flip-flop's own output: ``make exception-report-selftest`` sees the report fail
+
+Layout pictures
+---------------
+
+``make pictures`` draws the routed layout with ``scripts/layout_pictures.py`` in KLayout's Python, from ``final.def`` and the LEF views, into ``build/own/images``. The pictures below are of commit ``d57a449``.
+
+.. figure:: images/units.png
+   :width: 100%
+
+   Placement by unit. Cells take the unit of their instance name, or of the first named cell that they drive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - planned
+     - placed
+   * - FIR
+     - around COEF, in the dense band of the grid
+     - Partly. It lies north and west of COEF (median 701, 1,835 um) and touches COEF on two sides. The placer pulled it north toward the position unit, which takes its output, since COEF's 32 read bits pull less than the FIR's own datapath. About a fifth of its cell area is inside the dense band, and the IR drop north of the band stays small (:doc:`reports/ir_report`).
+   * - ADC capture and FIFO
+     - along the west and south pads
+     - At the south edge east of the middle, beside the FIFO and the turn tracker, not along the west pads. The ``adca`` bits cross up to about 2 mm. Setup has 4 ns to spare, so nothing held the flip-flops at the pads. The cluster keeps the ``adc_clk`` skew at 0.16 ns, and hold is met with the delay cells above.
+   * - upstream output stage
+     - in the band east of the SRAM column
+     - The word register is there, beside the ``up_d`` pads. The divider that drives ``up_clk`` stayed with the packet logic west of the column, about 1,300 um from its pad, which the ``up_clk`` timing above absorbs.
+   * - BIST
+     - beside the column
+     - Yes, along its west side, in its pin channels and in the east band.
+   * - tune
+     - beside FFT0 and FFT1
+     - Yes, west of and above them.
+
+The rest follows the data: the mixer west of the capture, the CIC along the west side, the position unit north of the centre between the FIR and the tune estimator, and the downstream link west of the centre beside the registers. Spare clusters (teal) stand on their grid.
+
+.. figure:: images/routing.png
+   :width: 100%
+
+   Routing usage per layer and 25 um tile, from the routed wires.
+
+The routing picture gives, for each 25 um tile and layer, the routed signal and clock wire over the tile's track length. Supply wires and macro blockages are not taken off the capacity. Over the core, Metal2 to Metal5 together are 11.0% used on average and 31.5% at the 95th percentile, and no tile exceeds 68%. The busiest tiles are on Metal4 along the west edge of the SRAM column and in the east band (32 tiles over 90%), and on Metal3 at the mouth of the pin channel between TRK2 and TRK3. The router left no violation.
+
+.. figure:: images/clock_trees.png
+   :width: 100%
+
+   Clock trees: routed wires of each tree, tree cells, clock gates and sinks.
+
+``core_clk`` enters from the north and covers the logic area with 185 mm of wire. ``adc_clk`` enters at the southwest corner and runs to the capture cluster at the south edge (15 mm), and ``dn_clk`` drops from its north pad to the downstream link (13 mm). Each macro's clock gate sits at its macro's pin edge.
