@@ -59,9 +59,9 @@ if {[llength [get_pins -quiet */SCD]] > 0} {
   set_false_path -hold -from [get_ports {adca_d[7]}] -to [get_clocks dn_clk]
   # With scan_en held at 0 every scan flip-flop takes D, so no path from one
   # flip-flop into the next one's scan data pin carries data in this mode. The
-  # shift mode times these paths, and hold repair for it lengthens them past a
-  # core period. The sign-off's equivalence and RTL checks, which hold scan_en
-  # at 0, prove the function independent of them.
+  # shift mode times these paths at its own 40 ns period. The layout's
+  # exception report checks that every SCE pin is held at 0 here, and the
+  # sign-off's equivalence and RTL checks prove the function with scan_en at 0.
   set_false_path -setup -from [all_registers -clock_pins] -to [get_pins */SCD]
 }
 
