@@ -890,6 +890,7 @@ class Run:
         self.deframer = Deframer()
         self.faults = []
         self.timing = (adc_ps, marker_ps, dn_ps)
+        self.plain_pins = False
         self.core_held = False
         self.held = []
         self.command_free = 0.0
@@ -1254,8 +1255,8 @@ class Run:
                 checks.append(k << 64 | running)
         dump_file("check.hex", 96, checks)
         tunes = getattr(self, "true_tunes", (0, 0))
-        dump_file("setup.hex", 32, [self.stimulus.seed, self.length,
-                                    round(tunes[0] * 65536), round(tunes[1] * 65536)] + list(self.timing))
+        dump_file("setup.hex", 32, [self.stimulus.seed, self.length, round(tunes[0] * 65536),
+                                    round(tunes[1] * 65536)] + list(self.timing) + [int(self.plain_pins)])
 
 
 # signal helpers for the scenarios
@@ -1323,6 +1324,10 @@ def next_turn(run, first, turn_length, margin=60):
 def run_workload(hints=None):
     rng = random.Random(11)
     run = Run("workload", 0x1234567, 4800, 10000, 9000, 0, hints)
+    # The sign-off takes its power from this run, so the pins change once per
+    # launch here. The other runs at 4.8 ns and 10.0 ns keep the complement
+    # from 1.0 ns that proves the ADC setup cuts.
+    run.plain_pins = True
     S, N = 44, 54
     run.note("configure")
     run.read("ID")
@@ -1335,27 +1340,37 @@ def run_workload(hints=None):
     run.at(first - 40)
     run.note("run")
     run.write("CONTROL", RUN | RECORDS_ON | TUNE_ON)
-    turns = 340
-    run.stimulus.block(0, 40, [0] * 8)
-    steady_beam(run, first, turns + 2, S, 60, seed=1)
-    end = run.stimulus.markers(first, turns + 1, S)
-    run.stimulus.event(first + 23 * S + 7, 0x04)
-    run.stimulus.event(first + 31 * S + 30, 0x20)
-    run.stimulus.event(first + 40 * S + 12, 0x02)
-    run.stimulus.event(first + 57 * S + 2, 0x18)
-    run.after_record(first + 120 * S)
-    run.note("dump turns")
-    run.write("COMMAND", DUMP_TRK)
+    # Records 512 on go to TRK2 and TRK3, and the second frame's transform runs
+    # from turn 516 for about 50 turns. A dump freezes the buffer it sends, so
+    # the raw buffer is armed again one turn ahead to keep its dump short, and
+    # both commands land on known samples to keep its count's slack small.
+    run.at(first + 548 * S + 10)
+    run.note("arm raw again")
+    run.write("COMMAND", ARM_RAW)
+    run.at(first + 549 * S + 10)
+    run.note("dump raw")
+    run.write("COMMAND", DUMP_RAW)
     run.expect_dump()
     run.note("coef reads")
     for word in (0, 7, 13, 26):
         run.read(0x1000 + word)
     run.wait_dumps()
-    run.wait_tunes(1, first + (5 + 256) * S)
+    run.wait_tunes(2, first + (5 + 511) * S + TRANSFORM_SAMPLES)
+
+    # The turn buffer still runs, so only its passing 512 records is checked.
     run.read("TUNE_RESULT")
-    run.read("BUFFER_COUNT", 0x7FF)
+    run.read("BUFFER_COUNT", 0x600)
     run.read("STATUS", 0x3DFF)
     run.wait_reads()
+
+    # beam and markers until the last read has left
+    turns = (run.settle() - first) // S + 1
+    run.stimulus.block(0, 40, [0] * 8)
+    steady_beam(run, first, turns + 2, S, 60, seed=1)
+    end = run.stimulus.markers(first, turns + 1, S)
+    for turn, offset, flags in ((23, 7, 0x04), (31, 30, 0x20), (40, 12, 0x02), (57, 2, 0x18),
+                                (301, 19, 0x08), (388, 41, 0x10), (530, 5, 0x06)):
+        run.stimulus.event(first + turn * S + offset, flags)
     run.length = end + 60
     return run
 

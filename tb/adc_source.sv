@@ -29,6 +29,7 @@ module adc_source (
   int           phase;
   realtime      data_delay;
   realtime      marker_delay;
+  bit           complement;
 
   // fields of the sample set being launched
   logic [13:0]  next_ch [4];
@@ -117,6 +118,7 @@ module adc_source (
   initial begin
     string test;
     string cases;
+    string drive;
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
     end
@@ -137,6 +139,7 @@ module adc_source (
     stream_length = int'(setup[2]);
     data_delay = real'(setup[5]) / 1000.0;
     marker_delay = real'(setup[6]) / 1000.0;
+    complement = setup[8] == 0;
     block_index = -1;
     event_index = 0;
     check_index = 0;
@@ -151,7 +154,9 @@ module adc_source (
     if (data_delay < 1.0 || data_delay > 4.8 || marker_delay < 1.0 || marker_delay > 10.0) begin
       fail($sformatf("ADC launch delays %0.3f and %0.3f ns lie outside the window", data_delay, marker_delay));
     end
-    $display("bench: ADC data valid %0.3f ns, marker %0.3f ns after the launch edge", data_delay, marker_delay);
+    drive = complement ? "complement from 1.0 ns" : "one change per launch";
+    $display("bench: ADC data valid %0.3f ns, marker %0.3f ns after the launch edge, %s", data_delay, marker_delay,
+             drive);
     generate_sample(0);
     adca_d = next_ch[0];
     adcb_d = next_ch[2];
@@ -172,7 +177,7 @@ module adc_source (
     generate_sample(k + 1);
     fork
       begin
-        if (data_delay > 1.0) begin
+        if (complement && data_delay > 1.0) begin
           #1.0;
           adca_d = ~next_ch[0];
           adcb_d = ~next_ch[2];
@@ -188,7 +193,7 @@ module adc_source (
         adcb_or = next_or[2];
       end
       begin
-        if (marker_delay > 1.0) begin
+        if (complement && marker_delay > 1.0) begin
           #1.0;
           rev_marker = ~next_marker;
           pm_trig = ~next_trigger;
@@ -204,7 +209,7 @@ module adc_source (
 
   // fall: launch the second half of the sample set formed at the next rise
   always @(negedge adc_clk) begin
-    if (data_delay > 1.0) begin
+    if (complement && data_delay > 1.0) begin
       #1.0;
       adca_d = ~next_ch[1];
       adcb_d = ~next_ch[3];

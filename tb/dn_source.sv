@@ -10,6 +10,7 @@ module dn_source (
   import bench_pkg::*;
 
   realtime     data_delay;
+  bit          complement;
   logic [31:0] setup [0:15];
 
   // read the pin timing of the run
@@ -27,6 +28,7 @@ module dn_source (
     end
     $readmemh($sformatf("%s/%s/setup.hex", cases, test), setup);
     data_delay = real'(setup[7]) / 1000.0;
+    complement = setup[8] == 0;
     if (data_delay < 1.0 || data_delay > 9.0) begin
       fail($sformatf("dn_d launch delay %0.3f ns lies outside the window", data_delay));
     end
@@ -40,7 +42,7 @@ module dn_source (
     if (dn_queue.size() > 0) begin
       nibble = dn_queue.pop_front();
     end
-    if (data_delay > 1.0) begin
+    if (complement && data_delay > 1.0) begin
       #1.0;
       dn_d = ~nibble;
       #(data_delay - 1.0);

@@ -122,6 +122,21 @@ module vidin_bpm_tb;
   int           dumps_seen;
   bit           finished;
 
+  // peak overlap
+  bit           control_on;
+  bit           trk_armed;
+  bit           raw_armed;
+  bit           triggers_quiet;
+  realtime      run_time;
+  realtime      peak_on_time;
+  realtime      peak_off_time;
+  realtime      record_times [0:4095];
+  int           frame_records;
+  realtime      transform_starts [$];
+  realtime      transform_ends [$];
+  realtime      dump_starts [$];
+  realtime      dump_ends [$];
+
   // core_clk hold: no rising edge while held, except one per pulse asked for
   bit           core_hold = 0;
   int           core_pulses = 0;
@@ -256,6 +271,14 @@ module vidin_bpm_tb;
     bist_waited = 0;
     dump_active = 0;
     dumps_seen = 0;
+    control_on = 0;
+    trk_armed = 0;
+    raw_armed = 0;
+    triggers_quiet = 1;
+    run_time = -1.0;
+    peak_on_time = -1.0;
+    peak_off_time = -1.0;
+    frame_records = 0;
     for (int index = 0; index < 4096; index++) begin
       record_matched[index] = 0;
     end
@@ -305,6 +328,9 @@ module vidin_bpm_tb;
       end
       OP_SEND: begin
         send_packet(c[55:48], c[47:32], c[31:0], a[0]);
+        if (!a[0] && c[55:48] == 8'h01) begin
+          track_peak(c[47:32], c[31:0], $realtime + real'(dn_queue.size()) * DN_PERIOD);
+        end
       end
       OP_READ: begin
         read_addr_queue.push_back(c[47:32]);
@@ -376,6 +402,7 @@ module vidin_bpm_tb;
         $display("bench: stuck-at-%0d on bit %0d, address %h mask %h, in %s", m[8], m[7:0], b[8:0], b[24:16], scope);
       end
       OP_PIN_RESET: begin
+        peak_end($realtime);
         up_enable = 0;
         sram_fault_pkg::check_bist_en = 0;
         @(negedge core_clk);
@@ -389,6 +416,7 @@ module vidin_bpm_tb;
       OP_CORE_CLOCK: begin
         case (a[1:0])
           2'd0: begin
+            peak_end($realtime);
             core_hold = 1;
             $display("bench: core_clk held at sample %0d", samples_formed);
           end
@@ -405,6 +433,7 @@ module vidin_bpm_tb;
       end
       // Scan outputs replace up_d[7:0] in test_mode, so the monitor rests.
       OP_TEST_MODE: begin
+        peak_end($realtime);
         if (a[0]) begin
           up_enable = 0;
           test_mode = 1'b1;
@@ -422,6 +451,42 @@ module vidin_bpm_tb;
         fail($sformatf("operation %0d has unknown code %h", index, code));
       end
     endcase
+  endtask
+
+  // Follow the commands that start and end the peak, timed at their last
+  // nibble. Pin and threshold triggers may freeze a buffer at any turn, so
+  // the peak needs them off.
+  task automatic track_peak(input logic [15:0] address, input logic [31:0] data, input realtime sent);
+    case (address)
+      16'h0001: begin
+        control_on = data[0] && !data[1] && !data[2] && data[3] && data[4];
+        if (data[0] && run_time < 0.0) begin
+          run_time = sent;
+        end
+      end
+      16'h0007: begin
+        triggers_quiet = !data[0] && !data[2];
+      end
+      16'h000C: begin
+        trk_armed = (trk_armed || data[1]) && !data[0] && !data[3] && !data[5];
+        raw_armed = (raw_armed || data[2]) && !data[0] && !data[4] && !data[5];
+      end
+      default: begin
+      end
+    endcase
+    if (control_on && trk_armed && raw_armed && triggers_quiet) begin
+      if (peak_on_time < 0.0) begin
+        peak_on_time = sent;
+      end
+    end else begin
+      peak_end(sent);
+    end
+  endtask
+
+  task automatic peak_end(input realtime when);
+    if (peak_on_time >= 0.0 && peak_off_time < 0.0) begin
+      peak_off_time = when;
+    end
   endtask
 
   // upstream packets against the expected results
@@ -483,6 +548,19 @@ module vidin_bpm_tb;
       record_first_time = first_time;
     end
     record_last_time = first_time;
+    if (records_seen < 4096) begin
+      record_times[records_seen] = first_time;
+    end
+
+    // count records into tune frames
+    if (record[117]) begin
+      frame_records = 0;
+    end
+    frame_records++;
+    if (frame_records == 256) begin
+      transform_starts.push_back(first_time);
+      frame_records = 0;
+    end
     records_seen++;
     record_matched[record_next] = 1;
     record_next++;
@@ -517,6 +595,7 @@ module vidin_bpm_tb;
     end
     $display("bench: tune report %0d at sample %0d, X %0d, Y %0d", tune_next, samples_formed, packet[31:16],
              packet[15:0]);
+    transform_ends.push_back($realtime);
     if (tunes[tune_next + 1][40]) begin
       error_x = int'(packet[31:16]) - int'(setup[3]);
       error_y = int'(packet[15:0]) - int'(setup[4]);
@@ -558,7 +637,11 @@ module vidin_bpm_tb;
     dump_cursor = -1;
     dump_gaps = int'(dump_expect[143:136]);
     dumps_seen++;
-    $display("bench: dump of buffer %0d, %0d entries", buffer, count);
+    $display("bench: dump of buffer %0d, %0d entries, at %0.2f us", buffer, count, $realtime / 1000.0);
+    dump_starts.push_back($realtime);
+    if (count == 0) begin
+      dump_ends.push_back($realtime);
+    end
     if (buffer != 8'(dump_expect[128])) begin
       fail($sformatf("dump header of buffer %0d, expected %0d", buffer, dump_expect[128]));
     end
@@ -642,6 +725,7 @@ module vidin_bpm_tb;
     end
     if (dump_entry == dump_count) begin
       dump_active = 0;
+      dump_ends.push_back($realtime);
       check_raw_newest();
     end
   endtask
@@ -677,6 +761,68 @@ module vidin_bpm_tb;
     $finish;
   endtask
 
+  // The peak starts with the first record on the link once every activity
+  // is commanded, and ends with the first command that stops one of them.
+  task automatic report_peak();
+    realtime start;
+    realtime stop;
+    realtime span;
+    realtime total;
+    realtime after_setup;
+    real     share;
+    start = -1.0;
+    stop = peak_off_time;
+    if (stop < 0.0 || stop > record_last_time) begin
+      stop = record_last_time;
+    end
+    for (int index = 0; index < records_seen && index < 4096; index++) begin
+      if (peak_on_time >= 0.0 && record_times[index] >= peak_on_time) begin
+        start = record_times[index];
+        break;
+      end
+    end
+    total = $realtime;
+    after_setup = total - run_time;
+    if (start < 0.0 || stop <= start || run_time < 0.0) begin
+      fail("no window in which channels, both buffers, tune estimation and the link all run");
+      return;
+    end
+    span = stop - start;
+    share = 100.0 * span / after_setup;
+    $display("bench: peak overlap from %0.2f us to %0.2f us, %0.2f us long", start / 1000.0, stop / 1000.0,
+             span / 1000.0);
+    $display("bench: peak overlap is %0.1f%% of the run (%0.2f us) and %0.1f%% of it after configuration (%0.2f us)",
+             100.0 * span / total, total / 1000.0, share, after_setup / 1000.0);
+    for (int index = 0; index < transform_starts.size(); index++) begin
+      realtime finish;
+      finish = index < transform_ends.size() ? transform_ends[index] : total;
+      $display("bench: transform %0d from %0.2f us to %0.2f us, %0.1f%% inside the peak overlap", index,
+               transform_starts[index] / 1000.0, finish / 1000.0, overlap_percent(transform_starts[index], finish, start, stop));
+    end
+    for (int index = 0; index < dump_starts.size(); index++) begin
+      realtime finish;
+      finish = index < dump_ends.size() ? dump_ends[index] : total;
+      $display("bench: dump %0d from %0.2f us to %0.2f us, %0.1f%% inside the peak overlap", index,
+               dump_starts[index] / 1000.0, finish / 1000.0, overlap_percent(dump_starts[index], finish, start, stop));
+    end
+    $display("FIGURE overlap_start_ns %0.1f", start);
+    $display("FIGURE overlap_end_ns %0.1f", stop);
+    if (share < 80.0) begin
+      fail($sformatf("peak overlap covers %0.1f%% of the run after configuration, below 80%%", share));
+    end
+  endtask
+
+  function automatic real overlap_percent(realtime first, realtime last, realtime start, realtime stop);
+    realtime low;
+    realtime high;
+    low = first > start ? first : start;
+    high = last < stop ? last : stop;
+    if (last <= first) begin
+      return 0.0;
+    end
+    return high > low ? 100.0 * (high - low) / (last - first) : 0.0;
+  endfunction
+
   task automatic report();
     if (finished) begin
       return;
@@ -693,6 +839,9 @@ module vidin_bpm_tb;
     end
     if (test == "workload" && records_seen > 1) begin
       $display("FIGURE record_cycles %0.2f", (record_last_time - record_first_time) / core_period / real'(records_seen - 1));
+    end
+    if (test == "workload") begin
+      report_peak();
     end
     if (fail_count == 0) begin
       $display("BENCH PASS");
