@@ -62,9 +62,13 @@ model = ["tb/sram_fault_pkg.sv", "tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 model = ["tb/sram_fault_pkg.sv", "tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
 
+# power over the stretch of the workload in which all channels run, both
+# buffers write, the tune estimator runs and turn records stream
 [power]
 workload = "test=workload"
 mode = "func"
+from_ns = "overlap_start_ns"
+to_ns = "overlap_end_ns"
 
 # scan flip-flops and chains are added by the layout flow
 [[inserted]]
