@@ -750,7 +750,7 @@ Each exception inside one clock is covered as follows, and each was seen to fail
      - the word register loaded on the other phase of ``up_clk``: all nine runs fail
    * - ADC same-edge setup cuts
      - the bench's comparison of turn records with the model, with the pins driven at 1.0 to 4.8 ns and their complement before that
-     - channels 0 and 2 captured on the rise, or 1 and 3 on the fall: all nine runs fail for each
+     - channels 0 and 2 captured on the rise, or 1 and 3 on the fall: all nine runs failed for each (before the workload run dropped the complement drive, which ``test=config``, ``test=resets``, ``test=turns`` and ``test=history`` keep)
    * - scan data cut
      - ``make exception-report``: every ``SCE`` pin held at 0 by ``scan_en`` in ``func`` and ``bist``; and the equivalence proof with ``scan_en`` and ``test_mode`` at 0
      - one ``SCE`` pin reconnected to its flip-flop's own output: ``make exception-report-selftest`` sees the report fail

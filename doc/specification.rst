@@ -474,7 +474,7 @@ The bit-exact reference model is ``model/bpm_model.py``. It computes the mixer, 
    * - run
      - purpose
    * - ``test=workload``
-     - peak workload at S = 44: all channels, both buffers writing, FFT running, a dump streaming; prints ``FIGURE record_cycles`` and ``FIGURE latency_cycles``
+     - peak workload at S = 44 for 93% of the run after configuration: all channels, both buffers writing, tune estimation with its transforms, turn records streaming, then a raw-buffer dump; prints ``FIGURE record_cycles``, ``FIGURE latency_cycles`` and the overlap window
    * - ``test=tune``
      - betatron lines at known tunes, tune report against the model
    * - ``test=trigger``

@@ -12,7 +12,7 @@ Runs
    * - run
      - what it shows
    * - ``test=workload``
-     - the peak workload at S = 44 with 54 taps: all channels, both buffers writing, the FFT running, a dump streaming; prints ``FIGURE record_cycles`` and ``FIGURE latency_cycles``
+     - the peak workload at S = 44 with 54 taps for most of the run: all channels, both buffers writing through all six of their macros, tune estimation over two frames with both transforms, turn records on the link at every turn, then a raw-buffer dump during the second transform; prints ``FIGURE record_cycles``, ``FIGURE latency_cycles``, ``FIGURE overlap_start_ns`` and ``FIGURE overlap_end_ns``
    * - ``test=tune``
      - tune reports against the model, and within one bin of the betatron lines put into the stimulus
    * - ``test=trigger``
@@ -31,6 +31,33 @@ Runs
      - ``core_clk`` held while the command FIFO fills, so that a dropped command and a bad CRC meet in one cycle
 
 Every run checks at the pins that ``up_d`` is stable from 6.8 ns before to 1.0 ns after each ``up_clk`` rise, and that the ADC drive stays in its launch window. The project's SRAM models raise an error on any access within one cycle of a change of ``A_BIST_EN``.
+
+Peak workload
+~~~~~~~~~~~~~
+
+The sign-off takes the activity for its power and IR drop from ``test=workload``, so this run holds the chip at its peak for as long as the specification allows. After configuration the datapath runs with records and tune estimation on, and both buffers stay armed with no trigger. The turn buffer passes 512 records, so TRK2 and TRK3 are written after TRK0 and TRK1, and the raw buffer wraps through RAW0 and RAW1 every 1,024 sample sets. A transform starts after records 255 and 511 and takes about 44 us. Because a dump freezes the buffer that it sends, no dump can overlap with both buffers writing. The run therefore ends the peak by arming the raw buffer again and dumping it one turn later, and its 46 sample sets stream while the second transform completes and the turn buffer keeps writing.
+
+The bench prints the window in which every channel, both buffers, tune estimation and the turn records on the link all run. The window opens with the first turn record on the link and closes with the last nibble of the dump command, and the run fails if it covers less than 80% of the time after configuration. The sign-off's power and IR checks average over this window (``[power]`` in ``signoff/vidin_bpm.toml``). The figures below are from ``make bench`` on the RTL of commit ``7b5ed9a``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - peak window
+     - 22.15 us to 531.54 us (509.39 us)
+   * - whole run
+     - 563.20 us, of which the window is 90.4%
+   * - after configuration
+     - 546.67 us, of which the window is 93.2%
+   * - first transform
+     - 260.87 us to 305.24 us, all inside the window
+   * - second transform
+     - 500.53 us to 544.96 us, 69.8% inside the window
+   * - raw-buffer dump
+     - 531.77 us to 546.07 us, after the window
+
+In this run the ADC, marker, trigger and ``dn_d`` pins change once per launch (at 4.8 ns, 10.0 ns and 9.0 ns), as a real ADC and host drive them. The complement from 1.0 ns that proves the ADC setup cuts is driven in ``test=config``, ``test=resets`` and ``test=history`` for the data pins and in ``test=turns`` and ``test=history`` for the marker and trigger.
 
 Results
 -------
