@@ -36,6 +36,23 @@ set slow_libs [list \
   [file join $platform_dir lib RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib] \
   [file join $sram_dir lib RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib]]
 
+# Liberty of each corner for the timing stages and reports. The SRAMs' views
+# are the kit's, because the platform's copy of the 512x64 view gives its read
+# data's load limit in farads, which no driver meets. The pads' views are the
+# kit's, as sign-off reads them.
+set io_lib_dir [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_io lib]
+foreach {corner cells pads srams} {
+  slow slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C
+  typ typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C
+  fast fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C
+} {
+  set corner_libs($corner) [list \
+    [file join $platform_dir lib sg13g2_stdcell_$cells.lib] \
+    [file join $io_lib_dir sg13g2_io_$pads.lib] \
+    [file join $sram_dir lib RM_IHPSG13_1P_512x64_c2_bm_bist_$srams.lib] \
+    [file join $sram_dir lib RM_IHPSG13_1P_256x32_c2_bm_bist_$srams.lib]]
+}
+
 # core side fixed at RTL freeze from 53% utilization
 set CORE_SIDE_UM 2010.0
 if {[info exists ::env(CORE_SIDE_UM)]} {

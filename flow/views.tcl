@@ -14,20 +14,6 @@ set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
 set finished [file join $results_dir 7_finish.odb]
 
-# one corner's Liberty: stdcells, pads and the two SRAMs
-proc corner_libs {corner} {
-  global platform_dir sram_dir
-  set io_dir [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_io lib]
-  set io_names {slow slow_1p08V_3p0V_125C typ typ_1p2V_3p3V_25C fast fast_1p32V_3p6V_m40C}
-  set cell_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
-  set sram_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
-  return [list \
-    [file join $platform_dir lib sg13g2_stdcell_[dict get $cell_names $corner].lib] \
-    [file join $io_dir sg13g2_io_[dict get $io_names $corner].lib] \
-    [file join $sram_dir lib RM_IHPSG13_1P_512x64_c2_bm_bist_[dict get $sram_names $corner].lib] \
-    [file join $sram_dir lib RM_IHPSG13_1P_256x32_c2_bm_bist_[dict get $sram_names $corner].lib]]
-}
-
 switch $view {
   lef {
     # abstract of the chip for the package and board views
@@ -58,7 +44,7 @@ switch $view {
   lib_fast {
     # One corner a session, so that no view takes another corner's delays.
     set corner [string range $view 4 end]
-    foreach lib [corner_libs $corner] {
+    foreach lib $corner_libs($corner) {
       read_liberty $lib
     }
     read_db $finished

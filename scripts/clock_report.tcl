@@ -14,18 +14,6 @@ set report_file $::env(CLOCK_REPORT)
 set report_dir [file dirname $report_file]
 file mkdir $report_dir
 
-# Liberty of both corners, as the finish stage reads them
-set io_lib_dir [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_io lib]
-set corner_libs(slow) [list \
-  [file join $platform_dir lib sg13g2_stdcell_slow_1p08V_125C.lib] \
-  [file join $io_lib_dir sg13g2_io_slow_1p08V_3p0V_125C.lib] \
-  [file join $sram_dir lib RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib] \
-  [file join $sram_dir lib RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib]]
-set corner_libs(fast) [list \
-  [file join $platform_dir lib sg13g2_stdcell_fast_1p32V_m40C.lib] \
-  [file join $io_lib_dir sg13g2_io_fast_1p32V_3p6V_m40C.lib] \
-  [file join $sram_dir lib RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib] \
-  [file join $sram_dir lib RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]]
 set sdc_dir [file dirname $sdc_file]
 set modes {func shift bist}
 set corners {slow fast}

@@ -12,18 +12,6 @@ proc say {line} {
   puts $::channel $line
 }
 
-# Liberty of both corners, as the clock tree stage reads them
-set io_lib_dir [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_io lib]
-set corner_libs(slow) [list \
-  [file join $platform_dir lib sg13g2_stdcell_slow_1p08V_125C.lib] \
-  [file join $io_lib_dir sg13g2_io_slow_1p08V_3p0V_125C.lib] \
-  [file join $sram_dir lib RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib] \
-  [file join $sram_dir lib RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib]]
-set corner_libs(fast) [list \
-  [file join $platform_dir lib sg13g2_stdcell_fast_1p32V_m40C.lib] \
-  [file join $io_lib_dir sg13g2_io_fast_1p32V_3p6V_m40C.lib] \
-  [file join $sram_dir lib RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib] \
-  [file join $sram_dir lib RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]]
 set shift_sdc_file [file join [file dirname $sdc_file] shift.sdc]
 set scenes {slow fast shift_slow shift_fast}
 set rc_scales {slow 1.12 fast 0.88 shift_slow 1.12 shift_fast 0.88}
