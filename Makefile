@@ -63,7 +63,7 @@ signoff:
 
 # the hand-off reports of a signed layout, from its sign-off outputs
 reports:
-	$(MAKE) -k ir-report em-report clock-report scan-report pictures \
+	$(MAKE) -k ir-report em-report gds-report clock-report scan-report pictures \
 	  exception-report OWN_DEF=$(BUILD)/flow/final.def
 
 clean:

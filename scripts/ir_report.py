@@ -15,7 +15,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import check_em  # noqa: E402
 import check_ir  # noqa: E402
 from report_inputs import (ReportError, assign_units, check_section, figure, lef_sizes_and_outputs,  # noqa: E402
-                           layout_def, load_report, placed_box, provenance, read_components, read_connections)
+                           layout_def, load_report, placed_box, provenance, read_components, read_connections,
+                           repo_path)
 
 RAILS = ("VDD", "VSS")
 MACRO_MASTERS = ("RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist")
@@ -57,7 +58,7 @@ def read_power(report_dir):
 
 
 def read_workload(report_dir):
-    """Times and counts of the workload run that gave the activity."""
+    """Times, counts and window of the workload run that gave the activity."""
     path = os.path.join(report_dir, "activity", "run.log")
     if not os.path.isfile(path):
         raise ReportError(f"no log of the workload run at {path}")
@@ -65,32 +66,100 @@ def read_workload(report_dir):
     if "BENCH PASS" not in text:
         raise ReportError(f"{path} does not end its run with BENCH PASS")
     notes = {name.strip(): float(ns) for ns, name in re.findall(r"^bench: ([\d.]+) ns, sample \d+: (.+)$", text, re.M)}
-    workload = {"notes": notes}
-    for key, pattern in (("dump_entries", r"dump of buffer 0, (\d+) entries"),
-                         ("tune_sample", r"tune report 0 at sample (\d+)"),
-                         ("records", r"(\d+) turn records"),
-                         ("up_rises", r"up_d window checked at (\d+) up_clk rises")):
-        match = re.search(pattern, text)
-        if not match:
-            raise ReportError(f"{path} has no line that matches '{pattern}'")
-        workload[key] = int(match.group(1))
-    for note in ("configure", "run", "dump turns"):
+    for note in ("configure", "run"):
         if note not in notes:
             raise ReportError(f"{path} has no '{note}' step")
-    rates = {}
+    bench_figures = {name: float(value) for name, value in re.findall(r"^FIGURE (\w+) ([\d.]+)$", text, re.M)}
+    for name in ("overlap_start_ns", "overlap_end_ns"):
+        if name not in bench_figures:
+            raise ReportError(f"{path} prints no FIGURE {name}")
+    workload = {"notes": notes, "start_ns": bench_figures["overlap_start_ns"],
+                "end_ns": bench_figures["overlap_end_ns"]}
+
+    # counts and the bench's own account of the window
+    for key, pattern in (("records", r"^bench: (\d+) turn records"),
+                         ("tune_reports", r"^bench: \d+ turn records, (\d+) tune reports"),
+                         ("run_us", r"peak overlap is [\d.]+% of the run \(([\d.]+) us\)"),
+                         ("after_setup_us", r"peak overlap is .* after configuration \(([\d.]+) us\)")):
+        match = re.search(pattern, text, re.M)
+        if not match:
+            raise ReportError(f"{path} has no line that matches '{pattern}'")
+        workload[key] = float(match.group(1)) if key.endswith("_us") else int(match.group(1))
+    for key, pattern in (("transforms", r"^bench: transform (\d+) from ([\d.]+) us to ([\d.]+) us, ([\d.]+)% inside"),
+                         ("dumps", r"^bench: dump (\d+) from ([\d.]+) us to ([\d.]+) us, ([\d.]+)% inside")):
+        spans = [(int(index), float(first), float(last), float(inside))
+                 for index, first, last, inside in re.findall(pattern, text, re.M)]
+        if not spans:
+            raise ReportError(f"{path} has no line that matches '{pattern}'")
+        workload[key] = spans
+    workload["dump_buffers"] = [(int(buffer), int(count)) for buffer, count in
+                                re.findall(r"^bench: dump of buffer (\d+), (\d+) entries", text, re.M)]
+    if len(workload["dump_buffers"]) != len(workload["dumps"]):
+        raise ReportError(f"{path} times {len(workload['dumps'])} dumps but heads {len(workload['dump_buffers'])}")
+    drive = re.search(r"^bench: ADC data valid .*after the launch edge(.*)$", text, re.M)
+    if not drive:
+        raise ReportError(f"{path} does not say how the bench drives the ADC pins")
+    workload["once_per_launch"] = "one change per launch" in drive.group(1)
+
+    # toggle rates and high shares of the window, by port or pin
     activity = os.path.join(report_dir, "activity", "activity.tcl")
     if not os.path.isfile(activity):
         raise ReportError(f"no activity file {activity}")
+    pins = {}
     with open(activity) as handle:
         for line in handle:
-            match = re.match(r'set "::so::activity\((\w+)(?:\\\[\d+\\\])?\)" \{(\S+) (\S+)\}', line)
+            match = re.match(r'set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$', line)
             if match:
-                rates.setdefault(match.group(1), []).append(float(match.group(2)))
+                name = match.group(1).replace("\\[", "[").replace("\\]", "]").replace("\\$", "$")
+                pins[name] = (float(match.group(2)), float(match.group(3)))
+    rates = {}
+    for name, (toggles, _high) in pins.items():
+        port = re.match(r"(\w+)(?:\[\d+\])?$", name)
+        if port:
+            rates.setdefault(port.group(1), []).append(toggles)
     for port in ("adc_clk", "adca_d", "adcb_d", "rev_marker", "up_clk", "up_d", "core_clk"):
         if port not in rates:
             raise ReportError(f"{activity} gives no activity of {port}")
     workload["rates"] = {port: sum(values) / len(values) for port, values in rates.items()}
+    workload["pins"] = pins
     return workload
+
+
+def check_window(power_check, workload_ns, workload, report_dir):
+    """The length of the run, once the power check's note, its workload time
+    and its run command show that it counted activity over the overlap window."""
+    counted = None
+    for note in power_check.get("notes", []):
+        match = re.search(r"activity is counted from ([\d.]+) to ([\d.]+) ns of the run's ([\d.]+)", note)
+        if match:
+            counted = tuple(float(value) for value in match.groups())
+    if counted is None:
+        raise ReportError("the power check's notes do not say over which window it counted the activity")
+
+    # the note rounds to six digits
+    def near(first, second):
+        return abs(first - second) <= max(1.0, 1e-5 * abs(second))
+
+    if not (near(counted[0], workload["start_ns"]) and near(counted[1], workload["end_ns"])):
+        raise ReportError(f"the power check counted from {counted[0]:g} to {counted[1]:g} ns, the bench's overlap "
+                          f"window is {workload['start_ns']:g} to {workload['end_ns']:g} ns")
+    if not near(workload_ns, workload["end_ns"] - workload["start_ns"]):
+        raise ReportError(f"the power check's workload lasts {workload_ns:g} ns, the bench's overlap window "
+                          f"{workload['end_ns'] - workload['start_ns']:g} ns")
+    if not near(counted[2], workload["run_us"] * 1000.0):
+        raise ReportError(f"the power check's run lasts {counted[2]:g} ns, the bench's {workload['run_us']:g} us")
+    command = os.path.join(report_dir, "activity", "run.log.cmd")
+    if not os.path.isfile(command):
+        raise ReportError(f"no command of the workload run at {command}")
+    text = open(command).read()
+    given = [re.search(rf"\+so_{edge}_ns=([\d.]+)", text) for edge in ("from", "to")]
+    if not all(given):
+        raise ReportError(f"{command} gives the run no +so_from_ns and +so_to_ns window")
+    if abs(float(given[0].group(1)) - workload["start_ns"]) > 0.05 \
+            or abs(float(given[1].group(1)) - workload["end_ns"]) > 0.05:
+        raise ReportError(f"{command} counts from {given[0].group(1)} to {given[1].group(1)} ns, not over the "
+                          f"bench's overlap window")
+    return counted[2]
 
 
 def read_voltages(report_dir, rail, supply):
@@ -243,7 +312,9 @@ def main():
         print(f"ir_report: sign-off run {args.report_dir}, layout {def_file} from {source}")
 
         workload = read_workload(args.report_dir)
-        print(f"ir_report: workload of {figures['workload_ns'] / 1000.0:.1f} us, {workload['records']} turn records")
+        run_ns = check_window(power_check, figures["workload_ns"], workload, args.report_dir)
+        print(f"ir_report: workload of {run_ns / 1000.0:.1f} us, power counted from {workload['start_ns'] / 1000.0:.2f} "
+              f"to {workload['end_ns'] / 1000.0:.2f} us, the bench's overlap window")
         power = read_power(args.report_dir)
         print(f"ir_report: power of {len(power)} instances")
 
@@ -313,17 +384,35 @@ def main():
                              {rail: logic_worst[rail][1:3] for rail in RAILS}, top)
     print(f"ir_report: drop map {width} x {height} in {picture}")
 
+    # memories of the buffers and the tune estimator in the window
+    memory_rows = []
+    trk_shares = {}
+    for name, (cell, internal, switching, leakage, total) in macros:
+        if ".u_buffers." not in name and ".u_tune." not in name:
+            continue
+        enable = workload["pins"].get(f"{name}.A_MEN")
+        if enable is None:
+            print(f"ir_report FAIL: the activity file gives no activity of {name}.A_MEN")
+            return 1
+        label = macro_label(name)
+        if label.startswith("TRK"):
+            trk_shares[label] = enable[1]
+        memory_rows.append([label, f"``{name}``", f"{100.0 * enable[1]:.2f}", f"{enable[0] / 1e6:.2f}", uw(total)])
+    if len(memory_rows) != 8:
+        print(f"ir_report FAIL: {len(memory_rows)} buffer and FFT memories in the power file, 8 expected")
+        return 1
+
     # report
-    notes = workload["notes"]
-    end_ns = figures["workload_ns"]
-    run_ns, dump_ns = notes["run"], notes["dump turns"]
-    tune_ns = workload["tune_sample"] * 21.2766
     rates = workload["rates"]
+    start_ns, end_ns = workload["start_ns"], workload["end_ns"]
+    window_ns = end_ns - start_ns
+    after_setup_ns = workload["after_setup_us"] * 1000.0
+    setup_ns = run_ns - after_setup_ns
     lines = [
         "IR drop at the peak workload",
         "============================",
         "",
-        f".. Generated by make ir-report (scripts/ir_report.py) from {os.path.abspath(args.report_dir)}; "
+        f".. Generated by make ir-report (scripts/ir_report.py) from {repo_path(args.report_dir)}; "
         f"do not edit it by hand.",
         "",
         f"The static drop of the core supply is taken from the sign-off's ``power`` and ``ir`` checks, and the "
@@ -334,47 +423,80 @@ def main():
         "--------",
         "",
         f"Power is computed from the bench's ``test=workload`` run on the final netlist, as the sign-off runs it. "
-        f"The run lasts {end_ns / 1000.0:,.1f} us. It configures the chip over the downstream link for the first "
-        f"{run_ns / 1000.0:.1f} us, starts acquisition with turn records and the tune estimator on at S = 44 "
-        f"and 54 taps, and commands a dump of the turn buffer at {dump_ns / 1000.0:.1f} us.",
+        f"The run lasts {run_ns / 1000.0:,.2f} us. The bench configures the chip over the downstream link until "
+        f"{setup_ns / 1000.0:.2f} us, and then keeps all channels, both buffers, tune estimation and the turn "
+        f"records on the upstream link running together. It prints this overlap window, which opens with the "
+        f"first turn record on the link and closes with the last nibble of the command that ends it: "
+        f"{start_ns / 1000.0:.2f} to {end_ns / 1000.0:.2f} us ({window_ns / 1000.0:.2f} us). That is "
+        f"{100.0 * window_ns / run_ns:.1f}% of the run and {100.0 * window_ns / after_setup_ns:.1f}% of the "
+        f"{after_setup_ns / 1000.0:.2f} us after configuration.",
+        "",
+        f"The sign-off's ``power`` check counts the activity over this window alone. Its note gives the window "
+        f"as {start_ns:.1f} to {end_ns:.1f} ns, and the run's command passes the same times to the activity "
+        f"counters, so every power, current and drop in this report is the mean over the window.",
         "",
     ]
-    lines += table(["part", "in the bench", "seen in this run"], [
+    transforms = " and ".join(f"from {first:.2f} to {last:.2f} us ({inside:.1f}% inside the window)"
+                              for _index, first, last, inside in workload["transforms"])
+    lines += table(["part", "seen in the window"], [
         ["all channels at full rate",
-         "both ADC buses are driven on both ``adc_clk`` edges at every sample, so all four channels run at "
-         "47 MS/s from the start of acquisition",
-         f"``adc_clk`` toggles {rates['adc_clk'] / 1e6:.1f} million times a second, the ``adca_d`` and "
-         f"``adcb_d`` bits {rates['adca_d'] / 1e6:.0f} and {rates['adcb_d'] / 1e6:.0f} million"],
+         f"``adc_clk`` runs at {rates['adc_clk'] / 2e6:.1f} MHz, and both ADC buses carry new data at both of its "
+         f"edges for the four channels. The ``adca_d`` and ``adcb_d`` bits toggle {rates['adca_d'] / 1e6:.1f} and "
+         f"{rates['adcb_d'] / 1e6:.1f} million times a second on average."],
         ["both buffers writing",
-         f"both are armed before the run. The raw buffer is written at every sample set to the end. The turn "
-         f"buffer is written once a turn only until the dump command at {dump_ns / 1000.0:.1f} us freezes it",
-         "RAW0 and RAW1 draw " + " and ".join(uw(values[4]) for name, values in macros if "u_raw" in name)
-         + ", TRK0 to TRK3 " + ", ".join(uw(values[4]) for name, values in macros if "u_trk" in name)
-         + (f". TRK2 and TRK3 take no write, because the turn buffer fills them only from its 513th record and "
-            f"the dump held {workload['dump_entries']}" if workload["dump_entries"] <= 512 else "")],
-        ["FFT running",
-         f"the tune frame of 256 turns fills the FFT memories, and the transform runs once after it. Its tune "
-         f"report comes at {tune_ns / 1000.0:.1f} us",
-         "FFT0 and FFT1 draw " + " and ".join(uw(values[4]) for name, values in macros if "u_fft" in name)
-         + ". The memories take turns, so the first frame and its transform use FFT0, and FFT1 only collects "
-         "the start of the next frame"],
-        ["upstream link streaming",
-         f"turn records from the start of acquisition, and the dump of {workload['dump_entries']} entries after "
-         f"{dump_ns / 1000.0:.1f} us",
-         f"{workload['records']} turn records and one dump checked, ``up_clk`` at "
-         f"{rates['up_clk'] / 2e6:.2f} MHz, ``up_d`` bits toggle {rates['up_d'] / 1e6:.1f} million times a second"],
+         "The raw buffer writes every sample set through RAW0 and RAW1, and the turn buffer writes one record a "
+         f"turn through TRK0 to TRK3. The run sends {workload['records']} turn records."],
+        ["tune estimation",
+         f"One FFT memory collects a frame while the transform works in the other. The run sends "
+         f"{workload['tune_reports']} tune reports, and its transforms run {transforms}."],
+        ["turn records streaming",
+         f"``up_clk`` runs at {rates['up_clk'] / 2e6:.1f} MHz, and the ``up_d`` bits toggle "
+         f"{rates['up_d'] / 1e6:.1f} million times a second on average."],
     ])
     lines += [
-        f"Each part runs, but not all at once. Both buffers write together only from {run_ns / 1000.0:.1f} to "
-        f"{dump_ns / 1000.0:.1f} us, the dump streams after that, and the transform runs near the end of the "
-        f"frame, so the dump and the transform do not overlap. The power is the mean over the whole run, "
-        f"configuration included, and not the power of the busiest stretch.",
+        "The enable share is the part of the window in which the memory's ``A_MEN`` is high.",
         "",
+    ]
+    lines += table(["SRAM", "instance", "enabled (% of the window)", "enable toggles (million/s)", "power"],
+                   memory_rows)
+    busiest = max(trk_shares.values())
+    late = sorted(label for label, share in trk_shares.items() if share < 0.5 * busiest)
+    if late:
+        lines += [
+            f"{' and '.join(late)} {'is' if len(late) == 1 else 'are'} enabled for a far smaller share of the "
+            f"window than the other turn-buffer memories, because the turn buffer reaches "
+            f"{'it' if len(late) == 1 else 'them'} only after filling those.",
+            "",
+        ]
+    stretches = [["configuration", "0.00", f"{setup_ns / 1000.0:.2f}", "0.0"],
+                 ["acquisition before the first record on the link", f"{setup_ns / 1000.0:.2f}",
+                  f"{start_ns / 1000.0:.2f}", "0.0"],
+                 ["overlap window", f"{start_ns / 1000.0:.2f}", f"{end_ns / 1000.0:.2f}", "100.0"]]
+    stretches += [[f"transform {index}", f"{first:.2f}", f"{last:.2f}", f"{inside:.1f}"]
+                  for index, first, last, inside in workload["transforms"]]
+    stretches += [[f"dump of buffer {buffer} ({count} entries)", f"{first:.2f}", f"{last:.2f}", f"{inside:.1f}"]
+                  for (_index, first, last, inside), (buffer, count) in zip(workload["dumps"],
+                                                                             workload["dump_buffers"])]
+    stretches.append(["rest of the run", f"{end_ns / 1000.0:.2f}", f"{run_ns / 1000.0:.2f}", "0.0"])
+    after = [f"the part of transform {index} after {end_ns / 1000.0:.2f} us" if inside > 0.0 else f"transform {index}"
+             for index, _first, _last, inside in workload["transforms"] if inside < 100.0]
+    after += [f"the dump of buffer {buffer}" for (_index, _first, _last, inside), (buffer, _count)
+              in zip(workload["dumps"], workload["dump_buffers"]) if inside < 100.0]
+    lines += [
+        "Configuration and the acquisition before the first turn record on the link come before the window. "
+        + (f"{(', '.join(after[:-1]) + ' and ' if len(after) > 1 else '').capitalize()}"
+           f"{after[-1] if len(after) > 1 else after[-1].capitalize()} come after it. " if after else "")
+        + "The sign-off counts no activity in these stretches.",
+        "",
+    ]
+    lines += table(["stretch of the run", "from (us)", "to (us)", "inside the window (%)"], stretches)
+    lines += [
         "Power",
         "-----",
         "",
         f"The sign-off's ``power`` check gives every instance's power (``power/instances.tsv``) at its typical "
-        f"corner, with the parasitics of the final layout and the activity of that run. Glitches are not counted. "
+        f"corner, with the parasitics of the final layout and the activity counted over the window. Glitches are "
+        f"not counted. "
         f"The chip draws {figures['power_mw']:.2f} mW, of which the pads take {figures['pad_power_mw']:.2f} mW. "
         f"The core's {(total_w - pad_w) * 1000.0:.2f} mW are {core_ma:.1f} mA at {args.supply:g} V on each rail, "
         f"against the {SIZED_MA / 1.25:.0f} mA peak that the grid was sized for.",
@@ -462,16 +584,23 @@ def main():
         "Not covered",
         "-----------",
         "",
-        "The drop is static, at the mean power of the run. Dynamic drop, the pads' own current and the I/O "
-        "supplies are not analysed, and glitch power is left out.",
-        "",
-        f"The bench drives each ADC, marker and trigger pin to the inverse of its next value early in the launch "
-        f"window, to check the capture window. These pins and the first capture stage therefore toggle more than "
-        f"with a real ADC: ``rev_marker`` toggles {rates['rev_marker'] / 1e6:.1f} million times a second, where "
-        f"a marker of one sample a turn would toggle {2 * 47.0 / 44:.1f} million times. This adds to the pads' "
-        f"and ``u_adc_capture``'s power and makes the figures above slightly pessimistic.",
+        "The drop is static, at the mean power of the overlap window. Dynamic drop, the pads' own current and "
+        "the I/O supplies are not analysed, and glitch power is left out.",
         "",
     ]
+    if workload["once_per_launch"]:
+        lines += [
+            f"In this run the bench changes each ADC, marker and trigger pin once per launch, as a real ADC does, "
+            f"so ``rev_marker`` toggles {rates['rev_marker'] / 1e6:.2f} million times a second in the window.",
+            "",
+        ]
+    else:
+        lines += [
+            "The bench drives each ADC, marker and trigger pin to the inverse of its next value early in the launch "
+            "window, to check the capture window. These pins and the first capture stage therefore toggle more "
+            "than with a real ADC, which makes the pads' and ``u_adc_capture``'s power slightly pessimistic.",
+            "",
+        ]
     out_path = os.path.join(args.out, "ir_report.rst")
     with open(out_path, "w") as handle:
         handle.write("\n".join(lines))

@@ -173,3 +173,23 @@ pictures:
 	@mkdir -p $(PICTURE_DIR)
 	@timeout $(OWN_TIMEOUT) $(PYTHON_EXE) scripts/layout_pictures.py --def $(PICTURE_DEF) --out $(PICTURE_DIR) \
 	  --lef $(LEF_FILES) $(PLATFORM_DIR)/lef/bondpad_70x70.lef --caption "$(PICTURE_CAPTION)"
+
+# Summary of the GDS: top cell, extent, checksum and layer use
+KIT_LYP ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+GDS_RUN ?=
+
+.PHONY: gds-report gds-report-selftest
+gds-report:
+	@test -f $(FINAL_GDS) || { echo "$(FINAL_GDS) is missing: run make gds first"; exit 1; }
+	timeout $(OWN_TIMEOUT) $(PYTHON_EXE) scripts/gds_report.py $(FINAL_GDS) $(KIT_LYP) $(OWN_REPORTS)/gds.rst --run "$(GDS_RUN)"
+
+# A layer that the kit's names lack must fail the summary
+gds-report-selftest:
+	@test -f $(FINAL_GDS) || { echo "$(FINAL_GDS) is missing: run make gds first"; exit 1; }
+	@mkdir -p $(OWN_BUILD)/gds_selftest
+	@grep -v "<source>8/0</source>" $(KIT_LYP) > $(OWN_BUILD)/gds_selftest/no_metal1.lyp
+	@if timeout $(OWN_TIMEOUT) $(PYTHON_EXE) scripts/gds_report.py $(FINAL_GDS) $(OWN_BUILD)/gds_selftest/no_metal1.lyp \
+	    $(OWN_BUILD)/gds_selftest/gds.rst > $(OWN_BUILD)/gds_selftest/log 2>&1; then \
+	  echo "selftest FAILED: the summary passed without a name for Metal1"; exit 1; fi
+	@grep "FAIL" $(OWN_BUILD)/gds_selftest/log
+	@echo "gds report selftest passed"

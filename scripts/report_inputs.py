@@ -37,6 +37,30 @@ def work_tree_commit(path):
         folder = os.path.dirname(folder)
 
 
+def repo_path(path):
+    """A path as named from the root of the work tree that holds it, or from
+    this repository when the path is the target of one of its links."""
+    absolute = os.path.abspath(path)
+    folder = absolute
+    while True:
+        if os.path.exists(os.path.join(folder, ".git")):
+            return os.path.relpath(absolute, folder)
+        if folder == os.path.dirname(folder):
+            break
+        folder = os.path.dirname(folder)
+
+    # Tools name a build folder by its target, so map it back through the link.
+    real = os.path.realpath(path)
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    for entry in sorted(os.listdir(root)):
+        link = os.path.join(root, entry)
+        if os.path.islink(link):
+            target = os.path.realpath(link)
+            if real == target or real.startswith(target + os.sep):
+                return os.path.normpath(os.path.join(entry, os.path.relpath(real, target)))
+    return path
+
+
 def load_report(report_dir):
     path = os.path.join(report_dir, "report.json")
     if not os.path.isfile(path):
@@ -87,8 +111,8 @@ def provenance(source, report_dir):
     """One sentence that names the layout and the run."""
     commit = work_tree_commit(source)
     tree = f", work tree at commit {commit}" if commit else ""
-    return (f"The layout is ``{source}`` (SHA-256 {sha256(source)[:12]}{tree}), and the sign-off run "
-            f"is ``{os.path.abspath(report_dir)}``.")
+    return (f"The layout is ``{repo_path(source)}`` (SHA-256 {sha256(source)[:12]}{tree}), and the sign-off run "
+            f"is ``{repo_path(report_dir)}``.")
 
 
 def read_components(path):

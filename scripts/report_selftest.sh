@@ -73,9 +73,19 @@ expect ir_report no_ir_check fail 'ir_report FAIL: report.json holds no ir check
 copy_without no_instances power/instances.tsv
 expect ir_report no_instances fail 'ir_report FAIL: no per-instance power file'
 
-copy_without no_dump_step activity/run.log
-grep -v ': dump turns' "$run/activity/run.log" > "$work/no_dump_step/activity/run.log"
-expect ir_report no_dump_step fail "ir_report FAIL: .* has no 'dump turns' step"
+copy_without no_overlap_end activity/run.log
+grep -v '^FIGURE overlap_end_ns' "$run/activity/run.log" > "$work/no_overlap_end/activity/run.log"
+expect ir_report no_overlap_end fail 'ir_report FAIL: .* prints no FIGURE overlap_end_ns'
+
+# power taken over the whole run must not pass for the window's
+copy_without no_window_note report.json
+"$python" -c 'import json, sys; report = json.load(open(sys.argv[1])); check = report["checks"]["power"]; check["notes"] = [note for note in check.get("notes", []) if "counted from" not in note]; json.dump(report, open(sys.argv[2], "w"))' \
+  "$run/report.json" "$work/no_window_note/report.json"
+expect ir_report no_window_note fail "ir_report FAIL: the power check's notes do not say over which window"
+
+copy_without whole_run_counted activity/run.log.cmd
+sed -E 's/ \+so_(from|to)_ns=[^ ]+//g' "$run/activity/run.log.cmd" > "$work/whole_run_counted/activity/run.log.cmd"
+expect ir_report whole_run_counted fail 'ir_report FAIL: .* gives the run no \+so_from_ns and \+so_to_ns window'
 
 copy_without short_instances power/instances.tsv
 head -1000 "$run/power/instances.tsv" > "$work/short_instances/power/instances.tsv"
