@@ -7,7 +7,7 @@ CONFIG := signoff/vidin_bpm.toml
 SIGNOFF_FLAGS ?= -j 10 --record
 BUILD := build
 
-.PHONY: all cases bench pad-order ci ci-signoff signoff signoff-early check-floorplan check-floorplan-selftest reports clean
+.PHONY: all cases bench pad-order ci ci-signoff signoff signoff-early check-floorplan check-floorplan-selftest release reports clean
 
 all: place
 
@@ -60,6 +60,10 @@ signoff:
 	$(MAKE) -k check-floorplan check-pad-order scan-shift xcheck bist-netlist check-em check-ir check-views own-selftest \
 	  PLACED_DEF=$(BUILD)/flow/4_place.def OWN_DEF=$(BUILD)/flow/final.def || status=1; \
 	exit $$status
+
+# the release: the whole sign-off with the release bars, which allow no open item
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) --release"
 
 # the hand-off reports of a signed layout, from its sign-off outputs
 reports:
