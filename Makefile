@@ -4,7 +4,8 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 CONFIG := signoff/vidin_bpm.toml
 # cores and options of the whole sign-off; make signoff SIGNOFF_FLAGS='-j 8' runs without recording
-SIGNOFF_FLAGS ?= -j 10 --record
+SIGNOFF_CORES ?= -j 10
+SIGNOFF_FLAGS ?= $(SIGNOFF_CORES) --record
 BUILD := build
 
 .PHONY: all cases bench pad-order ci ci-signoff signoff signoff-early check-floorplan check-floorplan-selftest release reports clean
@@ -61,9 +62,11 @@ signoff:
 	  PLACED_DEF=$(BUILD)/flow/4_place.def OWN_DEF=$(BUILD)/flow/final.def || status=1; \
 	exit $$status
 
-# the release: the whole sign-off with the release bars, which allow no open item
+# The release: the whole sign-off with the release bars, which allow no open
+# item. It records nothing, so its record check compares the run with the
+# figures in runs/signoff.csv.
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) --release"
+	$(MAKE) signoff SIGNOFF_FLAGS="$(SIGNOFF_CORES) --release"
 
 # the hand-off reports of a signed layout, from its sign-off outputs
 reports:

@@ -1,17 +1,17 @@
 name,figure,value
 vidin_bpm,bench_latency_cycles,75.3
 vidin_bpm,bench_record_cycles,110
-vidin_bpm,cell_area_um2,1.09623e+06
+vidin_bpm,cell_area_um2,1.09976e+06
 vidin_bpm,core_area_um2,4.03395e+06
 vidin_bpm,die_area_um2,7.6729e+06
 vidin_bpm,excepted_endpoints,18848
 vidin_bpm,exceptions,24
-vidin_bpm,hold_slack_ns,0.094371
+vidin_bpm,hold_slack_ns,0.077373
 vidin_bpm,max_delays_ns,8.5
 vidin_bpm,multicycles,3
 vidin_bpm,period_ns,8.5106
-vidin_bpm,power_mw,72.9045
-vidin_bpm,setup_slack_ns,0.246439
+vidin_bpm,power_mw,73.1269
+vidin_bpm,setup_slack_ns,0.251134
 vidin_bpm,synth_cells,55357
 vidin_bpm,timed_endpoints,43421
-vidin_bpm,wire_length_um,4.05563e+06
+vidin_bpm,wire_length_um,4.1201e+06
