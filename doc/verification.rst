@@ -94,6 +94,43 @@ The figures below are from the sign-off's ``bench``, ``mutants`` and ``coverage`
 
 The project's own checks on netlists are run by ``make scan-shift``, ``make xcheck`` and ``make bist-netlist``, each with a selftest that passes only when the check fails on a broken input (``make own-selftest``).
 
+Scan and BIST on the final netlist
+----------------------------------
+
+``make signoff`` runs both simulations on the netlist of the routed and filled layout (``build/flow/final.def``), written by ``scripts/write_netlist.sh``, with the kit's cell models, the project's SRAM models and no delays. They show the logic and the connections of the final netlist; its timing is the sign-off's static timing. The figures below are from the fourth whole sign-off (layout of commit ``d57a449``), and the log excerpts are in ``doc/reports/scan_shift.txt`` and ``doc/reports/bist_netlist.txt``.
+
+``make scan-shift`` first traces every chain from its scan-out multiplexer back to its scan-in pad and compares it with the order that the tree stage wrote (``5_cts_scan_chains.txt``). It then shifts a random pattern, 128 bits longer than the longest chain, through all eight chains at 40 ns (25 MHz, as ``shift.sdc`` times them) and requires each chain to return it after exactly the cycles of its flip-flops. Last it loads random bits, gives each clock one pulse with ``scan_en`` at 0 and ``test_mode`` at 1, and unloads while a 0011 pattern goes in. Each captured bit is compared with a zero-delay, three-valued evaluation of the same netlist from the loaded bits (``tests/scan_capture.py``, cell functions from the kit's Liberty), which also requires every chained flip-flop to be clocked exactly once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flip-flops
+     - pattern out after
+     - captured bits compared
+   * - 0 to 5
+     - ``core_clk``
+     - 1,273, 1,275, 1,268, 1,269, 1,268, 1,269
+     - their length (1,274 on chain 1, whose head flip-flop is falling-edge)
+     - 1,179, 1,141, 1,172, 1,177, 1,206, 1,267
+   * - 6
+     - ``adc_clk``
+     - 594
+     - 593 (30 falling-edge flip-flops at its head)
+     - 594
+   * - 7
+     - ``dn_clk``
+     - 608
+     - 608
+     - 608
+
+The chains hold all 8,824 scan flip-flops, and the 57 spare flip-flops stay outside them. Of the captured bits, 8,344 were compared and none was wrong, and 1,341 of them differ from the bit loaded. The 480 bits not compared are the SRAMs' read-data registers, whose inputs the evaluation takes as unknown.
+
+``make bist-netlist`` runs the chip at the ``core_clk`` period with the SRAM contents unknown at the start, and makes four BIST runs over all nine macros (``BIST_MASK`` 0x1FF). Run 0 has no fault. Runs 1 to 3 hold the twelve stuck-at cells of ``tests/bist_faults.txt``, at least one in every macro, on both stuck-at values, bits 0 to 63 and addresses 0x000 to 0x1FF, with two bits at one address and two addresses in one macro. The check decodes every BIST log packet read back over the upstream link into macro, address and failing bits, and fails on a missing or an extra fault, on a packet out of March C- order, or on ``BIST_FAILS`` and ``STATUS`` disagreeing with the done packet. The clean run ended with 0 failing reads, and runs 1 to 3 with 19, 20 and 20, each fault reported with the failing reads that March C- predicts (4 to 6), and ``STATUS`` 0x0048. The chip bench's ``test=bist`` run then passed on the same netlist.
+
+Each simulation has a selftest. ``make scan-shift-selftest`` breaks the netlist or the chain list in seven ways (a flip-flop off the ``scan_en`` tree, one missing from the chain list, a spare in a chain, a flip-flop outside the chains, an inverter turned into a buffer, an ``SCE`` tied high, an open ``D``), and ``make bist-netlist-selftest`` crosses two BIST address bits at COEF and two read-data bits at TRK3. The check fails on each.
+
 Known limits
 ------------
 
@@ -104,3 +141,5 @@ These weaknesses are known and are not covered by a test.
 * The first ``core_clk`` cycle after a datapath reset cannot be reached from the pins: a command acts about 7 cycles after the release at the earliest. The bench holds ``core_clk`` so that the release, a COEF read and a STATUS read wait together, which is the earliest access the command decoder allows.
 * ``STATUS`` and ``BUFFER_COUNT`` are not read while a BIST is running. The RTL clears a tested buffer when its macro's test begins, and the model when BIST starts, so the two may differ during the run and agree once it ends.
 * That COEF keeps its contents through a BIST whose mask leaves COEF out is not checked.
+* The scan capture of the final netlist uses one random pattern and a slow capture pulse, and is compared with an evaluation of the same netlist, not with the RTL. The SRAMs' read-data registers are not compared after it.
+* The BIST check on the final netlist predicts the failing reads with its own March C- model in ``tests/bist_faults.py``, not with the reference model, and the SRAM fault model holds at most four faults a run.

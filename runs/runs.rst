@@ -126,4 +126,15 @@ Each row is one run of the flow that decided something. Times are at 8 threads u
      - 0
      - 0 (router)
      - 1.10
-     - :doc:`signoff_third`
+     - :doc:`signoff_fourth`
+   * - fourth whole sign-off, SIGNOFF PASS
+     - ``d57a449``
+     - sign-off
+     - 67,754 placed
+     - 0.251 (sign-off)
+     - 0.000
+     - 0.077 (sign-off)
+     - 0
+     - 0 (deck)
+     - 1.10
+     - :doc:`signoff_fourth`
