@@ -1,5 +1,7 @@
 name,figure,value
-vidin_bpm,bench_latency_cycles,75.3
+vidin_bpm,bench_latency_cycles,75.1
+vidin_bpm,bench_overlap_end_ns,531538
+vidin_bpm,bench_overlap_start_ns,22151.8
 vidin_bpm,bench_record_cycles,110
 vidin_bpm,cell_area_um2,1.09976e+06
 vidin_bpm,core_area_um2,4.03395e+06
