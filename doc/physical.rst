@@ -475,7 +475,7 @@ The chip has three source clocks, each entering at its own pad: ``core_clk`` (8.
 
 After the trees, the stage reorders the scan chains (below), then repairs electrical limits, setup with 0.15 ns in hand (``SETUP_MARGIN`` in ``flow/settings.tcl``) and hold with 0.1 ns in hand, at the slow and fast corners of the ``func`` and ``shift`` modes together. The routing stage repairs again on the extracted wires, setup with the same margin and hold with 0.05 ns. The setup margin covers the difference between the flow's extraction and sign-off's, which reached 0.08 ns on the BIST log paths across the SRAM column.
 
-To report the trees of a routed layout, you run ``make clock-report``. The router runs ``scripts/clock_report.tcl`` on ``7_finish.odb`` with the finish stage's extraction (capacitance scaled by 1.12 for the slow corner and 0.88 for the fast one), and writes ``build/own/clock_report.txt``. Insertion delays and skews are taken without the derates, so that they describe the tree alone. The figures below are from the layout of commit ``d57a449``.
+To report the trees of a routed layout, you run ``make clock-report``. The router runs ``scripts/clock_report.tcl`` on ``7_finish.odb`` with the finish stage's extraction (capacitance scaled by 1.12 for the slow corner and 0.88 for the fast one), and writes ``build/own/clock_report.txt``. Insertion delays and skews are taken without the derates, so that they describe the tree alone. The figures below are from the layout of commit ``d57a449``. The release run rebuilt that layout byte for byte, and its clock, scan and exception reports gave the same tables.
 
 .. list-table:: Tree cells
    :header-rows: 1
@@ -758,7 +758,7 @@ Each exception inside one clock is covered as follows, and each was seen to fail
 Layout pictures
 ---------------
 
-``make pictures`` draws the routed layout with ``scripts/layout_pictures.py`` in KLayout's Python, from ``final.def`` and the LEF views, into ``build/own/images``. The pictures below are of commit ``d57a449``.
+``make pictures`` draws the routed layout with ``scripts/layout_pictures.py`` in KLayout's Python, from ``final.def`` and the LEF views, into ``build/own/images``. The pictures below are of the release layout, whose DEF is byte for byte that of commit ``d57a449``.
 
 .. figure:: images/units.png
    :width: 100%

@@ -1,0 +1,230 @@
+Hand-off
+========
+
+Vidin-BPM is handed to chip integration as one flat block with its pad ring, signed off at the targets of the specification. This note lists what the package holds, how each part was made and checked, and what an integrator needs from the design: clocks, modes and constraints, pads and board loads, the supply grid and its margins, the clock trees, the spare cells, the known limits of the verification, and how to rebuild every result.
+
+Package
+-------
+
+``make views`` writes the package into ``build/views`` from the finished layout, and ``make check-views`` checks every view against the layout. The figures of this section come from the release run of version 1.0 (:doc:`../runs/release`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - made by
+     - checked by
+   * - GDS with seal ring and fill
+     - ``vidin_bpm.gds``
+     - ``make gds``: the kit's cell layouts merged into the routed DEF, metal fill placed in each free area, the kit's seal ring
+     - sign-off ``drc`` (the kit's deck with density rules) and ``lvs``; ``check-views`` reads its top cell and extent
+   * - LEF abstract
+     - ``vidin_bpm.lef``
+     - the router's abstract writer on the finished database, occupied layers bloated
+     - ``check-views``: size equal to the die, pins equal to the layout's ports
+   * - final netlist
+     - ``vidin_bpm.v``
+     - the finished database without fill, filler, corner and bond-pad cells
+     - sign-off ``equiv`` (against the synthesized netlist) and ``rtl`` (against the RTL), ``gatesim`` (every bench run), and the own scan and BIST simulations
+   * - SPEF, slow, typical and fast
+     - ``vidin_bpm_slow.spef``, ``_typ``, ``_fast``
+     - the finish stage's extraction with the platform's rules, capacitance scaled by 1.12, 1.00 and 0.88 as the timing stages take the corners; the pads' outer pin nets are left out
+     - ``check-views``: one design, the same nets at every corner, the scale of each corner
+   * - Liberty, slow, typical and fast
+     - ``vidin_bpm_slow.lib``, ``_typ``, ``_fast``
+     - the router's timing model writer, one session a corner with that corner's libraries and parasitics and the ``func`` constraints
+     - ``check-views``: the cell, every port, timing arcs and setup checks
+   * - constraints
+     - ``func.sdc``, ``shift.sdc``, ``bist.sdc``, ``shared.sdc``
+     - the project's constraints of each mode
+     - sign-off ``sdc``, ``constrained``, ``exceptions`` and ``slack`` in each mode
+
+The release GDS holds one top cell, ``vidin_bpm``, of 2,770 x 2,770 um with 57 layers in use (:doc:`reports/gds`). In the release run the sign-off's DRC with the kit's deck and its density rules found no violation, and LVS passed its 22 items: the GDS holds every shape of the routed database, its cells and macros equal their own layouts, no open, short or port fault was found, and the comparison of the top level matched 210,573 instances, 68,308 nets and 58 ports. The kit's SRAMs, pads, corner and filler cells are black boxes to both checks.
+
+The other deliverables are committed in ``doc/`` with the generators that make them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - deliverable
+     - document
+     - made by
+   * - GDS summary: top cell, extent, checksum and layer use
+     - :doc:`reports/gds`
+     - ``make gds-report``
+   * - pad order, checked against the port groups of the interface
+     - :doc:`pad_order`
+     - ``make pad-order``, checked by ``make check-pad-order``
+   * - IR drop at the peak workload, with power by unit and by macro and the drop map
+     - :doc:`reports/ir_report`
+     - ``make ir-report``
+   * - electromigration of every supply layer and via level at the same current
+     - :doc:`reports/em_report`
+     - ``make em-report``
+   * - scan and BIST simulations on the final netlist
+     - :doc:`verification` (final netlist), log excerpts in ``doc/reports/scan_shift.txt`` and ``doc/reports/bist_netlist.txt``
+     - ``make scan-shift`` and ``make bist-netlist`` with ``OWN_DEF=build/flow/final.def``
+   * - sign-off report excerpt
+     - :doc:`../runs/release`
+     - ``make release``
+
+Clocks and modes
+----------------
+
+The chip has three source clocks, each on its own pad, and one forwarded clock. Their domains meet only through synchronizers, Gray-coded FIFO pointers and FIFO data that the pointers qualify (:doc:`specification`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period in ``func`` and ``bist``
+     - in ``shift``
+     - source
+   * - ``core_clk``
+     - 8.5106 ns (117.5 MHz), setup uncertainty 0.2553 ns
+     - 40 ns
+     - pad
+   * - ``adc_clk``
+     - 21.2766 ns (47 MHz), both edges
+     - 40 ns
+     - pad, from the ADC
+   * - ``dn_clk``
+     - 20 ns (50 MHz)
+     - 40 ns
+     - pad, forwarded by the host
+   * - ``up_clk``
+     - 17.0212 ns, ``core_clk`` divided by two on its falling edges
+     - timed as data on ``core_clk``
+     - output pad, from the divider flip-flop
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - constraints
+     - held pins
+     - what it times
+   * - ``func``
+     - ``func.sdc`` and ``shared.sdc``
+     - ``test_mode`` 0, ``scan_en`` 0
+     - the mission mode at the port budgets of :doc:`interface`
+   * - ``shift``
+     - ``shift.sdc`` and ``shared.sdc``
+     - ``test_mode`` 1, ``scan_en`` 1
+     - scan shift at 25 MHz on each domain's own clock pad, inputs 1 to 10 ns, outputs -1 to 10 ns, 5 pF on every output
+   * - ``bist``
+     - ``bist.sdc``, which reads ``func.sdc``
+     - as ``func``, and every macro's ``A_BIST_EN`` at 1
+     - the memory test at the functional clocks
+
+Hold uncertainty is 0.05 ns on every clock, and on-chip variation is 5% early and late. Every timing exception has its reason in the constraints, and :doc:`physical` (timing exceptions) lists them by class with their endpoints and the checks that cover those inside one clock. In short: the ADC buses' same-edge setup checks are cut because each value is captured on the opposite edge, the scan data pins have no setup check in ``func`` because ``scan_en`` is 0, the upstream word has a setup multicycle of 2 and a hold multicycle of 1 against ``up_clk``, and the clock crossings, the scan inputs and ``rst_n`` are bounded to 8.5 ns with their hold checks cut.
+
+Pads and board loads
+--------------------
+
+The ring holds 72 pads: 54 signal pads, five core supply pairs and four I/O supply pairs, in the order of :doc:`pad_order`. Inputs are ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``. The constraints take every input as driven by a ``sg13g2_buf_4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - board side
+   * - ``adca_*``, ``adcb_*``
+     - valid from 1.0 ns to 4.8 ns after each ``adc_clk`` edge
+   * - ``rev_marker``, ``pm_trig``
+     - valid from 1.0 ns to 10.0 ns after the ``adc_clk`` rise
+   * - ``dn_d[3:0]``
+     - valid from 1.0 ns to 9.0 ns after the ``dn_clk`` rise
+   * - ``up_d[10:0]``, ``up_clk``
+     - 5 pF each; the board samples ``up_d`` on the ``up_clk`` rise with 6.8 ns of setup and 1.0 ns of hold
+   * - ``rst_n``, ``test_mode``, ``scan_en``
+     - static in ``func``; ``rst_n`` asynchronous
+
+The output pads drive the 5 pF within their delay tables but above the capacitance and slew limits of their Liberty views, and the sign-off judges those pins against the board load (``[[timing.macro_pin]]`` in ``signoff/vidin_bpm.toml``). Each supply pad keeps a 10 um gap to its neighbours, filled by an I/O filler, because some of the kit's supply pads break its rules where they abut another pad.
+
+Supply grid and margins
+-----------------------
+
+The core supply enters at the ten core supply pads and reaches the cells through a ring and straps on TopMetal1 and TopMetal2, via stacks to the Metal1 rails, and Metal5 stripes over the SRAMs (:doc:`physical`, power grid). The grid was sized for 130 mA per rail, 1.25 times a peak estimated at 104 mA. The workload draws less, so the grid has margin on both limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - limit
+   * - power over the peak window of the workload (typical corner)
+     - 73.05 mW, of which the pads take 7.13 mW
+     - planned 125 mW
+   * - core current on each rail
+     - 54.9 mA
+     - grid sized for 130 mA
+   * - static drop at the workload, VDD and VSS (sign-off ``ir``)
+     - 3.21 mV (0.27%) and 3.43 mV (0.29%)
+     - 1.6%
+   * - static drop at 1.25 times, VDD and VSS (own check)
+     - 4.01 mV and 4.29 mV
+     - 24 mV (2% of 1.2 V)
+   * - worst supply wire or via at 1.25 times (own check)
+     - 31.0% of 70% of the LEF DC limit, a Metal1 rail of VSS
+     - 100%
+
+:doc:`reports/ir_report` gives the power by unit and by macro, the worst cells and the drop map, and :doc:`reports/em_report` the worst segment and via of every layer and via level, with the pad straps and the SRAM stripes. The drop is about a sixth of the limit, so an integrator can take the block's share of a chip-level drop budget as 4.3 mV at 1.25 times its peak.
+
+Clock trees
+-----------
+
+:doc:`physical` (clock trees) gives the figures of each tree at both corners. In short, at the slow corner ``core_clk`` reaches its 7,697 sinks 1.83 to 2.18 ns after the pad (0.77 to 0.88 ns at the fast corner), ``adc_clk`` its 594 sinks in 1.43 to 1.59 ns, and ``dn_clk`` its 608 sinks in 1.24 to 1.26 ns. ``up_clk`` reaches its pad 7.37 ns after the launching ``core_clk`` fall at the slow corner, and the ``up_d`` pads lie from 1.27 ns before to 0.37 ns after it. An integrator that drives ``core_clk`` from another block must allow for the 1.8 to 2.2 ns of insertion. The ADC capture flip-flops see ``adc_clk`` 1.45 to 1.59 ns after the pad at the slow corner, and hold at the ADC pins is met by delay cells between the pads and the flip-flops.
+
+Spare cells
+-----------
+
+627 spare gates (0.99% of the cells) and 171 tie cells stand in 57 clusters on a 201 um grid over the logic: NAND2, NOR2, AND2, XOR2, inverters, buffers, 2:1 multiplexers and one scan flip-flop a cluster on ``core_clk``. Their inputs are tied and their outputs open, and each is named ``spare_<kind>_<n>`` for an ECO script to find (:doc:`physical`, spare cells).
+
+Known limits of the verification
+--------------------------------
+
+* Three mutants survive that no test at the pins can reach, and the bench leaves a few states unread (:doc:`verification`, known limits).
+* The netlist simulations of scan and BIST run without delays: they show the logic and the connections of the final netlist, and its timing is left to the sign-off's static timing. The scan capture is compared against an evaluation of the same netlist, not against the RTL, which the equivalence proof covers, and the 480 read-data registers of the SRAMs are not compared after a capture.
+* The power and IR figures come from a simulation without cell delays, so glitch power is left out, and the workload's window holds the transforms for about 15% of its length, which the specification fixes.
+* The kit's extra DRC rules are not run, as at a release of a design this size (``[decks] extra_rules = false``), and the DRC treats the kit's SRAMs and pads as black boxes.
+* The floorplan and scan check (``make check-floorplan``) runs on the placed layout. On the routed layout its chain tracer stops at the inverters that timing repair puts on scan links, so the chains of the routed netlist are checked by the scan shift simulation instead.
+
+Open items
+----------
+
+The pending list (``signoff/pending``) is empty: nothing is waived or left open.
+
+Rebuilding
+----------
+
+Every result is made by ``make`` from a clean clone with the installed tools (``tools/README.rst``) and the kit, with ``PDK_ROOT`` and ``FLOW_HOME`` set. ``build/`` starts empty and may be a link to a cache folder. The flow repeats exactly at a fixed thread count, 8 unless you give ``THREADS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+     - time at 8 threads
+   * - ``bash .ci/run``
+     - the test command of the repository
+     - about 7 minutes
+   * - ``make gds``
+     - synthesis, the layout stages and the GDS
+     - about 10 minutes
+   * - ``make signoff``
+     - the layout, the whole sign-off with ``--record``, and the project's own checks on the same layout
+     - about 75 minutes at 10 cores
+   * - ``make release``
+     - the same with the release bars, which allow no open item, compared with ``runs/signoff.csv``
+     - about 75 minutes
+   * - ``make views check-views``
+     - the package and its check
+     - 1 minute after ``make gds``
+   * - ``make reports``
+     - the IR, EM and GDS reports from the sign-off's outputs, the clock, scan and exception reports and the pictures
+     - about 10 minutes
+   * - ``make pad-order``
+     - the pad-order table
+     - seconds
