@@ -138,3 +138,14 @@ Each row is one run of the flow that decided something. Times are at 8 threads u
      - 0 (deck)
      - 1.10
      - :doc:`signoff_fourth`
+   * - release 1.0, SIGNOFF PASS with ``--release``
+     - ``90067f6``
+     - sign-off
+     - 67,754 placed
+     - 0.251 (sign-off)
+     - 0.000
+     - 0.077 (sign-off)
+     - 0
+     - 0 (deck)
+     - 1.10
+     - :doc:`release`
