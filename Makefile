@@ -26,6 +26,9 @@ include tools/flow.mk
 # the project's own checks of what the sign-off does not measure
 include scripts/own.mk
 
+# revision 1.1, a metal-only change on the 1.0 layout
+include tools/eco.mk
+
 # pad-order table of the documents, from the placed design
 pad-order: $(PLACED_DEF)
 	$(PYTHON) scripts/pad_order.py $(PLACED_DEF) doc/pad_order.rst
