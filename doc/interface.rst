@@ -137,8 +137,8 @@ Address map
    * - 0x0000
      - ``ID``
      - R
-     - 0x56420001
-     - chip identifier
+     - 0x56420001 (1.0), 0x56420002 (1.1)
+     - chip identifier, which gives the revision
    * - 0x0001
      - ``CONTROL``
      - RW
@@ -146,9 +146,9 @@ Address map
      - bit 0 ``run``, bit 1 ``dp_reset``, bit 2 ``adc_reset``, bit 3 ``records_on`` (send turn records), bit 4 ``tune_on``
    * - 0x0002
      - ``STATUS``
-     - R, write 1 to clear bits 3:0
+     - R, write 1 to clear bits 3:0 (bits 3:0 and 14 in 1.1)
      - 0
-     - bit 0 ``fifo_overflow``, bit 1 ``cmd_error``, bit 2 ``marker_error``, bit 3 ``bist_fail``, bit 4 ``running`` (a restart marker has been seen), bit 5 ``bist_busy``, bit 6 ``bist_done``, bit 7 ``trk_frozen``, bit 8 ``raw_frozen``, bit 9 ``dump_busy``, bits 11:10 turn buffer state, bits 13:12 raw buffer state (0 idle, 1 armed, 2 triggered, 3 frozen)
+     - bit 0 ``fifo_overflow``, bit 1 ``cmd_error``, bit 2 ``marker_error``, bit 3 ``bist_fail``, bit 4 ``running`` (a restart marker has been seen), bit 5 ``bist_busy``, bit 6 ``bist_done``, bit 7 ``trk_frozen``, bit 8 ``raw_frozen``, bit 9 ``dump_busy``, bits 11:10 turn buffer state, bits 13:12 raw buffer state (0 idle, 1 armed, 2 triggered, 3 frozen), bit 14 ``adc_overrange`` (1.1 only, see below)
    * - 0x0003
      - ``TURN_LENGTH``
      - RW, stopped only
@@ -231,6 +231,31 @@ Address map
      - coefficient words, see the specification
 
 A read of an unmapped address returns 0. A write to an unmapped or read-only address is refused.
+
+Revisions
+~~~~~~~~~
+
+Revision 1.1 is a metal-only change of 1.0. Only the two registers below differ. Ports, packets, latency, the turn record and every other register are the same in both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - 1.0
+     - 1.1
+   * - ``ID``
+     - 0x56420001
+     - 0x56420002
+   * - ``STATUS`` bit 14
+     - reads 0, a write of 1 is ignored
+     - ``adc_overrange``
+   * - ``STATUS`` write-1-to-clear bits
+     - 3:0
+     - 3:0 and 14
+
+To tell the revisions apart, read ``ID``. Bit 14 of ``STATUS`` reads 0 on 1.0 whatever the ADC does, so you must check ``ID`` before you take a 0 there to mean that no over-range was seen.
+
+``STATUS.adc_overrange`` is set by each sample set that the datapath takes from the capture FIFO with ``adca_or`` or ``adcb_or`` high (bit 56 or 57 of the FIFO word, see :doc:`specification`). The datapath takes a word when it reads it while ``CONTROL.run`` is 1 and the datapath is out of reset. Words that are drained and discarded while the datapath is stopped or in reset do not set the bit. It stays set until you write ``STATUS`` with bit 14 at 1. If an over-range sample set is taken in the cycle of that write, the bit stays set, as bits 3:0 do when their event meets the clear. The chip reset clears it. ``CONTROL.dp_reset`` and ``CONTROL.adc_reset`` leave it as it is. The over-range flags of each turn record (bits 114 and 115) are not affected by the bit or its clear.
 
 Commands that meet acquisition
 ------------------------------

@@ -5,6 +5,8 @@ Vidin-BPM is a four-channel turn-by-turn beam position monitor in IHP SG13G2. It
 
 The chip is one flat level, ``vidin_bpm``, with its 72-pad ring. The logic below the pads is ``bpm_core``. The register map, packet formats and port timing are in :doc:`interface`. The floorplan, grid and the sizes derived from them are in :doc:`physical`.
 
+Two revisions exist. Revision 1.1 is a metal-only change of 1.0 that adds the sticky over-range bit ``STATUS.adc_overrange`` and a new ``ID`` value (see Revisions below). Everything else in this specification holds for both.
+
 Clocks and modes
 ----------------
 
@@ -72,15 +74,17 @@ Three parts of the chip can also be reset alone.
    * - ADC domain
      - ``CONTROL.adc_reset`` held at 1
      - capture registers, both sides of the capture FIFO
-     - registers, links, datapath state (which restarts, see below)
+     - registers (``STATUS.adc_overrange`` in 1.1 included), links, datapath state (which restarts, see below)
    * - core datapath
      - ``CONTROL.dp_reset`` held at 1
      - mixer, CIC, FIR, position, tune estimator, buffer write logic, both sides of the capture FIFO
-     - registers, both links, buffer contents, frozen state and counts
+     - registers (``STATUS.adc_overrange`` in 1.1 included), both links, buffer contents, frozen state and counts
    * - downstream deframer
      - the resynchronization pattern on ``dn_d``
      - the deframer's framing state and any partial packet, synchronously in ``dn_clk``
      - the command FIFO, its pointers and the complete packets in it
+
+In 1.1, ``STATUS.adc_overrange`` is cleared by the chip reset alone.
 
 The capture FIFO holds both of its sides in reset while either side is in reset. Its write side drops a word when the FIFO is full and sets the sticky ``STATUS.fifo_overflow`` bit. While the datapath is stopped or in reset, the FIFO's reader keeps draining and discards the words, so the FIFO never overflows in those states.
 
@@ -175,6 +179,8 @@ One sample set is formed on every ``adc_clk`` rising edge *k*: channels 0 and 2 
      - post-mortem trigger
 
 The capture FIFO has 8 entries with Gray-coded pointers, each synchronized by two flip-flops.
+
+In 1.1, bits 56 and 57 of every word that the datapath takes also set ``STATUS.adc_overrange`` (see Revisions).
 
 Mixer
 ~~~~~
@@ -462,6 +468,29 @@ Full scan uses eight chains. None crosses a clock domain.
      - ``up_d[7]``
 
 Scan outputs replace ``up_d[7:0]`` while ``test_mode`` is 1. Each domain shifts on its own clock pad at 25 MHz. No chain ends on a synchronizer's first stage, and ``scan_en`` is buffered as a tree. Clock gates are ``sg13g2_slgcp_1`` inside ``clock_gate``, one per SRAM and one each for the tune estimator, ``mbist`` and the buffer write path. Their test enable is ``scan_en``.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - 1.0
+     - 1.1
+   * - ``ID`` (0x0000)
+     - 0x56420001
+     - 0x56420002
+   * - ``STATUS`` (0x0002) bit 14
+     - reads 0
+     - ``adc_overrange``, sticky, write 1 to clear
+   * - ``STATUS`` write-1-to-clear bits
+     - 3:0
+     - 3:0 and 14
+
+The host tells the revisions apart by ``ID``. Ports, packets, latency, the turn record and all other registers are the same in both.
+
+The rules by which ``adc_overrange`` is set, kept and cleared are given with the register map in :doc:`interface` (Revisions). The way revision 1.1 is built on the 1.0 layout is in :doc:`revision_1_1`.
 
 Verification
 ------------
