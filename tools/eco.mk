@@ -6,8 +6,8 @@ ECO_SRC := $(ECO_BUILD)/src
 ECO_SYNTH_DIR := $(ECO_BUILD)/synth
 ECO_FLOW_DIR := $(ECO_BUILD)/flow
 ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
-# the patches in the order they apply: RTL, model, bench, scan scripts
-ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch eco/scan.patch)
+# the patches in the order they apply: RTL, model, bench, scan and floorplan checks
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch eco/scan.patch eco/floorplan.patch)
 ECO_COPIED := rtl tb model tests scripts design.json
 
 .PHONY: eco-src eco-synth eco-layout eco-gds
@@ -93,3 +93,21 @@ $(ECO_GDS): $(ECO_FLOW_DIR)/final.def flow/gds.py
 	  || { tail -20 $(ECO_FLOW_DIR)/gds.log; rm -f $@; exit 1; }
 
 eco-gds: $(ECO_GDS)
+
+# hand-off views of revision 1.1, as those of 1.0
+ECO_VIEW_DIR := $(ECO_BUILD)/views
+
+.PHONY: eco-views check-views-eco1
+eco-views: $(ECO_FLOW_DIR)/7_finish.odb $(ECO_GDS)
+	@mkdir -p $(ECO_VIEW_DIR)
+	@for view in $(VIEWS); do \
+	  echo "view $$view of revision 1.1, log in $(ECO_VIEW_DIR)/$$view.log"; \
+	  env $(PNR_ENV) RESULTS_DIR=$(ECO_FLOW_DIR) VIEW=$$view VIEW_DIR=$(ECO_VIEW_DIR) $(PNR_TOOL) -threads $(THREADS) -no_splash -exit flow/views.tcl > $(ECO_VIEW_DIR)/$$view.log 2>&1 \
+	    || { tail -20 $(ECO_VIEW_DIR)/$$view.log; exit 1; }; \
+	done
+	@cp $(ECO_GDS) $(ECO_VIEW_DIR)/$(TOP).gds
+	@cp constraints/*.sdc $(ECO_VIEW_DIR)/
+	@ls $(ECO_VIEW_DIR)
+
+check-views-eco1: eco-views
+	$(PYTHON) scripts/check_views.py $(ECO_FLOW_DIR)/final.def $(ECO_VIEW_DIR)
