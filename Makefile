@@ -3,12 +3,14 @@
 PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 CONFIG := signoff/vidin_bpm.toml
+ECO_CONFIG := signoff/vidin_bpm_eco1.toml
 # cores and options of the whole sign-off; make signoff SIGNOFF_FLAGS='-j 8' runs without recording
 SIGNOFF_CORES ?= -j 10
 SIGNOFF_FLAGS ?= $(SIGNOFF_CORES) --record
 BUILD := build
 
-.PHONY: all cases bench pad-order ci ci-signoff signoff signoff-early check-floorplan check-floorplan-selftest release reports clean
+.PHONY: all cases bench pad-order ci ci-signoff ci-signoff-eco1 signoff signoff-early check-floorplan check-floorplan-selftest \
+  own-checks own-checks-eco1 release release-eco1 reports clean
 
 all: place
 
@@ -47,6 +49,10 @@ signoff-early: $(PLACED_DEF)
 ci-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_ci
 
+# the same checks on the patched copy of revision 1.1
+ci-signoff-eco1: eco-src
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_ci_eco1
+
 ci: ci-signoff
 	$(MAKE) place
 	$(MAKE) eqcheck
@@ -54,22 +60,40 @@ ci: ci-signoff
 	$(MAKE) check-floorplan check-floorplan-selftest check-pad-order check-pad-order-selftest
 	$(MAKE) scan-shift
 
-# the whole sign-off from a clean checkout: layout to GDS, the command, and
-# the project's own checks on the same layout; the own checks run whatever the
-# command's verdict, and the target fails if either failed
+# The whole sign-off from a clean checkout: the 1.0 layout to GDS and its
+# sign-off, then the change of revision 1.1 on that layout and its sign-off,
+# and the project's own checks on both layouts. Every part runs whatever the
+# parts before gave, and the target fails if any failed.
 signoff:
 	$(MAKE) gds
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -D build=$(BUILD) --out $(BUILD)/signoff/vidin_bpm || status=1; \
-	$(MAKE) -k check-floorplan check-pad-order scan-shift xcheck bist-netlist check-em check-ir check-views own-selftest \
-	  PLACED_DEF=$(BUILD)/flow/4_place.def OWN_DEF=$(BUILD)/flow/final.def || status=1; \
+	$(MAKE) eco-synth eco-gds || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -D build=$(BUILD) --out $(BUILD)/signoff/vidin_bpm_eco1 || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks-eco1 || status=1; \
 	exit $$status
+
+# own checks of the 1.0 layout
+own-checks:
+	$(MAKE) -k check-floorplan check-pad-order scan-shift xcheck bist-netlist check-em check-ir check-views own-selftest \
+	  PLACED_DEF=$(BUILD)/flow/4_place.def OWN_DEF=$(BUILD)/flow/final.def
+
+# own checks of the 1.1 layout: scan, unknown outputs and BIST by the patched
+# copy's scripts, and the supply, pad-order and view checks of 1.0
+own-checks-eco1:
+	$(MAKE) -k own-eco1 check-views-eco1 check-pad-order check-em check-ir \
+	  PLACED_DEF=$(BUILD)/eco1/flow/final.def SIGNOFF_REPORT=$(BUILD)/signoff/vidin_bpm_eco1
 
 # The release: the whole sign-off with the release bars, which allow no open
 # item. It records nothing, so its record check compares the run with the
 # figures in runs/signoff.csv.
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS="$(SIGNOFF_CORES) --release"
+
+# the release run of revision 1.1 alone, on a build that holds both layouts
+release-eco1:
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_CORES) --release -D build=$(BUILD) --out $(BUILD)/signoff/vidin_bpm_eco1_release
 
 # the hand-off reports of a signed layout, from its sign-off outputs
 reports:

@@ -183,7 +183,9 @@ gds-report:
 	@test -f $(FINAL_GDS) || { echo "$(FINAL_GDS) is missing: run make gds first"; exit 1; }
 	timeout $(OWN_TIMEOUT) $(PYTHON_EXE) scripts/gds_report.py $(FINAL_GDS) $(KIT_LYP) $(OWN_REPORTS)/gds.rst --run "$(GDS_RUN)"
 
-# A layer that the kit's names lack must fail the summary
+# A layer that the kit's names lack must fail the summary. The content sum
+# must stay with new dates or a new order, change with a changed shape and
+# fail on a bad stream.
 gds-report-selftest:
 	@test -f $(FINAL_GDS) || { echo "$(FINAL_GDS) is missing: run make gds first"; exit 1; }
 	@mkdir -p $(OWN_BUILD)/gds_selftest
@@ -192,4 +194,62 @@ gds-report-selftest:
 	    $(OWN_BUILD)/gds_selftest/gds.rst > $(OWN_BUILD)/gds_selftest/log 2>&1; then \
 	  echo "selftest FAILED: the summary passed without a name for Metal1"; exit 1; fi
 	@grep "FAIL" $(OWN_BUILD)/gds_selftest/log
+	@timeout $(OWN_TIMEOUT) $(PYTHON_EXE) scripts/gds_report_selftest.py $(OWN_BUILD)/gds_selftest
 	@echo "gds report selftest passed"
+
+# Revision 1.1: scan, unknown outputs, BIST and their selftests on the layout
+# of the metal-only change, run by the patched copy's scripts. Those scripts
+# run from the copy's root, so they get absolute paths and the project's root
+# for the hooks and the copy's design.json.
+ECO_OWN_BUILD := $(BUILD)/eco1/own
+ECO_OWN_DEF ?= $(BUILD)/eco1/flow/final.def
+ECO_SCAN_CHAINS ?= $(dir $(ECO_OWN_DEF))scan_chains.txt
+ECO_OWN_NETLIST := $(ECO_OWN_BUILD)/netlist/$(basename $(notdir $(ECO_OWN_DEF))).v
+ECO_TESTS = $(ECO_SRC)/tests
+ECO_OWN_ENV = PYTHON=$(PYTHON) PROJECT_ROOT=$(CURDIR) OWN_BUILD=$(abspath $(ECO_OWN_BUILD)) OWN_DEF=$(abspath $(ECO_OWN_DEF))
+ECO_NETLIST_ARG = $(abspath $(ECO_OWN_NETLIST))
+ECO_SCAN_ARGS = $(ECO_NETLIST_ARG) $(abspath $(ECO_SCAN_CHAINS))
+
+.PHONY: own-eco1 scan-shift-eco1 xcheck-eco1 bist-netlist-eco1 own-selftest-eco1
+
+# The stamp holds the layout's path and sum, so that a mock or a new ECO
+# layout of the same name gets its own netlist.
+$(ECO_OWN_BUILD)/netlist/layout.md5: FORCE
+	$(call write_stamp,$@,$(ECO_OWN_DEF) scripts/write_netlist.sh scripts/write_netlist.tcl,netlist)
+
+$(ECO_OWN_NETLIST): $(ECO_OWN_BUILD)/netlist/layout.md5
+	bash scripts/write_netlist.sh $(ECO_OWN_DEF) $@
+
+scan-shift-eco1: $(ECO_OWN_NETLIST) eco-src
+	$(ECO_OWN_ENV) bash $(ECO_TESTS)/scan_shift.sh $(ECO_SCAN_ARGS)
+
+xcheck-eco1: $(ECO_OWN_NETLIST) eco-src
+	$(ECO_OWN_ENV) bash $(ECO_TESTS)/xcheck.sh $(ECO_NETLIST_ARG)
+
+bist-netlist-eco1: $(ECO_OWN_NETLIST) eco-src
+	$(ECO_OWN_ENV) bash $(ECO_TESTS)/bist_netlist.sh $(ECO_NETLIST_ARG)
+
+own-selftest-eco1: $(ECO_OWN_NETLIST) eco-src
+	@passed=0; failed=0; \
+	for selftest in "scan_shift_selftest.sh $(ECO_SCAN_ARGS)" "xcheck_selftest.sh $(ECO_NETLIST_ARG)" \
+	    "bist_netlist_selftest.sh $(ECO_NETLIST_ARG)"; do \
+	  echo "== $$selftest"; \
+	  if $(ECO_OWN_ENV) timeout $(OWN_TIMEOUT) bash $(ECO_TESTS)/$$selftest; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "selftests of 1.1: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# every check of 1.1, each run whatever the others gave
+own-eco1:
+	$(MAKE) -k check-floorplan-eco1 check-floorplan-selftest-eco1 scan-shift-eco1 xcheck-eco1 bist-netlist-eco1 own-selftest-eco1
+
+# the floorplan and scan check of 1.1 on its routed layout, by the patched
+# copy's script, which follows the routing stage's inverter pairs on links
+.PHONY: check-floorplan-eco1 check-floorplan-selftest-eco1
+ECO_FLOORPLAN_ENV = FLOW_SETTINGS=$(CURDIR)/flow/settings.tcl OWN_BUILD=$(abspath $(ECO_OWN_BUILD))
+
+check-floorplan-eco1: eco-src
+	$(ECO_FLOORPLAN_ENV) bash $(ECO_SRC)/scripts/check_floorplan.sh $(abspath $(ECO_OWN_DEF))
+
+check-floorplan-selftest-eco1: eco-src
+	$(ECO_FLOORPLAN_ENV) bash $(ECO_SRC)/scripts/check_floorplan_selftest.sh $(abspath $(ECO_OWN_DEF))
