@@ -147,6 +147,85 @@ foreach spare [dict keys $touched] {
   }
 }
 
+# Extract the 1.0 wires, for the clock arrivals and the slack of the
+# response register bits before the change. The clock nets keep these
+# parasitics through the edits below.
+extract_parasitics -ext_model_file $rcx_rules
+set before_report [file join $results_dir eco_paths_before.rpt]
+file delete $before_report
+foreach scene {slow fast} {
+  foreach {flop net} $retargeted {
+    foreach delay {max min} {
+      report_checks -path_delay $delay -scene $scene -to [get_pins $flop/D] -format end >> $before_report
+    }
+  }
+}
+
+set sticky_inst [find_inst $sticky]
+
+# Read the 1.0 chains
+set chains [dict create]
+set channel [open $::env(ECO_START_CHAINS) r]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^([0-9]+) (\S+)$} $line -> chain flop]} {
+    dict lappend chains $chain $flop
+  } elseif {$line ne ""} {
+    fail "unread line in $::env(ECO_START_CHAINS): $line"
+  }
+}
+close $channel
+if {[dict size $chains] != 8} {
+  fail "$::env(ECO_START_CHAINS) lists [dict size $chains] chains, not 8"
+}
+set falling [dict create]
+foreach cell [all_registers -fall_clock [all_clocks] -cells -edge_triggered] {
+  dict set falling [get_full_name $cell] 1
+}
+
+proc early_arrival {name} {
+  return [expr {[get_property [get_pins $name/CLK] arrival_min_rise] * 1e9}]
+}
+
+# Choose the link of a core_clk chain (0 to 5) for the sticky flip-flop:
+# between two rising-edge neighbours whose early clock arrival lies within
+# 30 ps of its own, the one that adds the least wire
+set arrival_window 0.030
+set sticky_arrival [early_arrival $sticky]
+set best ""
+foreach chain {0 1 2 3 4 5} {
+  set flops [dict get $chains $chain]
+  for {set index 0} {$index + 1 < [llength $flops]} {incr index} {
+    set before [lindex $flops $index]
+    set after [lindex $flops [expr {$index + 1}]]
+    if {[dict exists $falling $before] || [dict exists $falling $after]} {
+      continue
+    }
+    set before_inst [find_inst $before]
+    set after_inst [find_inst $after]
+    if {[distance $before_inst $sticky_inst] > 300 || [distance $after_inst $sticky_inst] > 300} {
+      continue
+    }
+    if {abs([early_arrival $before] - $sticky_arrival) > $arrival_window || \
+        abs([early_arrival $after] - $sticky_arrival) > $arrival_window} {
+      continue
+    }
+    set added [expr {[distance $before_inst $sticky_inst] + [distance $sticky_inst $after_inst] - [distance $before_inst $after_inst]}]
+    if {$best eq "" || $added < [lindex $best 0]} {
+      set best [list $added $chain $index $before $after]
+    }
+  }
+}
+if {$best eq ""} {
+  fail "no core_clk link near $sticky within [expr {$arrival_window * 1000}] ps of its clock"
+}
+lassign $best added stitched index before after
+set link_net [pin_net $after SCD]
+foreach scene {shift_slow shift_fast} {
+  foreach delay {max min} {
+    report_checks -path_delay $delay -scene $scene -to [get_pins $after/SCD] -format end >> $before_report
+  }
+}
+
 # Resolve the taps and the D nets before anything is rewired
 set resolved [dict create]
 foreach {spare pin source} $budget {
@@ -218,7 +297,6 @@ proc pick_net {nets near} {
   return $best
 }
 
-set sticky_inst [find_inst $sticky]
 set reset_nets [dict create]
 foreach inst [$block getInsts] {
   if {[string match $flop_prefix.* [$inst getName]] && [set iterm [$inst findITerm RESET_B]] ne "NULL"} {
@@ -240,66 +318,7 @@ lassign [pick_net [dict keys $enable_nets] $sticky_inst] enable_net enable_key
 rewire [$sticky_inst findITerm SCE] $enable_net
 puts "eco: $sticky/SCE on [$enable_net getName], [lindex $enable_key 0] loads before, nearest [format %.0f [lindex $enable_key 1]] um"
 
-# Read the 1.0 chains and the extracted wires for the clock arrivals
-set chains [dict create]
-set channel [open $::env(ECO_START_CHAINS) r]
-foreach line [split [read $channel] "\n"] {
-  if {[regexp {^([0-9]+) (\S+)$} $line -> chain flop]} {
-    dict lappend chains $chain $flop
-  } elseif {$line ne ""} {
-    fail "unread line in $::env(ECO_START_CHAINS): $line"
-  }
-}
-close $channel
-if {[dict size $chains] != 8} {
-  fail "$::env(ECO_START_CHAINS) lists [dict size $chains] chains, not 8"
-}
-# The rewired pins still touch their old wires, which only the signal nets'
-# parasitics see; the clock nets' are whole
-extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
-set falling [dict create]
-foreach cell [all_registers -fall_clock [all_clocks] -cells -edge_triggered] {
-  dict set falling [get_full_name $cell] 1
-}
-
-proc early_arrival {name} {
-  return [expr {[get_property [get_pins $name/CLK] arrival_min_rise] * 1e9}]
-}
-
-# Stitch the sticky flip-flop into a core_clk chain (0 to 5), between two
-# rising-edge neighbours whose early clock arrival lies within 30 ps of its
-# own, at the link that adds the least wire
-set arrival_window 0.030
-set sticky_arrival [early_arrival $sticky]
-set best ""
-foreach chain {0 1 2 3 4 5} {
-  set flops [dict get $chains $chain]
-  for {set index 0} {$index + 1 < [llength $flops]} {incr index} {
-    set before [lindex $flops $index]
-    set after [lindex $flops [expr {$index + 1}]]
-    if {[dict exists $falling $before] || [dict exists $falling $after]} {
-      continue
-    }
-    set before_inst [find_inst $before]
-    set after_inst [find_inst $after]
-    if {[distance $before_inst $sticky_inst] > 300 || [distance $after_inst $sticky_inst] > 300} {
-      continue
-    }
-    if {abs([early_arrival $before] - $sticky_arrival) > $arrival_window || \
-        abs([early_arrival $after] - $sticky_arrival) > $arrival_window} {
-      continue
-    }
-    set added [expr {[distance $before_inst $sticky_inst] + [distance $sticky_inst $after_inst] - [distance $before_inst $after_inst]}]
-    if {$best eq "" || $added < [lindex $best 0]} {
-      set best [list $added $chain $index $before $after]
-    }
-  }
-}
-if {$best eq ""} {
-  fail "no core_clk link near $sticky within [expr {$arrival_window * 1000}] ps of its clock"
-}
-lassign $best added stitched index before after
-set link_net [pin_net $after SCD]
+# Stitch it into the chosen link
 rewire [$sticky_inst findITerm SCD] $link_net
 rewire [[find_inst $after] findITerm SCD] [dict get $resolved new_eco1_adc_overrange]
 puts [format "eco: %s stitched into chain %d between %s (%+.3f ns) and %s (%+.3f ns), %.0f um of link added" \
