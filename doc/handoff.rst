@@ -1,7 +1,7 @@
 Hand-off
 ========
 
-Vidin-BPM is handed to chip integration as one flat block with its pad ring, signed off at the targets of the specification. This note lists what the package holds, how each part was made and checked, and what an integrator needs from the design: clocks, modes and constraints, pads and board loads, the supply grid and its margins, the clock trees, the spare cells, the known limits of the verification, and how to rebuild every result.
+Vidin-BPM is handed to chip integration as one flat block with its pad ring, signed off at the targets of the specification, in two revisions. Version 1.0 is the base layout. Revision 1.1 is a metal-only change of it that adds ``STATUS.adc_overrange`` and reads ``ID`` as 0x56420002 (:doc:`revision_1_1`). Both share every mask below Metal1, and only Metal1 to Metal5, their vias and the metal fill differ. This note lists what the package holds, how each part was made and checked, and what an integrator needs from the design: clocks, modes and constraints, pads and board loads, the supply grid and its margins, the clock trees, the spare cells, the known limits of the verification, and how to rebuild every result.
 
 Package
 -------
@@ -180,7 +180,18 @@ Clock trees
 Spare cells
 -----------
 
-627 spare gates (0.99% of the cells) and 171 tie cells stand in 57 clusters on a 201 um grid over the logic: NAND2, NOR2, AND2, XOR2, inverters, buffers, 2:1 multiplexers and one scan flip-flop a cluster on ``core_clk``. Their inputs are tied and their outputs open, and each is named ``spare_<kind>_<n>`` for an ECO script to find (:doc:`physical`, spare cells).
+Version 1.0 carries 627 spare cells (0.99% of the cells) and 171 tie cells in 57 clusters on a 201 um grid over the logic: NAND2, NOR2, AND2, XOR2, inverters, buffers, 2:1 multiplexers and one scan flip-flop a cluster on ``core_clk``. Their inputs are tied and their outputs open, and each is named ``spare_<kind>_<n>`` for an ECO script to find (:doc:`physical`, spare cells).
+
+Revision 1.1 uses 12 of them: 7 in cluster 18 (one inverter, two NOR2, one NAND2, the AND2, the multiplexer and the scan flip-flop) and 5 in cluster 28 (one NOR2, one NAND2, one inverter, the AND2 and the multiplexer). 615 remain for a later change, 56 of them scan flip-flops. Cluster 18 still has a NAND2, an inverter, the XOR2 and the buffer, and cluster 28 a NAND2, a NOR2, an inverter, the XOR2, the buffer and its scan flip-flop. ``eco/eco1.tcl`` shows how a change is wired on spares, stitched into a chain and routed again.
+
+Revision 1.1
+------------
+
+Revision 1.1 is built by ``make eco-gds`` on the routed 1.0 database, and ``make views`` has its counterpart ``make eco-views`` (``build/eco1/views``), checked by ``make check-views-eco1``. Its ports, pins, pad order and constraints are those of 1.0, and so are the clock trees, since the used spare flip-flop was already a leaf of the ``core_clk`` tree.
+
+The scan flip-flop of 1.1 (``spare_sdff_18``) stands in chain 1, between ``u_core.u_regs.data[27]`` and ``u_core.u_regs.address[4]``, so chain 1 holds 1,276 flip-flops in 1.1 and 1,275 in 1.0. A tester needs the 1.1 chain list, which the ECO writes as ``build/eco1/flow/scan_chains.txt``. The other seven chains are unchanged.
+
+The GDS report gives two checksums for each stream. The MD5 of the file changes with every stream, because the GDS header holds the date of the stream and the fill is written in the order in which its tiles finish. The content checksum leaves out those dates and the order of cells and of the elements in each cell, so a rebuild of a release reproduces it. The content checksum of 1.0 was taken from the released stream and from three other streams of the same layout, and all gave the same value, which ``doc/reports/gds.rst`` lists with that of 1.1.
 
 Known limits of the verification
 --------------------------------
@@ -189,7 +200,8 @@ Known limits of the verification
 * The netlist simulations of scan and BIST run without delays: they show the logic and the connections of the final netlist, and its timing is left to the sign-off's static timing. The scan capture is compared against an evaluation of the same netlist, not against the RTL, which the equivalence proof covers, and the 480 read-data registers of the SRAMs are not compared after a capture.
 * The power and IR figures come from a simulation without cell delays, so glitch power is left out, and the workload's window holds the transforms for about 15% of its length, which the specification fixes.
 * The kit's extra DRC rules are not run, as at a release of a design this size (``[decks] extra_rules = false``), and the DRC treats the kit's SRAMs and pads as black boxes.
-* The floorplan and scan check (``make check-floorplan``) runs on the placed layout. On the routed layout its chain tracer stops at the inverters that timing repair puts on scan links, so the chains of the routed netlist are checked by the scan shift simulation instead.
+* The floorplan and scan check of 1.0 (``make check-floorplan``) runs on the placed layout. On the routed layout its chain tracer stops at the inverters that timing repair puts on scan links, so the chains of the routed 1.0 netlist are checked by the scan shift simulation instead. The 1.1 copy of the check follows those inverters and runs on the routed 1.1 layout.
+* In 1.1, a clear of ``STATUS`` bit 14 that meets a set in the same cycle is shown by the bench only through ``marker_error``, which the same sample set raises (:doc:`verification`, known limits).
 
 Open items
 ----------

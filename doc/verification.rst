@@ -131,6 +131,25 @@ The chains hold all 8,824 scan flip-flops, and the 57 spare flip-flops stay outs
 
 Each simulation has a selftest. ``make scan-shift-selftest`` breaks the netlist or the chain list in seven ways (a flip-flop off the ``scan_en`` tree, one missing from the chain list, a spare in a chain, a flip-flop outside the chains, an inverter turned into a buffer, an ``SCE`` tied high, an open ``D``), and ``make bist-netlist-selftest`` crosses two BIST address bits at COEF and two read-data bits at TRK3. The check fails on each.
 
+Revision 1.1
+------------
+
+Revision 1.1 is verified on a patched copy of the sources (:doc:`revision_1_1`). The copy's model reads ``ID`` as 0x56420002 and keeps ``STATUS.adc_overrange`` by the rules of :doc:`interface` (Revisions), and it refuses to write a case in which an over-range sample set falls within the command latency of a read or clear of bit 14 or of a ``CONTROL`` write that starts or stops taking samples, so that every expected value is exact. Every run of 1.0 runs again on the copy, with expected values from the patched model, and a tenth run is added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers
+   * - ``test=overrange``
+     - ``ID``; an over-range sample set on each bus and each edge alone in traffic with records streaming, each setting bit 14 and cleared by a write of 0x4000; bit 14 held across turns and through a write of the other clear bits; flagged samples drained while stopped, under ``dp_reset`` and under ``adc_reset`` leaving it clear; each partial reset leaving it set; the chip reset clearing it, with the first access after the reset reading 0; a clear in the cycle of a set
+   
+For the clear in the cycle of a set, every early marker of a 64-sample turn carries an over-range flag, so one sample set raises ``marker_error`` (bit 2) and bit 14 together and one write clears both. Over 32 trials the write moves by 1.28 ns a trial against ``dn_clk``. Each read must see bits 14 and 2 equal, and over the sweep both values must be seen. Outside the bench, a probe of the patched RTL showed the clear in the cycle of the take in 8 of the 32 trials.
+
+On the copy of the RTL, the sign-off's ``bench`` passed all ten runs, ``mutants`` caught 28 of 30 and 20 of 20 and ``coverage`` reached the same figures as 1.0 (run of 1.1 at commit ``e2115da``, :doc:`../runs/eco1`). On the 1.0 RTL with the 1.1 bench, ``test=overrange`` fails on the ``ID`` read and on every read of bit 14, and ``config``, ``resets``, ``workload`` and ``stall`` fail on their ``ID`` reads. Nine hand-made faults of the change (a clear that wins over a set, no reset, one bus only for each bus, a set on drained words, the clear taken from data bit 3, a clear by ``dp_reset``, by ``adc_reset`` or by a stop) were each caught by ``test=overrange``.
+
+The 1.1 copies of the scan checks count a used spare as an ordinary flip-flop (a spare in a chain, or one whose ``D`` or ``RESET_B`` is off its tie net) and leave unused spares out as in 1.0. ``make own-eco1`` runs the floorplan and scan check, scan shift and capture, the four-state check and BIST on the 1.1 final netlist with those copies, and their selftests. The scan shift selftest breaks the netlist or the chain list in nine ways: the seven of 1.0 with the spare case replaced by a spare with ``D`` moved and one with ``RESET_B`` moved, both left out of the chains, and an unused spare's output read by a flip-flop.
+
 Known limits
 ------------
 
@@ -142,4 +161,5 @@ These weaknesses are known and are not covered by a test.
 * ``STATUS`` and ``BUFFER_COUNT`` are not read while a BIST is running. The RTL clears a tested buffer when its macro's test begins, and the model when BIST starts, so the two may differ during the run and agree once it ends.
 * That COEF keeps its contents through a BIST whose mask leaves COEF out is not checked.
 * The scan capture of the final netlist uses one random pattern and a slow capture pulse, and is compared with an evaluation of the same netlist, not with the RTL. The SRAMs' read-data registers are not compared after it.
+* In 1.1, a clear of ``STATUS`` bit 14 that meets a set in the same cycle cannot be told from the pins. The bench sweeps the write across the take and checks that bit 14 follows ``marker_error``, which the same sample set raises; a probe outside the bench showed 8 of the 32 trials in that cycle. A change of the command or capture latency could move the trials off it without the bench noticing.
 * The BIST check on the final netlist predicts the failing reads with its own March C- model in ``tests/bist_faults.py``, not with the reference model, and the SRAM fault model holds at most four faults a run.

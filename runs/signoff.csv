@@ -17,3 +17,21 @@ vidin_bpm,setup_slack_ns,0.251134
 vidin_bpm,synth_cells,55357
 vidin_bpm,timed_endpoints,43421
 vidin_bpm,wire_length_um,4.1201e+06
+vidin_bpm_eco1,bench_latency_cycles,75.1
+vidin_bpm_eco1,bench_overlap_end_ns,531538
+vidin_bpm_eco1,bench_overlap_start_ns,22151.8
+vidin_bpm_eco1,bench_record_cycles,110
+vidin_bpm_eco1,cell_area_um2,1.09976e+06
+vidin_bpm_eco1,core_area_um2,4.03395e+06
+vidin_bpm_eco1,die_area_um2,7.6729e+06
+vidin_bpm_eco1,excepted_endpoints,18850
+vidin_bpm_eco1,exceptions,24
+vidin_bpm_eco1,hold_slack_ns,0.077406
+vidin_bpm_eco1,max_delays_ns,8.5
+vidin_bpm_eco1,multicycles,3
+vidin_bpm_eco1,period_ns,8.5106
+vidin_bpm_eco1,power_mw,73.0527
+vidin_bpm_eco1,setup_slack_ns,0.251134
+vidin_bpm_eco1,synth_cells,55377
+vidin_bpm_eco1,timed_endpoints,43428
+vidin_bpm_eco1,wire_length_um,4.12501e+06
