@@ -83,7 +83,7 @@ own-checks:
 # copy's scripts, and the supply, pad-order and view checks of 1.0
 own-checks-eco1:
 	$(MAKE) -k own-eco1 check-views-eco1 check-pad-order check-em check-ir \
-	  PLACED_DEF=$(BUILD)/eco1/flow/final.def SIGNOFF_REPORT=$(BUILD)/signoff/vidin_bpm_eco1
+	  PLACED_DEF=$(BUILD)/eco1/flow/final.def SIGNOFF_REPORT=$(BUILD)/signoff/vidin_bpm_eco1 REPORT_DEF=$(BUILD)/eco1/flow/final.def
 
 # The release: the whole sign-off with the release bars, which allow no open
 # item. It records nothing, so its record check compares the run with the

@@ -36,8 +36,11 @@ xcheck: $(OWN_NETLIST)
 bist-netlist: $(OWN_NETLIST)
 	$(OWN_ENV) bash tests/bist_netlist.sh $(OWN_NETLIST)
 
+# the layout of the sign-off run, where its report names more than one DEF
+REPORT_DEF ?=
+
 check-em:
-	timeout $(OWN_TIMEOUT) $(PYTHON) scripts/check_em.py $(SIGNOFF_REPORT)
+	timeout $(OWN_TIMEOUT) $(PYTHON) scripts/check_em.py $(SIGNOFF_REPORT) $(if $(REPORT_DEF),--def $(REPORT_DEF))
 
 check-ir:
 	timeout $(OWN_TIMEOUT) $(PYTHON) scripts/check_ir.py $(SIGNOFF_REPORT)
@@ -47,10 +50,10 @@ check-pad-order: $(PLACED_DEF)
 
 # reports of the sign-off's ir and power outputs, for the hand-off
 ir-report:
-	timeout $(OWN_TIMEOUT) $(PYTHON) scripts/ir_report.py $(SIGNOFF_REPORT) --out $(OWN_REPORTS)
+	timeout $(OWN_TIMEOUT) $(PYTHON) scripts/ir_report.py $(SIGNOFF_REPORT) --out $(OWN_REPORTS) $(if $(REPORT_DEF),--def $(REPORT_DEF))
 
 em-report:
-	timeout $(OWN_TIMEOUT) $(PYTHON) scripts/em_report.py $(SIGNOFF_REPORT) --out $(OWN_REPORTS)
+	timeout $(OWN_TIMEOUT) $(PYTHON) scripts/em_report.py $(SIGNOFF_REPORT) --out $(OWN_REPORTS) $(if $(REPORT_DEF),--def $(REPORT_DEF))
 
 scan-shift-selftest: $(OWN_NETLIST)
 	$(OWN_ENV) bash tests/scan_shift_selftest.sh $(OWN_NETLIST) $(SCAN_CHAINS)
