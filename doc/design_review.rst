@@ -129,16 +129,16 @@ The plan of revision 1.1, a metal-only change on the routed 1.0 database that us
    * - DR-14
      - The spare scan flip-flop that holds ``adc_overrange`` is spliced into a chain. The 1.0 scan shift and capture checks refuse a chain that holds a spare, read a chain list that the ECO never writes, and model the output of a spare as undriven, so every scan check of 1.1 fails.
      - The patches of 1.1 also change the copies of the scan scripts, which count a used spare as an ordinary flip-flop. The ECO script writes the 1.1 chain list beside its database.
-     - Scan shift and capture on the 1.1 final netlist, with the changed chain's output arriving after exactly its new length. 1.1 sign-off.
+     - Scan shift and capture on the 1.1 final netlist (``make scan-shift-eco1``): chain 1 shifted out after exactly its new length of 1,276, and 8,345 captured bits matched (:doc:`../runs/eco1`).
    * - DR-15
      - The chain nearest to the FIFO read side or to the register file is often the ``adc_clk`` chain 6 or the ``dn_clk`` chain 7. A ``core_clk`` flip-flop there breaks the rule of one clock per chain, and the crossing exceptions cut the hold check of the new link.
      - The spare is stitched only into a ``core_clk`` chain, inside a run of rising-edge flip-flops, between neighbours whose early clock arrival is within 30 ps of its own. Both new links are timed for shift hold at the fast corner, and no cell is added to meet it.
-     - The floorplan and scan checks on the 1.1 database. Shift hold in the 1.1 sign-off.
+     - The floorplan and scan check on the routed 1.1 layout (``make check-floorplan-eco1``), which also holds a used spare to the clock edge of its neighbours. Shift hold of the two new links, 0.25 and 0.32 ns at the fast corner, and the ``slack`` check of the 1.1 sign-off (:doc:`../runs/eco1`).
    * - DR-16
      - With the spare flip-flop's SCE tied to the nearest ``scan_en`` leaf, that leaf drives nine loads. Nearly every leaf of the 1.0 tree drives eight, the Liberty limit, and a new buffer breaks the aim of adding no cell.
      - SCE joins a ``scan_en`` net that has room, through the cluster's spare buffer if that net is far. Fanout is checked on every net that gains a load.
-     - The fanout report on the 1.1 database. The electrical checks of the 1.1 sign-off.
+     - The ECO script's fanout report (at most 7 loads on a net that gained one) and the ``electrical`` check of the 1.1 sign-off, 28 of 28 (:doc:`../runs/eco1`).
    * - DR-17
      - The ``ID`` constant is folded into the read data logic. Changing 0x56420001 to 0x56420002 moves the address-zero term from bit 0 to bit 1, which takes about four gates and perhaps an address decode.
      - A gate budget that names the spare cluster used for each gate is written before the ECO script.
-     - The equiv and rtl checks of the 1.1 sign-off. A bench read of ``ID``.
+     - The ``equiv`` and ``rtl`` checks of the 1.1 sign-off, and the reads of ``ID`` in ``test=overrange`` and four other runs of the 1.1 bench, on the patched RTL and on the 1.1 final netlist (:doc:`../runs/eco1`).

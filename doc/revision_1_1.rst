@@ -102,3 +102,8 @@ The script drops the wires of every net whose pins changed (the new nets, the
 tapped nets, the old tie nets of the used spares, the reset and scan enable
 nets and the old scan link) and routes them again on Metal1 to Metal5 with an
 incremental global route and the detailed router. No other net is ripped up.
+
+Results
+-------
+
+The first whole sign-off of 1.1 ended ``SIGNOFF PASS`` with 30 checks, with no cell added, removed, resized or moved and 34 nets routed again, and its own checks passed (:doc:`../runs/eco1`). The changed paths keep at least 2.06 ns of setup at the slow corner and 0.25 ns of hold at the fast corner, and the sign-off's worst slacks are those of 1.0.

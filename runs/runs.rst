@@ -149,3 +149,14 @@ Each row is one run of the flow that decided something. Times are at 8 threads u
      - 0 (deck)
      - 1.10
      - :doc:`release`
+   * - revision 1.1, first whole sign-off, SIGNOFF PASS
+     - ``e2115da``
+     - sign-off
+     - 67,754 placed, no cell added
+     - 0.251 (sign-off)
+     - 0.000
+     - 0.077 (sign-off)
+     - 0
+     - 0 (deck)
+     - 1.10
+     - :doc:`eco1`
