@@ -191,7 +191,7 @@ Revision 1.1 is built by ``make eco-gds`` on the routed 1.0 database, and ``make
 
 The scan flip-flop of 1.1 (``spare_sdff_18``) stands in chain 1, between ``u_core.u_regs.data[27]`` and ``u_core.u_regs.address[4]``, so chain 1 holds 1,276 flip-flops in 1.1 and 1,275 in 1.0. A tester needs the 1.1 chain list, which the ECO writes as ``build/eco1/flow/scan_chains.txt``. The other seven chains are unchanged.
 
-The GDS report gives two checksums for each stream. The MD5 of the file changes with every stream, because the GDS header holds the date of the stream and the fill is written in the order in which its tiles finish. The content checksum leaves out those dates and the order of cells and of the elements in each cell, so a rebuild of a release reproduces it. The content checksum of 1.0 was taken from the released stream and from three other streams of the same layout, and all gave the same value, which ``doc/reports/gds.rst`` lists with that of 1.1.
+The GDS report gives two checksums for each stream. The MD5 of the file changes with every stream, because the GDS header holds the date of the stream and the fill is written in the order in which its tiles finish. The content checksum leaves out those dates and the order of cells and of the elements in each cell, so a rebuild of a release reproduces it. The released 1.0 stream, three earlier streams of the same layout and the stream of the whole run of commit ``4c06f83`` all give the content checksum ``1468ece2b47e77b3adc2d8a2c36fc813`` (:doc:`reports/gds`), while their MD5 sums differ. Revision 1.1 gives ``3cc0d349096b71c3696c6db6f14b9b5a`` in both of its streams, from the runs of commits ``e2115da`` and ``4c06f83`` (:doc:`reports/gds_1_1`).
 
 Known limits of the verification
 --------------------------------
@@ -221,16 +221,22 @@ Every result is made by ``make`` from a clean clone with the installed tools (``
      - time at 8 threads
    * - ``bash .ci/run``
      - the test command of the repository
-     - about 7 minutes
+     - about 9 minutes
    * - ``make gds``
      - synthesis, the layout stages and the GDS
      - about 10 minutes
    * - ``make signoff``
-     - the layout, the whole sign-off with ``--record``, and the project's own checks on the same layout
-     - about 75 minutes at 10 cores
+     - the 1.0 layout and its whole sign-off with ``--record``, the change of revision 1.1 and its whole sign-off, and the project's own checks on both layouts
+     - about 150 minutes at 10 cores
    * - ``make release``
      - the same with the release bars, which allow no open item, compared with ``runs/signoff.csv``
      - about 75 minutes
+   * - ``make release-eco1``
+     - the release bars on the 1.1 layout of a build that ``make signoff`` made
+     - about 50 minutes at 10 cores
+   * - ``make eco-gds``, ``make eco-views check-views-eco1``
+     - the 1.1 layout and GDS on the routed 1.0 database, and its package with the check
+     - about 8 minutes after ``make gds``
    * - ``make views check-views``
      - the package and its check
      - 1 minute after ``make gds``

@@ -146,7 +146,7 @@ Revision 1.1 is verified on a patched copy of the sources (:doc:`revision_1_1`).
    
 For the clear in the cycle of a set, every early marker of a 64-sample turn carries an over-range flag, so one sample set raises ``marker_error`` (bit 2) and bit 14 together and one write clears both. Over 32 trials the write moves by 1.28 ns a trial against ``dn_clk``. Each read must see bits 14 and 2 equal, and over the sweep both values must be seen. Outside the bench, a probe of the patched RTL showed the clear in the cycle of the take in 8 of the 32 trials.
 
-On the copy of the RTL, the sign-off's ``bench`` passed all ten runs, ``mutants`` caught 28 of 30 and 20 of 20 and ``coverage`` reached the same figures as 1.0 (run of 1.1 at commit ``e2115da``, :doc:`../runs/eco1`). On the 1.0 RTL with the 1.1 bench, ``test=overrange`` fails on the ``ID`` read and on every read of bit 14, and ``config``, ``resets``, ``workload`` and ``stall`` fail on their ``ID`` reads. Nine hand-made faults of the change (a clear that wins over a set, no reset, one bus only for each bus, a set on drained words, the clear taken from data bit 3, a clear by ``dp_reset``, by ``adc_reset`` or by a stop) were each caught by ``test=overrange``.
+On the copy of the RTL, the sign-off's ``bench`` passed all ten runs, ``mutants`` caught 27 of 30 and 20 of 20, with the three survivors of 1.0, and ``coverage`` reached the same figures as 1.0 (whole run of commit ``4c06f83``, :doc:`../runs/release_1_1`). In the first whole sign-off of 1.1 the tune engine's ``capture`` without its reset was caught by ``test=stall``, which rests on the simulator's random start values, not on a test of it. On the 1.0 RTL with the 1.1 bench, ``test=overrange`` fails on the ``ID`` read and on every read of bit 14, and ``config``, ``resets``, ``workload`` and ``stall`` fail on their ``ID`` reads. Nine hand-made faults of the change (a clear that wins over a set, no reset, one bus only for each bus, a set on drained words, the clear taken from data bit 3, a clear by ``dp_reset``, by ``adc_reset`` or by a stop) were each caught by ``test=overrange``.
 
 The 1.1 copies of the scan checks count a used spare as an ordinary flip-flop (a spare in a chain, or one whose ``D`` or ``RESET_B`` is off its tie net) and leave unused spares out as in 1.0. ``make own-eco1`` runs the floorplan and scan check, scan shift and capture, the four-state check and BIST on the 1.1 final netlist with those copies, and their selftests. The scan shift selftest breaks the netlist or the chain list in nine ways: the seven of 1.0 with the spare case replaced by a spare with ``D`` moved and one with ``RESET_B`` moved, both left out of the chains, and an unused spare's output read by a flip-flop.
 

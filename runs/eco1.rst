@@ -116,7 +116,7 @@ Sign-off
    PASS  goals        6 of 6 items passed, 0 s
    SIGNOFF PASS vidin_bpm_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
 
-Mutants on the patched RTL caught 28 of 30 and 20 of 20, coverage reached 99.0% of lines and 98.0% of branches, and the bench and the gate simulation passed all ten runs. Power over the workload's peak window is 73.05 mW and the IR drop 3.43 mV (0.29%), as in 1.0. The project's own checks of 1.1 (``make own-eco1``, ``check-views-eco1``, ``check-pad-order``, ``check-em`` and ``check-ir`` on this run) passed: the floorplan and scan check on the routed 1.1 layout, chain 1 shifted out after exactly its new length, 8,345 captured bits compared and none wrong, no unknown control output, the four BIST runs, the views, the pad order, EM at 31.0% of what is allowed and IR at 3.43 mV.
+Mutants on the patched RTL caught 28 of 30 and 20 of 20 in this run (27 of 30 in the whole run of both revisions, :doc:`release_1_1`, where the tune engine's ``capture`` without its reset survived as in 1.0), coverage reached 99.0% of lines and 98.0% of branches, and the bench and the gate simulation passed all ten runs. Power over the workload's peak window is 73.05 mW and the IR drop 3.43 mV (0.29%), as in 1.0. The project's own checks of 1.1 (``make own-eco1``, ``check-views-eco1``, ``check-pad-order``, ``check-em`` and ``check-ir`` on this run) passed: the floorplan and scan check on the routed 1.1 layout, chain 1 shifted out after exactly its new length, 8,345 captured bits compared and none wrong, no unknown control output, the four BIST runs, the views, the pad order, EM at 31.0% of what is allowed and IR at 3.43 mV.
 
 What failed on the way
 ----------------------

@@ -160,3 +160,14 @@ Each row is one run of the flow that decided something. Times are at 8 threads u
      - 0 (deck)
      - 1.10
      - :doc:`eco1`
+   * - both revisions from one commit, SIGNOFF PASS for each; release of 1.1
+     - ``4c06f83``
+     - sign-off
+     - 67,754 placed
+     - 0.251 (sign-off)
+     - 0.000
+     - 0.077 (sign-off)
+     - 0
+     - 0 (deck)
+     - 1.10
+     - :doc:`release_1_1`

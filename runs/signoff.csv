@@ -12,7 +12,7 @@ vidin_bpm,hold_slack_ns,0.077373
 vidin_bpm,max_delays_ns,8.5
 vidin_bpm,multicycles,3
 vidin_bpm,period_ns,8.5106
-vidin_bpm,power_mw,73.1269
+vidin_bpm,power_mw,73.0474
 vidin_bpm,setup_slack_ns,0.251134
 vidin_bpm,synth_cells,55357
 vidin_bpm,timed_endpoints,43421
