@@ -148,7 +148,7 @@ For the clear in the cycle of a set, every early marker of a 64-sample turn carr
 
 On the copy of the RTL, the sign-off's ``bench`` passed all ten runs, ``mutants`` caught 27 of 30 and 20 of 20, with the three survivors of 1.0, and ``coverage`` reached the same figures as 1.0 (whole run of commit ``4c06f83``, :doc:`../runs/release_1_1`). In the first whole sign-off of 1.1 the tune engine's ``capture`` without its reset was caught by ``test=stall``, which rests on the simulator's random start values, not on a test of it. On the 1.0 RTL with the 1.1 bench, ``test=overrange`` fails on the ``ID`` read and on every read of bit 14, and ``config``, ``resets``, ``workload`` and ``stall`` fail on their ``ID`` reads. Nine hand-made faults of the change (a clear that wins over a set, no reset, one bus only for each bus, a set on drained words, the clear taken from data bit 3, a clear by ``dp_reset``, by ``adc_reset`` or by a stop) were each caught by ``test=overrange``.
 
-The 1.1 copies of the scan checks count a used spare as an ordinary flip-flop (a spare in a chain, or one whose ``D`` or ``RESET_B`` is off its tie net) and leave unused spares out as in 1.0. ``make own-eco1`` runs the floorplan and scan check, scan shift and capture, the four-state check and BIST on the 1.1 final netlist with those copies, and their selftests. The scan shift selftest breaks the netlist or the chain list in nine ways: the seven of 1.0 with the spare case replaced by a spare with ``D`` moved and one with ``RESET_B`` moved, both left out of the chains, and an unused spare's output read by a flip-flop.
+The 1.1 copies of the scan checks count a used spare as an ordinary flip-flop (a spare in a chain, or one whose ``D`` or ``RESET_B`` is off its tie net) and leave unused spares out as in 1.0. ``make own-eco1`` runs the floorplan and scan check, scan shift and capture, the four-state check and BIST on the 1.1 final netlist with those copies, and their selftests. The 1.1 floorplan and scan check follows the inverter pairs that timing repair put on routed scan links and fails on a link with an odd count of inverters, on a used spare beside a flip-flop of the other clock edge, and on a signal wire above Metal5. Its selftest breaks the routed 1.1 layout in those three ways, besides the macro orientation and pad side of 1.0, and the check fails on each. The scan shift selftest breaks the netlist or the chain list in nine ways: the seven of 1.0 with the spare case replaced by a spare with ``D`` moved and one with ``RESET_B`` moved, both left out of the chains, and an unused spare's output read by a flip-flop.
 
 Known limits
 ------------
