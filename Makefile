@@ -9,6 +9,29 @@ SIGNOFF_CORES ?= -j 10
 SIGNOFF_FLAGS ?= $(SIGNOFF_CORES) --record
 BUILD := build
 
+# Speed grade. Empty for 1.0 and 1.1 at 117.5 MHz; GRADE=125 chooses release
+# 1.2: the revision 1.1 copy laid out afresh with core_clk at 8.0 ns, in its
+# own build folder (build/g125 unless BUILD is given on the command line).
+GRADE ?=
+GRADE_CONFIG := signoff/vidin_bpm_125.toml
+ifeq ($(GRADE),125)
+ifneq ($(origin BUILD),command line)
+BUILD := build/g125
+endif
+# core period and crossing bound that the constraints read, in ns
+CORE_PERIOD_NS := 8.0
+CROSSING_BOUND_NS := 8.0
+# setup slack that the layout stages repair to, as in 1.0
+SETUP_MARGIN := 0.15
+GRADE_ENV := CORE_PERIOD_NS=$(CORE_PERIOD_NS) CROSSING_BOUND_NS=$(CROSSING_BOUND_NS) SETUP_MARGIN=$(SETUP_MARGIN)
+# the source is the patched copy of revision 1.1 in the grade's folder
+GRADE_SRC := $(BUILD)/eco1/src
+RTL_FILES := $(addprefix $(GRADE_SRC)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+RTL_INCLUDE :=
+else ifneq ($(GRADE),)
+$(error GRADE is empty for 1.0 and 1.1, or 125)
+endif
+
 .PHONY: all cases bench pad-order ci ci-signoff ci-signoff-eco1 signoff signoff-early check-floorplan check-floorplan-selftest \
   own-checks own-checks-eco1 release release-eco1 reports clean
 
@@ -30,6 +53,12 @@ include scripts/own.mk
 
 # revision 1.1, a metal-only change on the 1.0 layout
 include tools/eco.mk
+
+# the grade's RTL is the patched copy
+ifeq ($(GRADE),125)
+$(RTL_FILES): $(ECO_SRC)/design.json
+	@test -f $@ || { echo "$@ is not in the patched copy"; exit 1; }
+endif
 
 # pad-order table of the documents, from the placed design
 pad-order: $(PLACED_DEF)

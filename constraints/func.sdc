@@ -1,8 +1,15 @@
 # Vidin-BPM functional mode
 
+# core period and crossing bound of the grade
+source constraints/grade.tcl
+
+# setup uncertainty of 3% of the core period, and 6% for up_clk, in 0.1 ps
+set core_setup_uncertainty [expr {round($::CORE_PERIOD_NS * 300.0) / 10000.0}]
+set up_setup_uncertainty [expr {round($::CORE_PERIOD_NS * 600.0) / 10000.0}]
+
 # core_clk
-create_clock -name core_clk -period 8.5106 [get_ports core_clk]
-set_clock_uncertainty -setup 0.2553 [get_clocks core_clk]
+create_clock -name core_clk -period $::CORE_PERIOD_NS [get_ports core_clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 # adc_clk
@@ -17,7 +24,7 @@ set_clock_uncertainty -hold 0.05 [get_clocks dn_clk]
 
 # up_clk, core_clk divided by two on its falling edges
 create_generated_clock -name up_clk -source [get_ports core_clk] -edges {2 4 6} [get_ports up_clk]
-set_clock_uncertainty -setup 0.5106 [get_clocks up_clk]
+set_clock_uncertainty -setup $up_setup_uncertainty [get_clocks up_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks up_clk]
 
 # Hold the chip in its functional mode: scan outputs off the up_d pins,
@@ -50,11 +57,11 @@ set_false_path -setup -fall_from [get_clocks adc_clk] -through $adc_inputs -fall
 # other crossing. A netlist without scan flip-flops has no such paths.
 if {[llength [get_pins -quiet */SCD]] > 0} {
   # Bound the scan-in paths into core_clk.
-  set_max_delay 8.5 -ignore_clock_latency -from [get_ports {adca_d[0] adca_d[1] adca_d[2] adca_d[3] adca_d[4] adca_d[5]}] -to [get_clocks core_clk]
+  set_max_delay $::CROSSING_BOUND_NS -ignore_clock_latency -from [get_ports {adca_d[0] adca_d[1] adca_d[2] adca_d[3] adca_d[4] adca_d[5]}] -to [get_clocks core_clk]
   # Same reason as above, for hold.
   set_false_path -hold -from [get_ports {adca_d[0] adca_d[1] adca_d[2] adca_d[3] adca_d[4] adca_d[5]}] -to [get_clocks core_clk]
   # Bound the scan-in path into dn_clk.
-  set_max_delay 8.5 -ignore_clock_latency -from [get_ports {adca_d[7]}] -to [get_clocks dn_clk]
+  set_max_delay $::CROSSING_BOUND_NS -ignore_clock_latency -from [get_ports {adca_d[7]}] -to [get_clocks dn_clk]
   # Same reason as above, for hold.
   set_false_path -hold -from [get_ports {adca_d[7]}] -to [get_clocks dn_clk]
   # With scan_en held at 0 every scan flip-flop takes D, so no path from one
@@ -90,7 +97,7 @@ set_multicycle_path 1 -hold -start -from [get_cells {u_core.u_up_link.up_word[*]
 
 # The chip reset is asserted asynchronously and released through the reset
 # synchronizers, so it is bounded rather than timed to a clock.
-set_max_delay 8.5 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $::CROSSING_BOUND_NS -ignore_clock_latency -from [get_ports rst_n]
 # Same reason as above, for hold.
 set_false_path -hold -from [get_ports rst_n]
 

@@ -62,6 +62,9 @@ if {[info exists ::env(CORE_SIDE_UM)]} {
 # extraction has read the mbist log paths across the SRAM column up to
 # 0.08 ns worse than the flow's, so the flow keeps more than that in hand.
 set SETUP_MARGIN 0.15
+if {[info exists ::env(SETUP_MARGIN)]} {
+  set SETUP_MARGIN $::env(SETUP_MARGIN)
+}
 # die margin on each side of the core, for the pad ring and the supply ring
 set CORE_MARGIN_UM 380.0
 # smallest die whose sides hold twenty pads
