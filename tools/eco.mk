@@ -17,7 +17,7 @@ ECO_COPIED := rtl tb model tests scripts design.json
 ECO_SRC_INPUTS = $(shell find $(ECO_COPIED) -type f -not -path 'tests/cases/*' | sort) $(ECO_PATCHES) eco/design_copy.py
 
 $(ECO_SRC)/copy.md5: FORCE
-	$(call write_stamp,$@,$(ECO_SRC_INPUTS),copy)
+	$(call write_stamp,$@,$(ECO_SRC_INPUTS),copy$(if $(CORE_PERIOD_NS), core period $(CORE_PERIOD_NS)))
 
 $(ECO_SRC)/design.json: $(ECO_SRC)/copy.md5
 	@echo "patched copy in $(ECO_SRC)"
@@ -29,7 +29,7 @@ $(ECO_SRC)/design.json: $(ECO_SRC)/copy.md5
 	done
 	@$(PYTHON) $(ECO_SRC)/model/bpm_model.py --write $(ECO_SRC)/tests/cases > $(ECO_BUILD)/cases.log 2>&1 \
 	  || { tail $(ECO_BUILD)/cases.log; rm -f $@; exit 1; }
-	@$(PYTHON) eco/design_copy.py $(ECO_SRC) || { rm -f $@; exit 1; }
+	@$(PYTHON) eco/design_copy.py $(ECO_SRC) $(if $(CORE_PERIOD_NS),--core-period $(CORE_PERIOD_NS)) || { rm -f $@; exit 1; }
 
 eco-src: $(ECO_SRC)/design.json
 

@@ -43,7 +43,7 @@ RTL_INCLUDE := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open(
 endif
 
 SDC_FUNC := constraints/func.sdc
-SDC_FUNC_FILES := $(SDC_FUNC) constraints/shared.sdc
+SDC_FUNC_FILES := $(SDC_FUNC) constraints/shared.sdc constraints/grade.tcl
 # the tree, routing and finish stages also time the shift mode
 SDC_LAYOUT_FILES := $(SDC_FUNC_FILES) constraints/shift.sdc
 NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -64,7 +64,7 @@ endef
 # synthesis
 SYNTH_COMMAND := $(SYNTH_TOOL) tools/synth.tcl $(RTL_FILES)
 SYNTH_INPUTS := tools/synth.tcl $(RTL_FILES) $(SDC_FUNC_FILES) $(LIB_SLOW) $(LEF_FILES)
-SYNTH_ENV := THREADS=$(THREADS) SYNTH_DIR=$(SYNTH_DIR) SDC_FUNC=$(SDC_FUNC) LIB_SLOW="$(LIB_SLOW)" LEF_FILES="$(LEF_FILES)" RTL_INCLUDE="$(RTL_INCLUDE)"
+SYNTH_ENV := THREADS=$(THREADS) SYNTH_DIR=$(SYNTH_DIR) SDC_FUNC=$(SDC_FUNC) LIB_SLOW="$(LIB_SLOW)" LEF_FILES="$(LEF_FILES)" RTL_INCLUDE="$(RTL_INCLUDE)"$(if $(GRADE_ENV), $(GRADE_ENV))
 
 $(SYNTH_DIR)/synth.md5: $(SYNTH_INPUTS) FORCE
 	$(call write_stamp,$@,$(SYNTH_INPUTS),$(SYNTH_ENV) $(SYNTH_COMMAND) $(shell $(SYNTH_TOOL) --version))
@@ -81,7 +81,7 @@ $(NETLIST): $(SYNTH_DIR)/synth.md5
 synth: $(NETLIST)
 
 # layout stages, each reading the database that the stage before saved
-PNR_ENV := NETLIST=$(NETLIST) SDC_FILE=$(SDC_FUNC) RESULTS_DIR=$(FLOW_DIR) NUM_CORES=$(THREADS) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) $(if $(CORE_SIDE_UM),CORE_SIDE_UM=$(CORE_SIDE_UM))
+PNR_ENV := NETLIST=$(NETLIST) SDC_FILE=$(SDC_FUNC) RESULTS_DIR=$(FLOW_DIR) NUM_CORES=$(THREADS) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) $(if $(CORE_SIDE_UM),CORE_SIDE_UM=$(CORE_SIDE_UM))$(if $(GRADE_ENV), $(GRADE_ENV))
 
 define stage_rule
 $(FLOW_DIR)/$(2).md5: flow/$(1).tcl flow/settings.tcl $(3) $(SDC_LAYOUT_FILES) FORCE
@@ -201,3 +201,12 @@ views: $(FLOW_DIR)/7_finish.odb $(FINAL_GDS)
 	@ls $(VIEW_DIR)
 
 .PHONY: gds views
+
+# setup by path class at the slow corner, of one stage (4_place, 5_cts, ...)
+PATH_CLASS_STAGE ?= 4_place
+.PHONY: path-classes
+path-classes: $(FLOW_DIR)/$(PATH_CLASS_STAGE).odb
+	@env $(PNR_ENV) PATH_CLASS_STAGE=$(PATH_CLASS_STAGE) PATH_CLASS_REPORT=$(FLOW_DIR)/$(PATH_CLASS_STAGE)_classes.rpt \
+	  $(PNR_TOOL) -threads $(THREADS) -no_splash -exit scripts/path_classes.tcl > $(FLOW_DIR)/$(PATH_CLASS_STAGE)_classes.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/$(PATH_CLASS_STAGE)_classes.log; exit 1; }
+	@cat $(FLOW_DIR)/$(PATH_CLASS_STAGE)_classes.rpt
