@@ -2,10 +2,12 @@
 
 PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
-CONFIG := signoff/vidin_bpm.toml
 ECO_CONFIG := signoff/vidin_bpm_eco1.toml
-# cores and options of the whole sign-off; make signoff SIGNOFF_FLAGS='-j 8' runs without recording
-SIGNOFF_CORES ?= -j 10
+# cores and options of each level's sign-off, three of which run side by side;
+# make signoff SIGNOFF_FLAGS='-j 5' runs without recording
+SIGNOFF_CORES ?= -j 5
+# cores of a release run that runs alone
+SIGNOFF_SOLO_CORES ?= -j 10
 SIGNOFF_FLAGS ?= $(SIGNOFF_CORES) --record
 BUILD := build
 
@@ -31,6 +33,8 @@ RTL_INCLUDE :=
 else ifneq ($(GRADE),)
 $(error GRADE is empty for 1.0 and 1.1, or 125)
 endif
+# configuration of the sign-off and of its early run
+CONFIG := $(if $(GRADE),$(GRADE_CONFIG),signoff/vidin_bpm.toml)
 
 .PHONY: all cases bench pad-order ci ci-signoff ci-signoff-eco1 signoff signoff-early check-floorplan check-floorplan-selftest \
   own-checks own-checks-eco1 release release-eco1 reports clean
@@ -72,7 +76,7 @@ check-floorplan-selftest: $(PLACED_DEF)
 	bash scripts/check_floorplan_selftest.sh $(PLACED_DEF)
 
 signoff-early: $(PLACED_DEF)
-	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) -D build=$(BUILD) --out $(BUILD)/signoff_early
 
 # what CI runs on every landing
 ci-signoff:
@@ -82,37 +86,74 @@ ci-signoff:
 ci-signoff-eco1: eco-src
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_ci_eco1
 
-ci: ci-signoff
+# the same checks of the 125 MHz grade's copy, at its period
+ci-signoff-125:
+	$(MAKE) GRADE=125 eco-src
+	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench -D build=$(BUILD)/g125 --out $(BUILD)/g125/signoff_ci
+
+ci: ci-signoff ci-signoff-eco1 ci-signoff-125
 	$(MAKE) place
 	$(MAKE) eqcheck
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan check-floorplan-selftest check-pad-order check-pad-order-selftest
 	$(MAKE) scan-shift
+	$(MAKE) GRADE=125 place
+	$(MAKE) GRADE=125 eqcheck
+	$(MAKE) GRADE=125 signoff-early
 
-# The whole sign-off from a clean checkout: the 1.0 layout to GDS and its
-# sign-off, then the change of revision 1.1 on that layout and its sign-off,
-# and the project's own checks on both layouts. Every part runs whatever the
-# parts before gave, and the target fails if any failed.
+# The whole sign-off from a clean checkout. The 1.0 layout and the change of
+# revision 1.1 on it are built while the 125 MHz grade is laid out in its own
+# folder; then the three levels are signed off side by side, each with the
+# project's own checks on its layout. Every part runs whatever the others
+# gave, and the target fails if any failed.
+SIGNOFF_JOBS ?= 3
 signoff:
-	$(MAKE) gds
+	$(MAKE) -k -j $(SIGNOFF_JOBS) --output-sync=recurse signoff-vidin_bpm signoff-vidin_bpm_eco1 signoff-vidin_bpm_125
+
+.PHONY: layouts-117 layout-125 signoff-vidin_bpm signoff-vidin_bpm_eco1 signoff-vidin_bpm_125 own-checks-125 release-125
+layouts-117:
+	$(MAKE) gds eco-synth eco-gds
+
+layout-125:
+	$(MAKE) GRADE=125 BUILD=$(BUILD)/g125 gds
+
+signoff-vidin_bpm: layouts-117
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -D build=$(BUILD) --out $(BUILD)/signoff/vidin_bpm || status=1; \
-	$(MAKE) eco-synth eco-gds || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -D build=$(BUILD) --out $(BUILD)/signoff/vidin_bpm_eco1 || status=1; \
+	$(SIGNOFF) run signoff/vidin_bpm.toml $(SIGNOFF_FLAGS) -D build=$(BUILD) --out $(BUILD)/signoff/vidin_bpm || status=1; \
 	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+signoff-vidin_bpm_eco1: layouts-117
+	status=0; \
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -D build=$(BUILD) --out $(BUILD)/signoff/vidin_bpm_eco1 || status=1; \
 	$(MAKE) own-checks-eco1 || status=1; \
+	exit $$status
+
+signoff-vidin_bpm_125: layout-125
+	status=0; \
+	$(SIGNOFF) run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) -D build=$(BUILD)/g125 --out $(BUILD)/signoff/vidin_bpm_125 || status=1; \
+	$(MAKE) own-checks-125 || status=1; \
 	exit $$status
 
 # own checks of the 1.0 layout
 own-checks:
 	$(MAKE) -k check-floorplan check-pad-order scan-shift xcheck bist-netlist check-em check-ir check-views own-selftest \
+	  bist-log-fill bist-log-fill-selftest \
 	  PLACED_DEF=$(BUILD)/flow/4_place.def OWN_DEF=$(BUILD)/flow/final.def
 
 # own checks of the 1.1 layout: scan, unknown outputs and BIST by the patched
 # copy's scripts, and the supply, pad-order and view checks of 1.0
 own-checks-eco1:
-	$(MAKE) -k own-eco1 check-views-eco1 check-pad-order check-em check-ir \
+	$(MAKE) -k own-eco1 check-views-eco1 check-pad-order check-em check-ir bist-log-fill-eco1 \
 	  PLACED_DEF=$(BUILD)/eco1/flow/final.def SIGNOFF_REPORT=$(BUILD)/signoff/vidin_bpm_eco1 REPORT_DEF=$(BUILD)/eco1/flow/final.def
+
+# own checks of the grade's layout: floorplan, scan, unknown outputs and BIST
+# by the patched copy's scripts, the BIST log fill on its RTL, and the supply,
+# pad-order and view checks of 1.0
+own-checks-125:
+	$(MAKE) -k GRADE=125 BUILD=$(BUILD)/g125 own-eco1 check-views check-pad-order check-em check-ir bist-log-fill-eco1 \
+	  ECO_OWN_DEF=$(BUILD)/g125/flow/final.def ECO_SCAN_CHAINS=$(BUILD)/g125/flow/5_cts_scan_chains.txt \
+	  PLACED_DEF=$(BUILD)/g125/flow/final.def SIGNOFF_REPORT=$(BUILD)/signoff/vidin_bpm_125 REPORT_DEF=$(BUILD)/g125/flow/final.def
 
 # The release: the whole sign-off with the release bars, which allow no open
 # item. It records nothing, so its record check compares the run with the
@@ -122,7 +163,11 @@ release:
 
 # the release run of revision 1.1 alone, on a build that holds both layouts
 release-eco1:
-	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_CORES) --release -D build=$(BUILD) --out $(BUILD)/signoff/vidin_bpm_eco1_release
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_SOLO_CORES) --release -D build=$(BUILD) --out $(BUILD)/signoff/vidin_bpm_eco1_release
+
+# the release run of the 125 MHz grade alone, on a build that holds its layout
+release-125:
+	$(SIGNOFF) run $(GRADE_CONFIG) $(SIGNOFF_SOLO_CORES) --release -D build=$(BUILD)/g125 --out $(BUILD)/signoff/vidin_bpm_125_release
 
 # the hand-off reports of a signed layout, from its sign-off outputs
 reports:

@@ -200,6 +200,19 @@ gds-report-selftest:
 	@timeout $(OWN_TIMEOUT) $(PYTHON_EXE) scripts/gds_report_selftest.py $(OWN_BUILD)/gds_selftest
 	@echo "gds report selftest passed"
 
+# BIST log filled by stuck bit lines, on the RTL of 1.0 and of the 1.1 copy
+.PHONY: bist-log-fill bist-log-fill-eco1 bist-log-fill-selftest
+
+bist-log-fill:
+	$(OWN_ENV) timeout $(OWN_TIMEOUT) bash tests/bist_log_fill.sh design.json
+
+bist-log-fill-eco1: eco-src
+	PYTHON=$(PYTHON) OWN_BUILD=$(OWN_BUILD)/eco1 timeout $(OWN_TIMEOUT) bash tests/bist_log_fill.sh $(ECO_SRC)/design.json
+
+# a read path one stage deeper must lose entries unless the stall counts that stage
+bist-log-fill-selftest:
+	$(OWN_ENV) timeout $(OWN_TIMEOUT) bash tests/bist_log_fill_selftest.sh design.json
+
 # Revision 1.1: scan, unknown outputs, BIST and their selftests on the layout
 # of the metal-only change, run by the patched copy's scripts. Those scripts
 # run from the copy's root, so they get absolute paths and the project's root

@@ -16,7 +16,7 @@ foreach name {PATH_CLASS_STAGE PATH_CLASS_REPORT} {
 set stage $::env(PATH_CLASS_STAGE)
 set report $::env(PATH_CLASS_REPORT)
 # endpoints within this slack of failing are counted too
-set near_ns 0.15
+set near_ns 0.5
 # paths listed for each class
 set listed 3
 

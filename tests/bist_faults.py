@@ -2,6 +2,7 @@
 """BIST runs with stuck-at cells, judged from the packets read back over the upstream link"""
 
 import argparse
+import collections
 import re
 import sys
 
@@ -18,15 +19,23 @@ def read_faults(path):
             if not line.strip() or line.startswith("#"):
                 continue
             fields = line.split()
-            if len(fields) != 5:
+            if len(fields) not in (5, 6):
                 raise ValueError(f"{path}:{number}: unparsed line")
             run, macro, address, bit, value = int(fields[0]), int(fields[1]), int(fields[2], 16), int(fields[3]), \
                 int(fields[4])
+            address_mask = int(fields[5], 16) if len(fields) == 6 else 0x1FF
             words, width = SHAPES[macro]
-            if address >= words or bit >= width or value not in (0, 1):
+            if address >= words or bit >= width or value not in (0, 1) or address_mask > 0x1FF:
                 raise ValueError(f"{path}:{number}: no such cell in {MACROS[macro]}")
-            faults.setdefault(run, []).append((macro, address, bit, value))
+            faults.setdefault(run, []).append((macro, address, bit, value, address_mask))
     return faults
+
+
+def fault_addresses(fault):
+    """Addresses of the macro that the fault's address and mask select."""
+    macro, address, _bit, _value, address_mask = fault
+    words, _width = SHAPES[macro]
+    return [word for word in range(words) if word & address_mask == address & address_mask]
 
 
 def background_word(address, background, width):
@@ -43,8 +52,8 @@ def expected_logs(mask, faults):
             continue
         _words, width = SHAPES[macro]
         ones = (1 << width) - 1
-        stuck = [fault for fault in faults if fault[0] == macro]
-        addresses = sorted({fault[1] for fault in stuck})
+        stuck = [(fault, set(fault_addresses(fault))) for fault in faults if fault[0] == macro]
+        addresses = sorted(set().union(*(cells for _fault, cells in stuck)))
         for background in (0, 1):
             for element in range(1, 6):
                 complement = element in (2, 4)
@@ -52,8 +61,8 @@ def expected_logs(mask, faults):
                 for address in order:
                     good = background_word(address, background, width) ^ (ones if complement else 0)
                     value = good
-                    for _macro, fault_address, bit, stuck_value in stuck:
-                        if fault_address == address:
+                    for (_macro, _address, bit, stuck_value, _mask), cells in stuck:
+                        if address in cells:
                             value = value | 1 << bit if stuck_value else value & ~(1 << bit)
                     if value != good:
                         logs.append((macro, element, background, address, value ^ good))
@@ -70,10 +79,12 @@ def read_log(path):
         if match:
             runs[int(match.group(1))] = {"mask": int(match.group(2), 16), "packets": []}
             continue
-        match = re.match(r"BIST FAULT (\d+) macro (\d+) address ([0-9a-f]+) bit (\d+) stuck-at-(\d)", line)
+        match = re.match(r"BIST FAULT (\d+) macro (\d+) address ([0-9a-f]+) mask ([0-9a-f]+) bit (\d+) stuck-at-(\d)",
+                         line)
         if match:
-            run, macro, address, bit, value = match.groups()
-            echoed.setdefault(int(run), []).append((int(macro), int(address, 16), int(bit), int(value)))
+            run, macro, address, address_mask, bit, value = match.groups()
+            echoed.setdefault(int(run), []).append((int(macro), int(address, 16), int(bit), int(value),
+                                                    int(address_mask, 16)))
             continue
         match = re.match(r"BIST PACKET (\d+) ([0-9a-fx]+)\s*$", line)
         if match:
@@ -95,6 +106,14 @@ def decode(text):
 
 def cell_name(macro, address, bit):
     return f"{MACROS[macro]} address 0x{address:03x} bit {bit}"
+
+
+def fault_name(macro, address, bit, address_mask):
+    if address_mask == 0x1FF:
+        return cell_name(macro, address, bit)
+    if address_mask == 0:
+        return f"{MACROS[macro]} bit {bit} of every address"
+    return f"{MACROS[macro]} addresses 0x{address:03x} mask 0x{address_mask:03x} bit {bit}"
 
 
 def judge_run(run, record, faults):
@@ -132,14 +151,17 @@ def judge_run(run, record, faults):
             if bits >> bit & 1:
                 wanted[(macro, address, bit)] = wanted.get((macro, address, bit), 0) + 1
 
-    for macro, address, bit, value in faults:
-        key = (macro, address, bit)
-        line = (f"run {run}: {cell_name(*key)} stuck-at-{value}: {reported.get(key, 0)} failing reads reported, "
-                f"{wanted.get(key, 0)} expected")
-        if reported.get(key, 0) == 0:
+    for fault in faults:
+        macro, address, bit, value, address_mask = fault
+        keys = [(macro, cell, bit) for cell in fault_addresses(fault)]
+        seen = sum(reported.get(key, 0) for key in keys)
+        due = sum(wanted.get(key, 0) for key in keys)
+        line = (f"run {run}: {fault_name(macro, address, bit, address_mask)} stuck-at-{value}: "
+                f"{seen} failing reads reported, {due} expected")
+        if seen == 0:
             print(f"FAIL {line}, the fault is missing")
             failed = True
-        elif reported[key] != wanted.get(key, 0):
+        elif seen != due:
             print(f"FAIL {line}")
             failed = True
         else:
@@ -150,9 +172,24 @@ def judge_run(run, record, faults):
     if extra:
         failed = True
 
-    # the packets in order: logs, then done
+    # count failing reads that no log packet carries, and log packets that no read explains
     expected = [bytes([0x04, macro << 4 | element << 1 | background]) + address.to_bytes(2, "big")
                 + bits.to_bytes(8, "big") for macro, element, background, address, bits in logs]
+    log_packets = collections.Counter(packet for packet in bist_packets if packet[0] == 0x04)
+    missing = collections.Counter(expected) - log_packets
+    surplus = log_packets - collections.Counter(expected)
+    lost = sum(missing.values())
+    if lost or surplus:
+        first = "none"
+        if missing:
+            macro, element, background, address, bits = logs[min(expected.index(packet) for packet in missing)]
+            first = (f"{MACROS[macro]} element {element} background {background} address 0x{address:03x} "
+                     f"mask {bits:016x}")
+        print(f"FAIL run {run}: {lost} of {len(logs)} failing reads lost from the log, "
+              f"{sum(surplus.values())} packets not expected, first lost {first}")
+        failed = True
+
+    # the packets in order: logs, then done
     expected.append(bytes([0x05]) + count.to_bytes(2, "big"))
     if bist_packets != expected:
         index = next((index for index, pair in enumerate(zip(bist_packets, expected)) if pair[0] != pair[1]),
@@ -174,15 +211,17 @@ def judge_run(run, record, faults):
               f"bist_busy clear and bist_fail {int(count > 0)}")
         failed = True
     macros = " ".join(MACROS[macro] for macro in range(9) if mask >> macro & 1)
+    cells = sum(len(fault_addresses(fault)) for fault in faults)
     status_text = "none" if status is None else f"0x{status:04x}"
-    print(f"run {run}: {macros}; {len(faults)} stuck-at cells, {len(bist_packets) - 1} log packets, "
+    print(f"run {run}: {macros}; {cells} stuck-at cells, {len(bist_packets) - 1} log packets, "
           f"done with {count} failing reads, BIST_FAILS {fails}, STATUS {status_text}")
     return failed
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("faults", help="stuck-at cells: run, macro, address (hex), bit, value a line")
+    parser.add_argument("faults", help="stuck-at cells: run, macro, address (hex), bit, value and an optional "
+                        "address mask (hex) a line")
     parser.add_argument("log", help="log of the BIST runs")
     parser.add_argument("--runs", type=int, required=True, help="runs expected in the log")
     args = parser.parse_args()

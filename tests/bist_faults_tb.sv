@@ -185,6 +185,8 @@ module bist_faults_tb;
     int          fault_run;
     int          macro;
     int          address;
+    int          address_mask;
+    int          fields;
     int          bit_index;
     int          value;
     int          runs;
@@ -230,7 +232,10 @@ module bist_faults_tb;
         if (line.len() < 2 || line[0] == "#") begin
           continue;
         end
-        if ($sscanf(line, "%d %d %h %d %d", fault_run, macro, address, bit_index, value) != 5) begin
+        // read the optional address mask, where 000 sticks the bit in every word
+        address_mask = 'h1FF;
+        fields = $sscanf(line, "%d %d %h %d %d %h", fault_run, macro, address, bit_index, value, address_mask);
+        if (fields != 5 && fields != 6) begin
           fail($sformatf("unparsed line in %s: %s", fault_file, line));
           continue;
         end
@@ -238,19 +243,20 @@ module bist_faults_tb;
           continue;
         end
         if (slot >= sram_fault_pkg::SLOTS || macro < 0 || macro > 8 || bit_index < 0
-            || bit_index >= (macro >= 3 ? 64 : 32) || address < 0 || address >= (macro >= 3 ? 512 : 256)) begin
+            || bit_index >= (macro >= 3 ? 64 : 32) || address < 0 || address >= (macro >= 3 ? 512 : 256)
+            || address_mask < 0 || address_mask > 'h1FF) begin
           fail($sformatf("no room for fault: macro %0d, address %h, bit %0d", macro, address, bit_index));
           continue;
         end
-        sram_fault_pkg::set(slot, scopes[macro], 9'(address), 9'h1FF, bit_index, 1'(value));
-        $display("BIST FAULT %0d macro %0d address %03h bit %0d stuck-at-%0d in %s", run, macro, address, bit_index,
-                 value, scopes[macro]);
+        sram_fault_pkg::set(slot, scopes[macro], 9'(address), 9'(address_mask), bit_index, 1'(value));
+        $display("BIST FAULT %0d macro %0d address %03h mask %03h bit %0d stuck-at-%0d in %s", run, macro, address,
+                 address_mask, bit_index, value, scopes[macro]);
         slot++;
       end
       $fclose(file);
 
       // clear bist_fail, start, wait for done, read the result registers
-      $display("BIST RUN %0d mask %03h, %0d stuck-at cells", run, mask, slot);
+      $display("BIST RUN %0d mask %03h, %0d faults", run, mask, slot);
       send(COMMAND_WRITE, ADDR_STATUS, BIST_FAIL_BIT);
       send(COMMAND_WRITE, ADDR_BIST_MASK, mask);
       send(COMMAND_WRITE, ADDR_COMMAND, BIST_START);
