@@ -197,7 +197,14 @@ views: $(FLOW_DIR)/7_finish.odb $(FINAL_GDS)
 	    || { tail -20 $(VIEW_DIR)/$$view.log; exit 1; }; \
 	done
 	@cp $(FINAL_GDS) $(VIEW_DIR)/$(TOP).gds
+	@mkdir -p $(VIEW_DIR)/constraints
 	@cp constraints/*.sdc $(VIEW_DIR)/
+	@cp constraints/*.sdc constraints/grade.tcl $(VIEW_DIR)/constraints/
+ifneq ($(CORE_PERIOD_NS),)
+	@sed -i 's/CORE_PERIOD_NS 8.5106 CROSSING_BOUND_NS 8.5}/CORE_PERIOD_NS $(CORE_PERIOD_NS) CROSSING_BOUND_NS $(CROSSING_BOUND_NS)}/' $(VIEW_DIR)/constraints/grade.tcl
+	@grep -q "CORE_PERIOD_NS $(CORE_PERIOD_NS) CROSSING_BOUND_NS $(CROSSING_BOUND_NS)}" $(VIEW_DIR)/constraints/grade.tcl \
+	  || { echo "the grade's period is not in the views' grade.tcl"; exit 1; }
+endif
 	@ls $(VIEW_DIR)
 
 .PHONY: gds views
