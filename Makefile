@@ -111,28 +111,31 @@ signoff:
 	$(MAKE) -k -j $(SIGNOFF_JOBS) --output-sync=recurse signoff-vidin_bpm signoff-vidin_bpm_eco1 signoff-vidin_bpm_125
 
 .PHONY: layouts-117 layout-125 signoff-vidin_bpm signoff-vidin_bpm_eco1 signoff-vidin_bpm_125 own-checks-125 release-125
+# Each level's steps run one at a time (-j1), whatever the jobs of the whole.
+# The ECO of 1.1 reads the finished 1.0 layout, so 1.0 is built first.
 layouts-117:
-	$(MAKE) gds eco-synth eco-gds
+	$(MAKE) -j1 gds
+	$(MAKE) -j1 eco-synth eco-gds
 
 layout-125:
-	$(MAKE) GRADE=125 BUILD=$(BUILD)/g125 gds
+	$(MAKE) -j1 GRADE=125 BUILD=$(BUILD)/g125 gds
 
 signoff-vidin_bpm: layouts-117
 	status=0; \
 	$(SIGNOFF) run signoff/vidin_bpm.toml $(SIGNOFF_FLAGS) -D build=$(BUILD) --out $(BUILD)/signoff/vidin_bpm || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) -j1 own-checks || status=1; \
 	exit $$status
 
 signoff-vidin_bpm_eco1: layouts-117
 	status=0; \
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -D build=$(BUILD) --out $(BUILD)/signoff/vidin_bpm_eco1 || status=1; \
-	$(MAKE) own-checks-eco1 || status=1; \
+	$(MAKE) -j1 own-checks-eco1 || status=1; \
 	exit $$status
 
 signoff-vidin_bpm_125: layout-125
 	status=0; \
 	$(SIGNOFF) run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) -D build=$(BUILD)/g125 --out $(BUILD)/signoff/vidin_bpm_125 || status=1; \
-	$(MAKE) own-checks-125 || status=1; \
+	$(MAKE) -j1 own-checks-125 || status=1; \
 	exit $$status
 
 # own checks of the 1.0 layout
