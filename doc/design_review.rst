@@ -142,3 +142,33 @@ The plan of revision 1.1, a metal-only change on the routed 1.0 database that us
      - The ``ID`` constant is folded into the read data logic. Changing 0x56420001 to 0x56420002 moves the address-zero term from bit 0 to bit 1, which takes about four gates and perhaps an address decode.
      - A gate budget that names the spare cluster used for each gate is written before the ECO script.
      - The ``equiv`` and ``rtl`` checks of the 1.1 sign-off, and the reads of ``ID`` in ``test=overrange`` and four other runs of the 1.1 bench, on the patched RTL and on the 1.1 final netlist (:doc:`../runs/eco1`).
+
+Release 1.2 review
+------------------
+
+The plan of release 1.2, a 125 MHz grade of revision 1.1 laid out afresh, was reviewed before its first layout. Each row is a fault shown with a concrete case, the change to the plan, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - id
+     - failing case
+     - fix
+     - covering test or run
+   * - DR-18
+     - The testbench in ``tb/`` is that of 1.0. Four of its nine runs read ``ID`` and expect 0x56420001, so they fail on the grade's RTL, which reads 0x56420002. The 1.1 bench exists only as a patch applied to a copy.
+     - The grade's bench is that of the 1.1 copy, with its ten runs. The bench, cases, model and the two 1.1 patches of the bench and model are locked.
+     - The grade's sign-off checks ``bench``, ``gatesim``, ``mutants`` and ``coverage`` on the patched copy at 8.0 ns, and ``signoff lock`` in CI (:doc:`../runs/g125`).
+   * - DR-19
+     - The sign-off takes no make variable. It adds ``+period_ns`` to each bench run from the design description's first clock and reads the SDC in its own sessions, so a grade that shared the 1.1 copy's description would run its bench, workload power and latency at 8.5106 ns, and a record spacing of 110.0 cycles would meet the 117.5 goal.
+     - The grade's copy has its own description, with ``core_clk`` at 8.0 ns as period and target. The constraints read the period from ``CORE_PERIOD_NS``, whose default is 8.5106 ns, and the grade's configuration sets it to 8.0 in every mode.
+     - The grade's sign-off runs every bench run with ``+period_ns=8`` and gives a record spacing of 117.02 cycles; its ``sdc`` check reads the 8.0 ns clock in every mode (:doc:`../runs/g125`).
+   * - DR-20
+     - 1.0 and 1.1 bound their crossings at 8.5 ns beside an 8.5106 ns period, under a locked ``max_delay_ns`` of 8.5. A bound that followed the period would fail their ``sdc`` check by 0.0106 ns and could change their routed layouts, and a bound left at 8.5 ns fails the grade's 8.0 ns limit.
+     - The crossing bound is a variable of its own, ``CROSSING_BOUND_NS``: 8.5 ns by default and 8.0 ns in the grade.
+     - The routed 1.0 and 1.1 DEFs rebuilt after the change, byte for byte the released ones (MD5 ``b816635b`` and ``dd87e95f``), and the grade's ``sdc`` check with a longest bound of 8.0 ns (:doc:`../runs/g125`).
+   * - DR-21
+     - The worst 1.0 path, from the BIST read multiplexer to the log, fails by 0.24 ns at 8.0 ns, and the usual fix registers the read multiplexer. Four reads are then in flight while the stall still reserves room for three, so with a stuck bit line five failures meet four log entries and one is lost.
+     - A register stage added for timing must update every count that depends on the pipeline's depth. An own test fills the BIST log with stuck bit lines.
+     - ``make bist-log-fill`` and ``make bist-log-fill-eco1`` on the 1.0 RTL and the 1.1 copy (3,712 failing reads, none lost), and ``make bist-log-fill-selftest``, in which a read path one stage deeper without the count change loses 10 entries. The grade closed with no RTL change, so no patched RTL exists to run it on (:doc:`verification`, BIST log fill).

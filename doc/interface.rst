@@ -253,6 +253,8 @@ Revision 1.1 is a metal-only change of 1.0. Only the two registers below differ.
      - 3:0
      - 3:0 and 14
 
+Release 1.2 has the registers of 1.1 and reads ``ID`` as 0x56420002 too. It differs only in its core clock of 125 MHz (:doc:`specification`, speed grades), which its marking gives.
+
 To tell the revisions apart, read ``ID``. Bit 14 of ``STATUS`` reads 0 on 1.0 whatever the ADC does, so you must check ``ID`` before you take a 0 there to mean that no over-range was seen.
 
 ``STATUS.adc_overrange`` is set by each sample set that the datapath takes from the capture FIFO with ``adca_or`` or ``adcb_or`` high (bit 56 or 57 of the FIFO word, see :doc:`specification`). The datapath takes a word when it reads it while ``CONTROL.run`` is 1 and the datapath is out of reset. Words that are drained and discarded while the datapath is stopped or in reset do not set the bit. It stays set until you write ``STATUS`` with bit 14 at 1. If an over-range sample set is taken in the cycle of that write, the bit stays set, as bits 3:0 do when their event meets the clear. The chip reset clears it. ``CONTROL.dp_reset`` and ``CONTROL.adc_reset`` leave it as it is. The over-range flags of each turn record (bits 114 and 115) are not affected by the bit or its clear.

@@ -39,7 +39,7 @@ Clocks and modes
      - 0.5106
      - upstream data, source synchronous
 
-Hold uncertainty is 0.05 ns on every clock. The three source clocks are asynchronous to one another. Setup uncertainty is 3% of each period.
+Hold uncertainty is 0.05 ns on every clock. The three source clocks are asynchronous to one another. Setup uncertainty is 3% of each period. The periods above are those of 1.0 and 1.1. Release 1.2 runs ``core_clk`` at 8.0 ns and ``up_clk`` at 16.0 ns (see Speed grades).
 
 .. list-table::
    :header-rows: 1
@@ -491,6 +491,35 @@ Revisions
 The host tells the revisions apart by ``ID``. Ports, packets, latency, the turn record and all other registers are the same in both.
 
 The rules by which ``adc_overrange`` is set, kept and cleared are given with the register map in :doc:`interface` (Revisions). The way revision 1.1 is built on the 1.0 layout is in :doc:`revision_1_1`.
+
+Speed grades
+------------
+
+Release 1.2 is revision 1.1 laid out afresh for a core clock of 125 MHz. Its function, registers and ``ID`` (0x56420002) are those of 1.1, so you tell 1.1 and 1.2 apart by their marking, not by a register. Every other limit stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0 and 1.1
+     - 1.2
+   * - ``core_clk`` period and setup uncertainty
+     - 8.5106 ns, 0.2553 ns
+     - 8.0 ns, 0.24 ns
+   * - ``up_clk`` period and setup uncertainty
+     - 17.0212 ns, 0.5106 ns
+     - 16.0 ns, 0.48 ns
+   * - bound on clock-domain crossings, the scan inputs and ``rst_n``
+     - 8.5 ns
+     - 8.0 ns
+   * - turn record spacing at 47 MSPS and S = 44 (goal)
+     - 110.0 core cycles (110.5)
+     - 117.0 core cycles (117.5)
+   * - marker to the first upstream word of the record
+     - at most 120 core cycles
+     - at most 120 core cycles
+
+The ADC keeps its 47 MSPS, so a turn of 44 samples lasts 117.0 cycles of the faster core clock. The upstream word still changes 1.5 core periods (12.0 ns) before the ``up_clk`` rise that samples it, so the pin window of :doc:`interface` (6.8 ns before and 1.0 ns after that rise) holds at both grades. ``adc_clk``, ``dn_clk``, the scan shift clock, the pins and their budgets are the same.
 
 Verification
 ------------

@@ -150,6 +150,40 @@ On the copy of the RTL, the sign-off's ``bench`` passed all ten runs, ``mutants`
 
 The 1.1 copies of the scan checks count a used spare as an ordinary flip-flop (a spare in a chain, or one whose ``D`` or ``RESET_B`` is off its tie net) and leave unused spares out as in 1.0. ``make own-eco1`` runs the floorplan and scan check, scan shift and capture, the four-state check and BIST on the 1.1 final netlist with those copies, and their selftests. The 1.1 floorplan and scan check follows the inverter pairs that timing repair put on routed scan links and fails on a link with an odd count of inverters, on a used spare beside a flip-flop of the other clock edge, and on a signal wire above Metal5. Its selftest breaks the routed 1.1 layout in those three ways, besides the macro orientation and pad side of 1.0, and the check fails on each. The scan shift selftest breaks the netlist or the chain list in nine ways: the seven of 1.0 with the spare case replaced by a spare with ``D`` moved and one with ``RESET_B`` moved, both left out of the chains, and an unused spare's output read by a flip-flop.
 
+BIST log fill on the RTL
+------------------------
+
+The BIST log holds four entries, and the March sequence stalls while the free entries are no more than the reads in flight. Single stuck-at cells leave the log nearly empty, so you test that rule with stuck bit lines. ``make bist-log-fill`` runs BIST over COEF and RAW1 (``BIST_MASK`` 0x101) on the 1.0 RTL with bit 31 of every COEF word stuck at 1 and bit 63 of every RAW1 word stuck at 0. On the solid background every read of elements 1, 3 and 5 fails at COEF, and every read of elements 2 and 4 at RAW1. Failures then arrive every second cycle for whole elements, while a log packet takes about 24 cycles to leave. ``make bist-log-fill-eco1`` runs the same test on the 1.1 copy, which is also the RTL of 1.2.
+
+The check reads back every log packet and fails if a failing read that March C- predicts is missing from the log, if a packet is out of order or carries a wrong macro, element, background, address or mask, or if the done packet, ``BIST_FAILS`` or ``STATUS`` disagree with the predicted count. A watcher bound into ``mbist`` counts the cycles with four entries in the log, and the check fails if the log never fills. A missing source, a simulator error or time-out and a log without the watcher's line fail the check too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0 and 1.1
+   * - failing reads predicted
+     - 3,712 (1,408 at COEF, 2,304 at RAW1)
+   * - log packets read back, ``BIST_FAILS``
+     - 3,712, 3,712
+   * - ``STATUS``
+     - 0x0048
+   * - cycles with the log full
+     - 61,436 of 93,759
+   * - cycles stalled
+     - 78,320
+   * - most entries
+     - 4
+
+The figures are from the RTL of commit ``3b3cdc3``. The run simulates 801 us and takes about 2 s.
+
+``make bist-log-fill-selftest`` patches a copy of ``mbist`` so that the read data multiplexer is registered and the read tags are one stage deeper, while the stall still counts three stages (``tests/fixtures/bist_read_stage.patch``). That copy passes a clean BIST of all nine macros. The log fill check fails on it: 10 of the 3,712 failing reads are lost from the log, each replaced by a repeated entry, and the log reaches five entries. ``BIST_FAILS`` and the failing reads counted for each bit line are still right, so only the entry-by-entry comparison sees the loss. With the fourth stage counted in the reserved entries the same copy passes, with the log full for 55,844 of 93,911 cycles. The locked chip bench also fails on the deeper read path without the count change (8 errors in ``test=bist``, wrong addresses from packet 14 on), because its buffer fault puts four failing reads close together.
+
+Release 1.2
+-----------
+
+Release 1.2 is the RTL of revision 1.1 at 125 MHz, and its bench is the locked bench of the 1.1 copy with its ten runs. The grade's design description sets ``core_clk`` to 8.0 ns, so the sign-off runs every bench run with ``+period_ns=8``, and the workload's power window, the record spacing and the latency are all taken at that period. On the RTL the ten runs pass with a record spacing of 117.02 cycles (goal 117.5) and a worst latency of 76.6 cycles (limit 120), in the grade's first bench run (``signoff run --only lock,design,bench`` on commit ``9e13c60``). No RTL change was needed to close the grade, so the mutant and coverage figures are those of the 1.1 copy run at the new period (:doc:`../runs/g125`).
+
 Known limits
 ------------
 
@@ -163,3 +197,5 @@ These weaknesses are known and are not covered by a test.
 * The scan capture of the final netlist uses one random pattern and a slow capture pulse, and is compared with an evaluation of the same netlist, not with the RTL. The SRAMs' read-data registers are not compared after it.
 * In 1.1, a clear of ``STATUS`` bit 14 that meets a set in the same cycle cannot be told from the pins. The bench sweeps the write across the take and checks that bit 14 follows ``marker_error``, which the same sample set raises; a probe outside the bench showed 8 of the 32 trials in that cycle. A change of the command or capture latency could move the trials off it without the bench noticing.
 * The BIST check on the final netlist predicts the failing reads with its own March C- model in ``tests/bist_faults.py``, not with the reference model, and the SRAM fault model holds at most four faults a run.
+* The BIST log fill check binds a watcher to ``mbist`` and runs on the RTL only. The SRAM fault model holds at most four faults a run, so at most four bit lines can be stuck at once.
+* The tune engine's ``capture`` register without its reset is caught or missed by the mutant check depending on the simulator's random start values (caught by ``test=stall`` in the first whole sign-off of 1.1, missed in the later ones). The bench is locked, so no test of it was added for 1.2.

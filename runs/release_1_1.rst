@@ -64,4 +64,4 @@ Release of 1.1
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS vidin_bpm_eco1: 31 passed; not applicable: rebuilt, levels, faults
 
-The kit's extra DRC rules were not run, as the release bars allow at this size. Revision 1.1 is released as commit ``4c06f83``, tagged ``v1.1``.
+The kit's extra DRC rules were not run, as the release bars allow at this size. Revision 1.1 is released as commit ``4c06f83``.
