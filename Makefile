@@ -3,9 +3,9 @@
 PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 ECO_CONFIG := signoff/vidin_bpm_eco1.toml
-# cores and options of each level's sign-off, three of which run side by side;
-# make signoff SIGNOFF_FLAGS='-j 5' runs without recording
-SIGNOFF_CORES ?= -j 5
+# cores and options of each level's sign-off, two of which run side by side;
+# make signoff SIGNOFF_FLAGS='-j 7' runs without recording
+SIGNOFF_CORES ?= -j 7
 # cores of a release run that runs alone
 SIGNOFF_SOLO_CORES ?= -j 10
 SIGNOFF_FLAGS ?= $(SIGNOFF_CORES) --record
@@ -101,14 +101,15 @@ ci: ci-signoff ci-signoff-eco1 ci-signoff-125
 	$(MAKE) GRADE=125 eqcheck
 	$(MAKE) GRADE=125 signoff-early
 
-# The whole sign-off from a clean checkout. The 1.0 layout and the change of
-# revision 1.1 on it are built while the 125 MHz grade is laid out in its own
-# folder; then the three levels are signed off side by side, each with the
-# project's own checks on its layout. Every part runs whatever the others
-# gave, and the target fails if any failed.
-SIGNOFF_JOBS ?= 3
+# The whole sign-off from a clean checkout. The 125 MHz grade is laid out in
+# its own folder while the 1.0 layout and the change of revision 1.1 on it are
+# built; then the three levels are signed off, each with the project's own
+# checks on its layout. Two sign-offs run side by side: each holds up to 12 GB,
+# and three together ran out of the machine's 48 GB. Every part runs whatever
+# the others gave, and the target fails if any failed.
+SIGNOFF_JOBS ?= 2
 signoff:
-	$(MAKE) -k -j $(SIGNOFF_JOBS) --output-sync=recurse signoff-vidin_bpm signoff-vidin_bpm_eco1 signoff-vidin_bpm_125
+	$(MAKE) -k -j $(SIGNOFF_JOBS) --output-sync=recurse signoff-vidin_bpm_125 signoff-vidin_bpm signoff-vidin_bpm_eco1
 
 .PHONY: layouts-117 layout-125 signoff-vidin_bpm signoff-vidin_bpm_eco1 signoff-vidin_bpm_125 own-checks-125 release-125
 # Each level's steps run one at a time (-j1), whatever the jobs of the whole.
