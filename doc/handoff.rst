@@ -1,7 +1,7 @@
 Hand-off
 ========
 
-Vidin-BPM is handed to chip integration as one flat block with its pad ring, signed off at the targets of the specification, in two revisions. Version 1.0 is the base layout. Revision 1.1 is a metal-only change of it that adds ``STATUS.adc_overrange`` and reads ``ID`` as 0x56420002 (:doc:`revision_1_1`). Both share every mask below Metal1, and only Metal1 to Metal5, their vias and the metal fill differ. This note lists what the package holds, how each part was made and checked, and what an integrator needs from the design: clocks, modes and constraints, pads and board loads, the supply grid and its margins, the clock trees, the spare cells, the known limits of the verification, and how to rebuild every result.
+Vidin-BPM is handed to chip integration as one flat block with its pad ring, signed off at the targets of the specification, in two revisions and two speed grades. Version 1.0 is the base layout. Revision 1.1 is a metal-only change of it that adds ``STATUS.adc_overrange`` and reads ``ID`` as 0x56420002 (:doc:`revision_1_1`). Both share every mask below Metal1, and only Metal1 to Metal5, their vias and the metal fill differ. Release 1.2 is the RTL of 1.1 laid out afresh for a 125 MHz core clock, with masks of its own in every layer (see Release 1.2 below). This note lists what the package holds, how each part was made and checked, and what an integrator needs from the design: clocks, modes and constraints, pads and board loads, the supply grid and its margins, the clock trees, the spare cells, the known limits of the verification, and how to rebuild every result.
 
 Package
 -------
@@ -193,6 +193,55 @@ The scan flip-flop of 1.1 (``spare_sdff_18``) stands in chain 1, between ``u_cor
 
 The GDS report gives two checksums for each stream. The MD5 of the file changes with every stream, because the GDS header holds the date of the stream and the fill is written in the order in which its tiles finish. The content checksum leaves out those dates and the order of cells and of the elements in each cell, so a rebuild of a release reproduces it. The released 1.0 stream, three earlier streams of the same layout and the stream of the whole run of commit ``4c06f83`` all give the content checksum ``1468ece2b47e77b3adc2d8a2c36fc813`` (:doc:`reports/gds`), while their MD5 sums differ. Revision 1.1 gives ``3cc0d349096b71c3696c6db6f14b9b5a`` in both of its streams, from the runs of commits ``e2115da`` and ``4c06f83`` (:doc:`reports/gds_1_1`).
 
+Release 1.2
+-----------
+
+Release 1.2 is built by ``make GRADE=125 gds`` in ``build/g125``, and its package by ``make GRADE=125 views``, checked by ``make GRADE=125 check-views``. Its ports, pins, pad order, die, floorplan, supply grid, modes and constraint files are those of 1.0, and its registers and ``ID`` those of 1.1. You tell it from 1.1 by its marking alone. The figures of this section come from the whole run of commit ``24c9d8f`` (:doc:`../runs/release_1_2`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.2
+     - 1.0 and 1.1
+   * - ``core_clk``
+     - 8.0 ns (125 MHz), setup uncertainty 0.24 ns
+     - 8.5106 ns, 0.2553 ns
+   * - ``up_clk``
+     - 16.0 ns, setup uncertainty 0.48 ns
+     - 17.0212 ns, 0.5106 ns
+   * - bound on crossings, scan inputs and ``rst_n``
+     - 8.0 ns
+     - 8.5 ns
+   * - worst setup and hold slack at sign-off
+     - 0.143 ns (an SRAM read register of RAW0, slow corner), 0.092 ns (fast corner)
+     - 0.251 ns, 0.077 ns
+   * - power over the peak window, typical corner
+     - 76.75 mW, of which the pads take 7.39 mW
+     - 73.05 mW
+   * - static drop at the workload, VDD and VSS
+     - 3.34 mV and 3.51 mV (0.29%)
+     - 3.21 mV and 3.43 mV
+   * - static drop at 1.25 times, VDD and VSS (own check)
+     - 4.18 mV and 4.39 mV, against 24 mV
+     - 4.01 mV and 4.29 mV
+   * - worst supply wire or via at 1.25 times (own check)
+     - 36.9% of 70% of the LEF DC limit, a Metal1 rail of VSS
+     - 31.0%
+   * - ``core_clk`` insertion at the slow and fast corners
+     - 2.06 to 2.36 ns, 0.84 to 0.99 ns
+     - 1.83 to 2.18 ns, 0.77 to 0.88 ns
+   * - ``up_d`` at the pads against ``up_clk``, slow corner
+     - -1.17 to -0.50 ns; setup and hold slack at the board 4.47 and 1.07 ns
+     - -1.27 to +0.37 ns
+   * - placed instances, spare cells
+     - 67,783; 627 spare gates and 171 tie cells in 57 clusters, all unused
+     - 67,754; 615 left after 1.1
+
+The constraint files of the package are those of the repository with ``constraints/grade.tcl``, whose defaults the views step sets to 8.0 ns, so that a tool that reads ``func.sdc`` from the package gets the grade's clocks. In the repository the same files give 1.0's values unless ``CORE_PERIOD_NS`` and ``CROSSING_BOUND_NS`` are set, as the grade's sign-off configuration does in each mode. The Liberty views of 1.2 were written with the grade's clocks, one corner a session. The clock report of the grade's layout is ``doc/reports/clock_report_1_2.txt``. The scan chains are those of the grade's own tree stage, in ``build/g125/flow/5_cts_scan_chains.txt``, with the same order rules and 8,825 flip-flops (the sticky flip-flop of 1.1 is an ordinary register here).
+
+Because the read data of a 512x64 SRAM leaves only about 0.8 ns at its read register at 125 MHz, the worst setup paths of 1.2 are the SRAM reads, 0.14 to 0.18 ns at sign-off. An integrator who adds delay on ``core_clk`` inside the block, or a later change near the SRAM column, must keep the read registers' clock from arriving earlier against the macros' clock.
+
 Known limits of the verification
 --------------------------------
 
@@ -206,7 +255,7 @@ Known limits of the verification
 Open items
 ----------
 
-The pending list (``signoff/pending``) is empty: nothing is waived or left open.
+No pending list is kept (``tb/pending`` is the locked list's place): nothing is waived or left open in 1.0, 1.1 or 1.2.
 
 Rebuilding
 ----------
@@ -226,11 +275,17 @@ Every result is made by ``make`` from a clean clone with the installed tools (``
      - synthesis, the layout stages and the GDS
      - about 10 minutes
    * - ``make signoff``
-     - the 1.0 layout and its whole sign-off with ``--record``, the change of revision 1.1 and its whole sign-off, and the project's own checks on both layouts
-     - about 150 minutes at 10 cores
+     - the 1.0 layout, the change of revision 1.1 on it and the 1.2 layout, the whole sign-off of each with ``--record``, and the project's own checks on each layout
+     - about 120 minutes on 15 cores, two sign-offs at a time
    * - ``make release``
      - the same with the release bars, which allow no open item, compared with ``runs/signoff.csv``
      - about 75 minutes
+   * - ``make release-125``
+     - the release bars on the 1.2 layout of a build that ``make signoff`` made
+     - about 42 minutes at 10 cores
+   * - ``make GRADE=125 gds``, ``make GRADE=125 views check-views``
+     - the 1.2 layout and GDS in ``build/g125``, and its package with the check
+     - about 6 minutes
    * - ``make release-eco1``
      - the release bars on the 1.1 layout of a build that ``make signoff`` made
      - about 50 minutes at 10 cores

@@ -197,5 +197,6 @@ These weaknesses are known and are not covered by a test.
 * The scan capture of the final netlist uses one random pattern and a slow capture pulse, and is compared with an evaluation of the same netlist, not with the RTL. The SRAMs' read-data registers are not compared after it.
 * In 1.1, a clear of ``STATUS`` bit 14 that meets a set in the same cycle cannot be told from the pins. The bench sweeps the write across the take and checks that bit 14 follows ``marker_error``, which the same sample set raises; a probe outside the bench showed 8 of the 32 trials in that cycle. A change of the command or capture latency could move the trials off it without the bench noticing.
 * The BIST check on the final netlist predicts the failing reads with its own March C- model in ``tests/bist_faults.py``, not with the reference model, and the SRAM fault model holds at most four faults a run.
+* The sign-off's ``rtl`` check proves 28,422 of its 28,626 compare points (1.2; 28,623 in 1.0). The other 204, bits of the FIR's first products, rest on 20,000 random cycles, as its note says in every whole run of 1.0, 1.1 and 1.2. ``make eqcheck`` proves a netlist against the RTL with no such exception: the routed 1.2 netlist (layout MD5 ``fdb1dc4f``) was proved equivalent to the 1.1 copy's RTL in 20 s, and CI proves the placed netlists of 1.0 and 1.2.
 * The BIST log fill check binds a watcher to ``mbist`` and runs on the RTL only. The SRAM fault model holds at most four faults a run, so at most four bit lines can be stuck at once.
 * The tune engine's ``capture`` register without its reset is caught or missed by the mutant check depending on the simulator's random start values (caught by ``test=stall`` in the first whole sign-off of 1.1, missed in the later ones). The bench is locked, so no test of it was added for 1.2.

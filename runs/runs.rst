@@ -171,3 +171,47 @@ Each row is one run of the flow that decided something. Times are at 8 threads u
      - 0 (deck)
      - 1.10
      - :doc:`release_1_1`
+   * - release 1.2: first placement of the 125 MHz grade
+     - ``9e13c60``
+     - placement
+     - 55,623 synthesized
+     - -0.350
+     - -2.831
+     - not timed
+     - not routed
+     - not routed
+     - 1.05
+     - :doc:`g125`
+   * - release 1.2: the same run through the finish stage
+     - ``9e13c60``
+     - finish
+     - 67,783 placed
+     - 0.160 (flow), 0.143 (sign-off ``slack``)
+     - 0.000
+     - 0.092 (sign-off ``slack``)
+     - 0
+     - 0 (router)
+     - 1.10
+     - :doc:`g125`
+   * - three levels side by side, 1.1 stopped for memory
+     - ``b1d3be6``
+     - sign-off
+     - 67,783 placed (1.2)
+     - 0.143 (sign-off)
+     - 0.000
+     - 0.092 (sign-off)
+     - 0
+     - 0 (deck)
+     - 1.10
+     - :doc:`release_1_2`
+   * - three levels from one commit, SIGNOFF PASS for each; release of 1.2
+     - ``24c9d8f``
+     - sign-off
+     - 67,783 placed (1.2)
+     - 0.143 (sign-off)
+     - 0.000
+     - 0.092 (sign-off)
+     - 0
+     - 0 (deck)
+     - 1.10
+     - :doc:`release_1_2`

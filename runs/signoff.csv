@@ -17,6 +17,24 @@ vidin_bpm,setup_slack_ns,0.251134
 vidin_bpm,synth_cells,55357
 vidin_bpm,timed_endpoints,43421
 vidin_bpm,wire_length_um,4.1201e+06
+vidin_bpm_125,bench_latency_cycles,76.6
+vidin_bpm_125,bench_overlap_end_ns,531538
+vidin_bpm_125,bench_overlap_start_ns,22128.3
+vidin_bpm_125,bench_record_cycles,117.02
+vidin_bpm_125,cell_area_um2,1.10149e+06
+vidin_bpm_125,core_area_um2,4.03395e+06
+vidin_bpm_125,die_area_um2,7.6729e+06
+vidin_bpm_125,excepted_endpoints,18850
+vidin_bpm_125,exceptions,24
+vidin_bpm_125,hold_slack_ns,0.09236
+vidin_bpm_125,max_delays_ns,8
+vidin_bpm_125,multicycles,3
+vidin_bpm_125,period_ns,8
+vidin_bpm_125,power_mw,76.7517
+vidin_bpm_125,setup_slack_ns,0.143292
+vidin_bpm_125,synth_cells,55596
+vidin_bpm_125,timed_endpoints,43428
+vidin_bpm_125,wire_length_um,4.03486e+06
 vidin_bpm_eco1,bench_latency_cycles,75.1
 vidin_bpm_eco1,bench_overlap_end_ns,531538
 vidin_bpm_eco1,bench_overlap_start_ns,22151.8
