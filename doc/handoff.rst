@@ -118,7 +118,7 @@ The chip has three source clocks, each on its own pad, and one forwarded clock. 
      - as ``func``, and every macro's ``A_BIST_EN`` at 1
      - the memory test at the functional clocks
 
-Hold uncertainty is 0.05 ns on every clock, and on-chip variation is 5% early and late. Every timing exception has its reason in the constraints, and :doc:`physical` (timing exceptions) lists them by class with their endpoints and the checks that cover those inside one clock. In short: the ADC buses' same-edge setup checks are cut because each value is captured on the opposite edge, the scan data pins have no setup check in ``func`` because ``scan_en`` is 0, the upstream word has a setup multicycle of 2 and a hold multicycle of 1 against ``up_clk``, and the clock crossings, the scan inputs and ``rst_n`` are bounded to 8.5 ns with their hold checks cut.
+Hold uncertainty is 0.05 ns on every clock, and on-chip variation is 5% early and late. Every timing exception has its reason in the constraints, and :doc:`physical` (timing exceptions) lists them by class with their endpoints and the checks that cover those inside one clock. In short: the ADC buses' same-edge setup checks are cut because each value is captured on the opposite edge, the scan data pins have no setup check in ``func`` because ``scan_en`` is 0, the upstream word has a setup multicycle of 2 and a hold multicycle of 1 against ``up_clk``, and the clock crossings, the scan inputs and ``rst_n`` are bounded to 8.5 ns (8.0 ns in 1.2) with their hold checks cut.
 
 Pads and board loads
 --------------------
@@ -269,8 +269,8 @@ Every result is made by ``make`` from a clean clone with the installed tools (``
      - result
      - time at 8 threads
    * - ``bash .ci/run``
-     - the test command of the repository
-     - about 9 minutes
+     - the test command of the repository, 14 steps over the three levels
+     - about 10 minutes
    * - ``make gds``
      - synthesis, the layout stages and the GDS
      - about 10 minutes

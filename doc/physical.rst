@@ -689,7 +689,7 @@ Signals route on Metal1 to Metal5 with no capacity taken off any layer, antennas
 Timing exceptions
 -----------------
 
-Every exception in the constraints has its reason written above it. ``make exception-report`` counts, for each one, the endpoints that it covers in each mode: an endpoint is covered if at least one setup or hold path matches the exception's ``-from``, ``-through`` and ``-to``, counted before any exception cuts a path, which is how sign-off counts its ``excepted_endpoints``. A case analysis counts the endpoints that lose a check when the constant is applied. The report also fails if any ``SCE`` pin is not held at 0 by ``scan_en`` in ``func`` and ``bist``, the premise of the scan data cut. The counts are from the layout of commit ``d57a449``.
+Every exception in the constraints has its reason written above it. ``make exception-report`` counts, for each one, the endpoints that it covers in each mode: an endpoint is covered if at least one setup or hold path matches the exception's ``-from``, ``-through`` and ``-to``, counted before any exception cuts a path, which is how sign-off counts its ``excepted_endpoints``. A case analysis counts the endpoints that lose a check when the constant is applied. The report also fails if any ``SCE`` pin is not held at 0 by ``scan_en`` in ``func`` and ``bist``, the premise of the scan data cut. The counts are from the layout of commit ``d57a449``, and the sites are the lines of the constraints since commit ``9c5fd93``, which reads the period and the bound from ``constraints/grade.tcl``. The grade's whole run gives the same 24 exceptions and 18,850 excepted endpoints as 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -700,37 +700,37 @@ Every exception in the constraints has its reason written above it. ``make excep
      - endpoints
      - reason
    * - false path, setup, inside ``adc_clk``
-     - ``func.sdc:42``, ``:44``
+     - ``func.sdc:49``, ``:51``
      - func, bist
      - 30 and 31
      - A value launched on one edge of ``adc_clk`` is captured on the next opposite edge, so the setup check to the next same edge times the wrong value. The hold check stays.
    * - false path, setup, inside each clock
-     - ``func.sdc:65``
+     - ``func.sdc:72``
      - func, bist
      - 8,816
      - With ``scan_en`` at 0 every scan flip-flop takes ``D``, so no path into a scan data pin carries data. The ``shift`` mode times these paths.
    * - multicycle, setup 2 and hold 1 (``-start``)
-     - ``func.sdc:87``, ``:89``
+     - ``func.sdc:94``, ``:96``
      - func, bist
      - 11
      - The upstream word register loads only on the ``core_clk`` rises at which ``up_clk`` is high, so a new word reaches ``up_d`` 1.5 core periods before the ``up_clk`` rise that samples it (DR-1).
-   * - max delay 8.5 ns with a hold false path, between clocks
-     - ``shared.sdc:14`` to ``:28``
+   * - max delay 8.5 ns (8.0 ns in 1.2) with a hold false path, between clocks
+     - ``shared.sdc:17`` to ``:31``
      - all three
      - 85, 8 (4 in shift), 62 and 4
      - The source clocks have no fixed phase. Every crossing is a synchronizer, a Gray-coded pointer or FIFO data qualified by the pointers, so its delay is bounded to one core period and its hold check is cut.
-   * - max delay 8.5 ns with a hold false path, scan inputs
-     - ``func.sdc:53`` to ``:59``
+   * - max delay 8.5 ns (8.0 ns in 1.2) with a hold false path, scan inputs
+     - ``func.sdc:60`` to ``:66``
      - func, bist
      - 6 and 1
      - The scan inputs on ``adca_d[5:0]`` and ``adca_d[7]`` reach the chain heads in ``core_clk`` and ``dn_clk`` across clocks.
-   * - max delay 8.5 ns with a hold false path, ``rst_n``
-     - ``func.sdc:93``, ``:95``
+   * - max delay 8.5 ns (8.0 ns in 1.2) with a hold false path, ``rst_n``
+     - ``func.sdc:100``, ``:102``
      - func, bist
      - 19
      - The chip reset is asserted asynchronously and released through the reset synchronizers.
    * - case analysis
-     - ``func.sdc:25``, ``:27``, ``shift.sdc:11``, ``:13``, ``bist.sdc:7``
+     - ``func.sdc:32``, ``:34``, ``shift.sdc:11``, ``:13``, ``bist.sdc:7``
      - each mode
      - 1, 8,837 and 9
      - ``test_mode`` and ``scan_en`` select the mode, and ``A_BIST_EN`` hands the macros to the BIST. No case analysis removes a timed check.

@@ -38,6 +38,11 @@ Release run
 
 ``make release-125`` on the build of that run ended ``SIGNOFF PASS`` under the release bars, which allow no open item, with 30 checks passed, the record check included. It took 42 minutes at 10 cores, beside the 1.1 sign-off of the whole run. Release 1.2 is commit ``24c9d8f``.
 
+CI
+--
+
+``.ci/run`` from a clean clone of commit ``cfb6808``, which adds the records of this run to ``24c9d8f``, with an empty ``HOME``, passed 14 of 14 steps in 587 s: the lock, design, bench, mutant and coverage checks of 1.0 and 1.1, the lock, design and bench checks of 1.2 at 8.0 ns, and for 1.0 and 1.2 the flow to placement, the equivalence proof of the placed netlist and the early sign-off, with the 1.0 floorplan, pad-order and scan shift checks.
+
 Layouts
 -------
 
