@@ -85,6 +85,42 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $CTS_CLUSTER_SIZE -max_skew $CTS_MAX_SKEW
 global_connect
 
+# Give every clock gate with more than a leaf's loads a tree below it. The
+# tree builder may leave a gated clock of ten registers or fewer as one net,
+# which the gate's drive of 1 cannot carry.
+if {$LOW_POWER} {
+  set gate_buffer sg13g2_buf_8
+  set gates_buffered 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+      continue
+    }
+    set gclk [[$inst findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gclk getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] <= $CTS_CLUSTER_SIZE} {
+      continue
+    }
+    set index 0
+    for {set first 0} {$first < [llength $loads]} {incr first $CTS_CLUSTER_SIZE} {
+      set group [lrange $loads $first [expr {$first + $CTS_CLUSTER_SIZE - 1}]]
+      set pins [lmap iterm $group {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+      insert_buffer -buffer_cell $gate_buffer -load_pins $pins \
+        -buffer_name "clkgate_[$inst getId]_$index" -net_name "clkgate_[$inst getId]_$index"
+      incr index
+    }
+    incr gates_buffered
+    puts "[$inst getName]: [llength $loads] loads split over $index buffers"
+  }
+  puts "clock gates given a tree by the stage: $gates_buffered"
+  detailed_placement
+  global_connect
+}
+
 # Time the built trees from the same constraints
 set ::clock_tree_built 1
 read_constraints
@@ -440,6 +476,14 @@ repair_timing -setup -setup_margin $SETUP_MARGIN
 lappend tallies "repair_timing -setup" [tally]
 repair_timing -hold -hold_margin $HOLD_MARGIN
 lappend tallies "repair_timing -hold" [tally]
+
+# Downsize cells on paths with setup slack beyond the margin, then mend hold
+if {$LOW_POWER} {
+  repair_timing -recover_power 100 -setup_margin $SETUP_MARGIN
+  lappend tallies "repair_timing -recover_power" [tally]
+  repair_timing -hold -hold_margin $HOLD_MARGIN
+  lappend tallies "repair_timing -hold" [tally]
+}
 
 # File what each repair added. The setup repair runs a hold pass of its own.
 set dbu [$block getDbUnitsPerMicron]

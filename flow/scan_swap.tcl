@@ -86,6 +86,39 @@ dict for {name count} $swapped {
   puts "swapped $count $name"
 }
 
+# Put the test enable of every clock gate on scan_en, so that each gate is
+# open while the chains shift. Synthesis may leave a gate's test enable tied
+# low, and the scan_en tree is built later from the loads on this net.
+set clock_gate_master sg13g2_slgcp_1
+set gates 0
+set gates_joined 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_master} {
+    continue
+  }
+  incr gates
+  set enable_pin [$inst findITerm $scan_enable_pin]
+  set old_net [$enable_pin getNet]
+  if {$old_net eq $scan_en_net} {
+    continue
+  }
+  if {$old_net ne "NULL"} {
+    $enable_pin disconnect
+  }
+  $enable_pin connect $scan_en_net
+  incr gates_joined
+
+  # remove a tie cell that now drives nothing
+  if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+    set tie_pin [lindex [$old_net getITerms] 0]
+    if {[$tie_pin isOutputSignal] && [string match sg13g2_tie* [[[$tie_pin getInst] getMaster] getName]]} {
+      odb::dbInst_destroy [$tie_pin getInst]
+      odb::dbNet_destroy $old_net
+    }
+  }
+}
+puts "clock gates: $gates, test enables joined to scan_en: $gates_joined"
+
 # Check that no edge-triggered register is left without scan
 set plain {}
 foreach cell [all_registers -edge_triggered -cells] {

@@ -65,6 +65,9 @@ set SETUP_MARGIN 0.15
 if {[info exists ::env(SETUP_MARGIN)]} {
   set SETUP_MARGIN $::env(SETUP_MARGIN)
 }
+# Low-power release: the tree stage checks the branches of the clock gates
+# and gives spare setup slack back as smaller cells
+set LOW_POWER [expr {[info exists ::env(LOW_POWER)] && $::env(LOW_POWER) eq "1"}]
 # die margin on each side of the core, for the pad ring and the supply ring
 set CORE_MARGIN_UM 380.0
 # smallest die whose sides hold twenty pads

@@ -31,6 +31,22 @@ adc=$(grep -m1 -A2 ' u_pad_adc_clk ' "$def" | grep -oE '(PLACED|FIXED) \( [0-9-]
 awk -v spot="$adc" 'done == 0 && / u_pad_up_clk / { pending = 1 } pending && /PLACED|FIXED/ { sub(/(PLACED|FIXED) \( [0-9-]+ [0-9-]+ \) [A-Z]+/, spot); pending = 0; done = 1 } { print }' "$def" > "$work/pad_side.def"
 expect_fail pad_side pad_sides "$work/pad_side.def"
 
+# move one clock gate's test enable from the scan_en tree to a tie-low net
+gate=$(grep -m1 -oE '^ *- [^ ]+ sg13g2_slgcp_1' "$def" | awk '{print $2}')
+tie=$(grep -m1 -oE '^ *- [^ ]+ sg13g2_tielo' "$def" | awk '{print $2}')
+awk -v gate="$gate" -v tie="$tie" '
+  function cut(text, piece,    at) {
+    at = index(text, piece)
+    return at ? substr(text, 1, at - 1) substr(text, at + length(piece)) : text
+  }
+  /^NETS/ { nets = 1 }
+  nets { line = cut($0, "( " gate " SCE )") }
+  nets && (at = index(line, "( " tie " L_LO )")) {
+    line = substr(line, 1, at - 1) "( " gate " SCE ) " substr(line, at)
+  }
+  { print nets ? line : $0 }' "$def" > "$work/gate_tied.def"
+expect_fail gate_tied clock_gate_test_enables "$work/gate_tied.def"
+
 if [ $failed -ne 0 ]; then
   echo "floorplan check selftest FAILED"
   exit 1
