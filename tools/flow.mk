@@ -217,3 +217,13 @@ path-classes: $(FLOW_DIR)/$(PATH_CLASS_STAGE).odb
 	  $(PNR_TOOL) -threads $(THREADS) -no_splash -exit scripts/path_classes.tcl > $(FLOW_DIR)/$(PATH_CLASS_STAGE)_classes.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/$(PATH_CLASS_STAGE)_classes.log; exit 1; }
 	@cat $(FLOW_DIR)/$(PATH_CLASS_STAGE)_classes.rpt
+
+# clock gates of one stage (5_cts and later) at the typical corner
+GATE_REPORT_STAGE ?= 5_cts
+.PHONY: gate-report
+gate-report:
+	@test -f $(FLOW_DIR)/$(GATE_REPORT_STAGE).odb || { echo "no $(FLOW_DIR)/$(GATE_REPORT_STAGE).odb: run the stage first"; exit 1; }
+	@env $(PNR_ENV) GATE_REPORT_STAGE=$(GATE_REPORT_STAGE) GATE_REPORT=$(FLOW_DIR)/$(GATE_REPORT_STAGE)_gates.rpt \
+	  $(PNR_TOOL) -threads $(THREADS) -no_splash -exit scripts/gate_report.tcl > $(FLOW_DIR)/$(GATE_REPORT_STAGE)_gates.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/$(GATE_REPORT_STAGE)_gates.log; exit 1; }
+	@cat $(FLOW_DIR)/$(GATE_REPORT_STAGE)_gates.rpt
