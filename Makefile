@@ -33,8 +33,32 @@ RTL_INCLUDE :=
 else ifneq ($(GRADE),)
 $(error GRADE is empty for 1.0 and 1.1, or 125)
 endif
+
+# Low-power release. LP=1 chooses release 1.3: the revision 1.1 copy, with
+# the release's own patches, laid out afresh at 117.5 MHz with register-bank
+# clock gates, in its own build folder (build/lp unless BUILD is given).
+LP ?=
+LP_CONFIG := signoff/vidin_bpm_lp.toml
+ifeq ($(LP),1)
+ifneq ($(GRADE),)
+$(error LP=1 and GRADE exclude each other)
+endif
+ifneq ($(origin BUILD),command line)
+BUILD := build/lp
+endif
+# the layout stages' low-power steps
+GRADE_ENV := LOW_POWER=1
+# the source is the patched copy of revision 1.1 with the release's patches
+LP_PATCHES := $(wildcard lp/rtl.patch lp/bench.patch)
+GRADE_SRC := $(BUILD)/eco1/src
+RTL_FILES := $(addprefix $(GRADE_SRC)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+RTL_INCLUDE :=
+else ifneq ($(LP),)
+$(error LP is empty or 1)
+endif
+
 # configuration of the sign-off and of its early run
-CONFIG := $(if $(GRADE),$(GRADE_CONFIG),signoff/vidin_bpm.toml)
+CONFIG := $(if $(GRADE),$(GRADE_CONFIG),$(if $(LP),$(LP_CONFIG),signoff/vidin_bpm.toml))
 
 .PHONY: all cases bench pad-order ci ci-signoff ci-signoff-eco1 signoff signoff-early check-floorplan check-floorplan-selftest \
   own-checks own-checks-eco1 release release-eco1 reports clean
@@ -58,8 +82,8 @@ include scripts/own.mk
 # revision 1.1, a metal-only change on the 1.0 layout
 include tools/eco.mk
 
-# the grade's RTL is the patched copy
-ifeq ($(GRADE),125)
+# the grade's and the low-power release's RTL is the patched copy
+ifneq ($(GRADE)$(LP),)
 $(RTL_FILES): $(ECO_SRC)/design.json
 	@test -f $@ || { echo "$@ is not in the patched copy"; exit 1; }
 endif
@@ -91,7 +115,13 @@ ci-signoff-125:
 	$(MAKE) GRADE=125 eco-src
 	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench -D build=$(BUILD)/g125 --out $(BUILD)/g125/signoff_ci
 
-ci: ci-signoff ci-signoff-eco1 ci-signoff-125
+# the low-power release's copy: lock, bench, and mutants and coverage on the
+# patched RTL before any layout
+ci-signoff-lp:
+	$(MAKE) LP=1 eco-src
+	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench,mutants,coverage -D build=$(BUILD)/lp --out $(BUILD)/lp/signoff_ci
+
+ci: ci-signoff ci-signoff-eco1 ci-signoff-125 ci-signoff-lp
 	$(MAKE) place
 	$(MAKE) eqcheck
 	$(MAKE) signoff-early
@@ -100,6 +130,11 @@ ci: ci-signoff ci-signoff-eco1 ci-signoff-125
 	$(MAKE) GRADE=125 place
 	$(MAKE) GRADE=125 eqcheck
 	$(MAKE) GRADE=125 signoff-early
+	$(MAKE) LP=1 lp-equiv
+	$(MAKE) LP=1 place
+	$(MAKE) LP=1 eqcheck
+	$(MAKE) LP=1 signoff-early
+	$(MAKE) own-checks-lp-placed power-units-selftest gating-report-selftest
 
 # The whole sign-off from a clean checkout. The 125 MHz grade is laid out in
 # its own folder while the 1.0 layout and the change of revision 1.1 on it are
@@ -109,9 +144,10 @@ ci: ci-signoff ci-signoff-eco1 ci-signoff-125
 # the others gave, and the target fails if any failed.
 SIGNOFF_JOBS ?= 2
 signoff:
-	$(MAKE) -k -j $(SIGNOFF_JOBS) --output-sync=recurse signoff-vidin_bpm_125 signoff-vidin_bpm signoff-vidin_bpm_eco1
+	$(MAKE) -k -j $(SIGNOFF_JOBS) --output-sync=recurse signoff-vidin_bpm_lp signoff-vidin_bpm_125 signoff-vidin_bpm signoff-vidin_bpm_eco1
 
-.PHONY: layouts-117 layout-125 signoff-vidin_bpm signoff-vidin_bpm_eco1 signoff-vidin_bpm_125 own-checks-125 release-125
+.PHONY: layouts-117 layout-125 layout-lp signoff-vidin_bpm signoff-vidin_bpm_eco1 signoff-vidin_bpm_125 signoff-vidin_bpm_lp \
+  own-checks-125 own-checks-lp own-checks-lp-placed release-125 release-lp
 # Each level's steps run one at a time (-j1), whatever the jobs of the whole.
 # The ECO of 1.1 reads the finished 1.0 layout, so 1.0 is built first.
 layouts-117:
@@ -120,6 +156,11 @@ layouts-117:
 
 layout-125:
 	$(MAKE) -j1 GRADE=125 BUILD=$(BUILD)/g125 gds
+
+# The low-power release's RTL is proved against revision 1.1 before its layout
+layout-lp:
+	$(MAKE) -j1 LP=1 BUILD=$(BUILD)/lp lp-equiv
+	$(MAKE) -j1 LP=1 BUILD=$(BUILD)/lp gds
 
 signoff-vidin_bpm: layouts-117
 	status=0; \
@@ -137,6 +178,12 @@ signoff-vidin_bpm_125: layout-125
 	status=0; \
 	$(SIGNOFF) run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) -D build=$(BUILD)/g125 --out $(BUILD)/signoff/vidin_bpm_125 || status=1; \
 	$(MAKE) -j1 own-checks-125 || status=1; \
+	exit $$status
+
+signoff-vidin_bpm_lp: layout-lp
+	status=0; \
+	$(SIGNOFF) run $(LP_CONFIG) $(SIGNOFF_FLAGS) -D build=$(BUILD)/lp --out $(BUILD)/signoff/vidin_bpm_lp || status=1; \
+	$(MAKE) -j1 own-checks-lp || status=1; \
 	exit $$status
 
 # own checks of the 1.0 layout
@@ -159,6 +206,21 @@ own-checks-125:
 	  ECO_OWN_DEF=$(BUILD)/g125/flow/final.def ECO_SCAN_CHAINS=$(BUILD)/g125/flow/5_cts_scan_chains.txt \
 	  PLACED_DEF=$(BUILD)/g125/flow/final.def SIGNOFF_REPORT=$(BUILD)/signoff/vidin_bpm_125 REPORT_DEF=$(BUILD)/g125/flow/final.def
 
+# own checks of the low-power layout: as the grade's, with the clock gate
+# report of the tree stage and the gating coverage of its power run
+own-checks-lp:
+	$(MAKE) -k LP=1 BUILD=$(BUILD)/lp own-eco1 check-views check-pad-order check-em check-ir bist-log-fill-eco1 \
+	  gate-report power-units gating-report power-units-selftest gating-report-selftest \
+	  ECO_OWN_DEF=$(BUILD)/lp/flow/final.def ECO_SCAN_CHAINS=$(BUILD)/lp/flow/5_cts_scan_chains.txt \
+	  PLACED_DEF=$(BUILD)/lp/flow/final.def SIGNOFF_REPORT=$(BUILD)/signoff/vidin_bpm_lp REPORT_DEF=$(BUILD)/lp/flow/final.def \
+	  GATING_SIGNOFF=$(BUILD)/signoff/vidin_bpm_lp GATING_DEF=$(BUILD)/lp/flow/final.def
+
+# the floorplan and scan check and the scan shift on the placed low-power
+# netlist, for CI (DR-23)
+own-checks-lp-placed:
+	$(MAKE) -k LP=1 BUILD=$(BUILD)/lp check-floorplan-eco1 check-floorplan-selftest-eco1 scan-shift-eco1 \
+	  ECO_OWN_DEF=$(BUILD)/lp/flow/4_place.def ECO_SCAN_CHAINS=$(BUILD)/lp/flow/scan_chains.txt
+
 # The release: the whole sign-off with the release bars, which allow no open
 # item. It records nothing, so its record check compares the run with the
 # figures in runs/signoff.csv.
@@ -172,6 +234,10 @@ release-eco1:
 # the release run of the 125 MHz grade alone, on a build that holds its layout
 release-125:
 	$(SIGNOFF) run $(GRADE_CONFIG) $(SIGNOFF_SOLO_CORES) --release -D build=$(BUILD)/g125 --out $(BUILD)/signoff/vidin_bpm_125_release
+
+# the release run of the low-power release alone, on a build that holds its layout
+release-lp:
+	$(SIGNOFF) run $(LP_CONFIG) $(SIGNOFF_SOLO_CORES) --release -D build=$(BUILD)/lp --out $(BUILD)/signoff/vidin_bpm_lp_release
 
 # the hand-off reports of a signed layout, from its sign-off outputs
 reports:

@@ -269,3 +269,22 @@ check-floorplan-eco1: eco-src
 
 check-floorplan-selftest-eco1: eco-src
 	$(ECO_FLOORPLAN_ENV) bash $(ECO_SRC)/scripts/check_floorplan_selftest.sh $(abspath $(ECO_OWN_DEF))
+
+# Power by unit and clock gating coverage of a signed layout, from its power
+# run. The DEF is the flow's, as the sign-off read it.
+GATING_SIGNOFF ?= $(SIGNOFF_REPORT)
+GATING_DEF ?= $(BUILD)/flow/final.def
+.PHONY: power-units gating-report power-units-selftest gating-report-selftest
+power-units:
+	@mkdir -p $(OWN_REPORTS)
+	timeout $(OWN_TIMEOUT) $(PYTHON) scripts/power_units.py $(GATING_SIGNOFF) $(GATING_DEF) -o $(OWN_REPORTS)/power_units.rst
+
+gating-report:
+	@mkdir -p $(OWN_REPORTS)
+	timeout $(OWN_TIMEOUT) $(PYTHON) scripts/gating_report.py $(GATING_SIGNOFF) $(GATING_DEF) -o $(OWN_REPORTS)/gating_report.rst
+
+power-units-selftest:
+	$(OWN_ENV) timeout $(OWN_TIMEOUT) bash scripts/power_units_selftest.sh
+
+gating-report-selftest:
+	$(OWN_ENV) timeout $(OWN_TIMEOUT) bash scripts/gating_report_selftest.sh
