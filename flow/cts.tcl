@@ -477,13 +477,6 @@ lappend tallies "repair_timing -setup" [tally]
 repair_timing -hold -hold_margin $HOLD_MARGIN
 lappend tallies "repair_timing -hold" [tally]
 
-# Downsize cells on paths with setup slack beyond the margin, then mend hold
-if {$LOW_POWER} {
-  repair_timing -recover_power 100 -setup_margin $SETUP_MARGIN
-  lappend tallies "repair_timing -recover_power" [tally]
-  repair_timing -hold -hold_margin $HOLD_MARGIN
-  lappend tallies "repair_timing -hold" [tally]
-}
 
 # File what each repair added. The setup repair runs a hold pass of its own.
 set dbu [$block getDbUnitsPerMicron]

@@ -173,6 +173,17 @@ if {[worst_setup] < $SETUP_MARGIN} {
   report_slacks [file join $results_dir 6_route_global_repaired.rpt]
 }
 
+# Downsize cells on paths with setup slack beyond the margin
+if {$RECOVER_POWER} {
+  global_route -start_incremental
+  repair_timing -recover_power 100 -setup_margin $SETUP_MARGIN
+  detailed_placement
+  global_connect
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_slacks [file join $results_dir 6_route_global_recovered.rpt]
+}
+
 # Count the markers in a report of the router's checker
 proc marker_count {file} {
   set channel [open $file r]

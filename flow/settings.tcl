@@ -65,9 +65,11 @@ set SETUP_MARGIN 0.15
 if {[info exists ::env(SETUP_MARGIN)]} {
   set SETUP_MARGIN $::env(SETUP_MARGIN)
 }
-# Low-power release: the tree stage checks the branches of the clock gates
-# and gives spare setup slack back as smaller cells
+# Low-power release: the tree stage checks the branches of the clock gates,
+# and the routing stage gives setup slack beyond the margin back as smaller
+# cells unless RECOVER_POWER is 0
 set LOW_POWER [expr {[info exists ::env(LOW_POWER)] && $::env(LOW_POWER) eq "1"}]
+set RECOVER_POWER [expr {$LOW_POWER && !([info exists ::env(RECOVER_POWER)] && $::env(RECOVER_POWER) eq "0")}]
 # die margin on each side of the core, for the pad ring and the supply ring
 set CORE_MARGIN_UM 380.0
 # smallest die whose sides hold twenty pads

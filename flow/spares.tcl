@@ -72,6 +72,11 @@ dict for {level count} $tied_inputs {
   incr cluster_width [expr {$ties * [[$db findMaster [dict get $tie_masters $level]] getWidth]}]
 }
 set cluster_count [expr {int(ceil($spare_share * $cell_count / [llength $template]))}]
+# The low-power release keeps the grid of 1.0, whose 63,554 placed cells
+# asked for 58 clusters, though its own cells would ask for fewer.
+if {$LOW_POWER} {
+  set cluster_count 58
+}
 
 # Find the core-side net of the core_clk pad, which the tree builder buffers
 set clock_net ""

@@ -360,31 +360,42 @@ foreach inst [$block getInsts] {
 result scan_chains [expr {[llength $chain_problems] == 0 && [llength $chains] == 8}] "[llength $chains] chains, $chain_flops flops; problems: $chain_problems"
 result scan_coverage [expr {$unchained == 0}] "$unchained flip-flops without scan"
 
-# every clock gate's test enable hangs on the scan_en tree
+# every clock gate's test enable hangs on the scan_en tree, through buffers
+# and pairs of the routing stage's inverters
 set scan_en_nets [dict create]
 set pad [$block findInst u_pad_scan_en]
 set open_nets {}
 if {$pad ne "NULL"} {
   foreach iterm [$pad getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend open_nets [$iterm getNet]
+      lappend open_nets [list [$iterm getNet] 0]
     }
   }
 }
 while {[llength $open_nets] > 0} {
-  set net [lindex $open_nets 0]
+  lassign [lindex $open_nets 0] net inverted
   set open_nets [lrange $open_nets 1 end]
   if {[dict exists $scan_en_nets [$net getName]]} {
     continue
   }
-  dict set scan_en_nets [$net getName] 1
+  dict set scan_en_nets [$net getName] $inverted
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match sg13g2_buf* $master]} {
       set output [$inst findITerm X]
-      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend open_nets [$output getNet]
-      }
+      set next $inverted
+    } elseif {[string match sg13g2_inv* $master]} {
+      set output [$inst findITerm Y]
+      set next [expr {1 - $inverted}]
+    } else {
+      continue
+    }
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend open_nets [list [$output getNet] $next]
     }
   }
 }
@@ -396,12 +407,12 @@ foreach inst [$block getInsts] {
   }
   incr gates
   set net [[$inst findITerm SCE] getNet]
-  if {$net eq "NULL" || ![dict exists $scan_en_nets [$net getName]]} {
+  if {$net eq "NULL" || ![dict exists $scan_en_nets [$net getName]] || [dict get $scan_en_nets [$net getName]]} {
     lappend gates_off [$inst getName]
   }
 }
 result clock_gate_test_enables [expr {[dict size $scan_en_nets] > 0 && $gates > 0 && [llength $gates_off] == 0}] \
-  "$gates clock gates, [llength $gates_off] with SCE off the scan_en tree of [dict size $scan_en_nets] nets: [lrange $gates_off 0 4]"
+  "$gates clock gates, [llength $gates_off] with SCE off the scan_en tree of [dict size $scan_en_nets] nets or inverted: [lrange $gates_off 0 4]"
 
 # signals stay on Metal1 to Metal5
 set settings [env_or_fail FLOW_SETTINGS]

@@ -111,7 +111,7 @@ foreach gate $gates {
   dict set branch([$gate getName]) pins $pins
   dict set branch([$gate getName]) repeaters $repeaters
   foreach sink $sinks {
-    dict set gated_sinks [[$sink getInst] getName] 1
+    dict set gated_sinks [string map {\\ {}} [[$sink getInst] getName]] 1
   }
 }
 
@@ -121,7 +121,7 @@ foreach clock {core_clk adc_clk dn_clk} {
   set count 0
   foreach cell [all_registers -rise_clock [get_clocks $clock] -cells] {
     set name [get_full_name $cell]
-    if {[dict exists $gated_sinks $name]} {
+    if {[dict exists $gated_sinks [string map {\\ {}} $name]]} {
       continue
     }
     set pin [get_pins -quiet $name/CLK]

@@ -22,16 +22,31 @@ if [ -z "$target" ]; then
 fi
 echo "selftest: chain $target shifts on the netlist as it is"
 
-# Take the middle flip-flop of that chain off the scan_en tree
+# Take a flip-flop from the middle of that chain off the scan_en tree. Its D
+# must not come from a flip-flop of the same chain through buffers alone,
+# since the shifted pattern can then come out right by chance.
 "$python" - "$netlist" "$chain_list" "$target" "$work/scan_enable.v" <<'PY' || exit 1
 import re, sys
 netlist, chain_list, target, out = sys.argv[1:]
 names = [line.split()[1].replace("\\", "") for line in open(chain_list) if line.split()[:1] == [target]]
-name = names[len(names) // 2]
 text = open(netlist).read()
-start = text.find("\\" + name + " ")
-if start < 0:
-    start = re.search(r"\s" + re.escape(name) + r"\s*\(", text).start() + 1
+cells = {}
+drivers = {}
+for match in re.finditer(r"^\s*(sg13g2_\w+)\s+\\?(\S+)\s*\((.*?)\);", text, re.S | re.M):
+    master, instance, body = match.groups()
+    pins = dict(re.findall(r"\.(\w+)\(\s*(.*?)\s*\)", body, re.S))
+    cells[instance] = (master, pins, match.start())
+    for pin in ("Q", "X", "Y"):
+        if pin in pins:
+            drivers[pins[pin]] = instance
+def source(net):
+    instance = drivers.get(net)
+    while instance and re.match(r"sg13g2_(buf|inv|dly)", cells[instance][0]):
+        instance = drivers.get(cells[instance][1].get("A"))
+    return instance
+chain = set(names)
+name = next(name for name in names[len(names) // 2:] if source(cells[name][1]["D"]) not in chain)
+start = cells[name][2]
 end = text.index(";", start)
 statement, count = re.subn(r"\.SCE\([^)]*\)", ".SCE(1'b0)", text[start:end])
 if count != 1:
