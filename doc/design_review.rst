@@ -172,3 +172,29 @@ The plan of release 1.2, a 125 MHz grade of revision 1.1 laid out afresh, was re
      - The worst 1.0 path, from the BIST read multiplexer to the log, fails by 0.24 ns at 8.0 ns, and the usual fix registers the read multiplexer. Four reads are then in flight while the stall still reserves room for three, so with a stuck bit line five failures meet four log entries and one is lost.
      - A register stage added for timing must update every count that depends on the pipeline's depth. An own test fills the BIST log with stuck bit lines.
      - ``make bist-log-fill`` and ``make bist-log-fill-eco1`` on the 1.0 RTL and the 1.1 copy (3,712 failing reads, none lost), and ``make bist-log-fill-selftest``, in which a read path one stage deeper without the count change loses 10 entries. The grade closed with no RTL change, so no patched RTL exists to run it on (:doc:`verification`, BIST log fill).
+
+Release 1.3 review
+------------------
+
+The plan of release 1.3, revision 1.1 laid out afresh at 117.5 MHz for at most 65.0 mW over the workload's peak window, was reviewed before its first layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - id
+     - failing case
+     - fix
+     - covering test or run
+   * - DR-22
+     - A gate over a bank of eight to ten flip-flops gets no tree from the tree builder, which may leave a clock of ten registers or fewer as one net. ``sg13g2_slgcp_1`` has drive strength 1, so nine or more loads break the fanout limit of 8 that holds on clocks, and the bank arrives 0.2 to 0.4 ns after its ungated neighbours, which costs hold cells.
+     - Banks start at 16 flip-flops; the smallest in the release hold 16. Under ``LOW_POWER`` the tree stage splits any gate output that the tree builder left with more than eight loads over buffers. ``make gate-report`` gives each gate's sinks, loads, typical output and branch slew, and sink arrival against the free sinks, and fails on more than eight loads or an output slew over 150 ps.
+     - ``signoff run --only clocks,slack,electrical`` on the first 1.3 layout passed 33, 63 and 28 items, and the per-gate report of every 1.3 layout (:doc:`../runs/lp`).
+   * - DR-23
+     - Synthesis leaves an inferred gate's test enable tied, the scan stage connects ``SCE`` only on the flip-flops that it swaps, and the ``scan_en`` tree is built from the loads already on that net. In ``shift`` a gated bank then follows its functional enable and its chains drop or repeat bits.
+     - The release's gates are instantiated through ``clock_gate`` with ``test_enable`` on ``scan_en``. The scan stage also puts ``SCE`` of every ``sg13g2_slgcp_1`` on ``scan_en`` before the tree, and the floorplan and scan check fails on a gate whose ``SCE`` is off that tree.
+     - The floorplan check's selftest, which moves one gate's ``SCE`` to a tie cell and sees ``clock_gate_test_enables`` fail; ``make own-checks-lp-placed`` shifts the eight chains on the placed netlist in CI, and ``own-checks-lp`` on the final one; ``electrical`` on the ``scan_en`` nets (:doc:`../runs/lp`).
+   * - DR-24
+     - ``equiv``, ``rtl`` and ``eqcheck`` prove the 1.3 netlist equal to the 1.3 RTL only. A register without a reset that gains a load enable keeps its value across a datapath or ADC reset, an enable one cycle off mixes old samples into the first record, and power-only enables add mutants that change no pin.
+     - Before the layout, ``make lp-equiv`` proves each patched unit equal to its 1.1 unit at its outputs from reset and runs both RTLs side by side on the ten runs with resets at random times, comparing every output pin in every cycle. Mutants run on the patched copy in CI.
+     - ``make lp-equiv`` in ``make signoff`` and CI, each part seen to fail on a patch whose enable is one cycle late; the mutants of the patched copy (:doc:`../runs/lp`, :doc:`verification`).
