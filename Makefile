@@ -130,7 +130,7 @@ ci: ci-signoff ci-signoff-eco1 ci-signoff-125 ci-signoff-lp
 	$(MAKE) GRADE=125 place
 	$(MAKE) GRADE=125 eqcheck
 	$(MAKE) GRADE=125 signoff-early
-	$(MAKE) LP=1 lp-equiv
+	$(MAKE) LP=1 lp-equiv lp-equiv-selftest
 	$(MAKE) LP=1 place
 	$(MAKE) LP=1 eqcheck
 	$(MAKE) LP=1 signoff-early
@@ -157,9 +157,23 @@ layouts-117:
 layout-125:
 	$(MAKE) -j1 GRADE=125 BUILD=$(BUILD)/g125 gds
 
+# The low-power release's RTL against revision 1.1 (DR-24): unit proofs and
+# both chips side by side on the bench's runs, with the plain 1.1 copy made
+# beside the release's own
+.PHONY: lp-equiv lp-equiv-selftest
+LP_REFERENCE := $(BUILD)/reference
+lp-equiv:
+	$(MAKE) LP= BUILD=$(LP_REFERENCE) eco-src
+	$(MAKE) LP=1 BUILD=$(BUILD) eco-src
+	bash scripts/lp_equiv.sh $(LP_REFERENCE)/eco1/src $(BUILD)/eco1/src $(BUILD)/lp_equiv
+
+lp-equiv-selftest:
+	$(MAKE) LP= BUILD=$(LP_REFERENCE) eco-src
+	bash scripts/lp_equiv_selftest.sh $(LP_REFERENCE)/eco1/src $(BUILD)/lp_equiv/selftest
+
 # The low-power release's RTL is proved against revision 1.1 before its layout
 layout-lp:
-	$(MAKE) -j1 LP=1 BUILD=$(BUILD)/lp lp-equiv
+	$(MAKE) -j1 LP=1 BUILD=$(BUILD)/lp lp-equiv lp-equiv-selftest
 	$(MAKE) -j1 LP=1 BUILD=$(BUILD)/lp gds
 
 signoff-vidin_bpm: layouts-117
