@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 """Clock gating coverage by unit"""
 
-import argparse
 import math
 import os
 import re
@@ -10,7 +9,7 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import check_em  # noqa: E402
-from power_units import ORDER, load_design, table  # noqa: E402
+from power_units import ORDER, load_design, parse_arguments, table  # noqa: E402
 from report_inputs import ReportError, provenance  # noqa: E402
 
 ENTRY = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
@@ -58,12 +57,7 @@ def read_activity(report_dir):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("report_dir", help="a whole sign-off's output folder")
-    parser.add_argument("def_file", help="the layout's DEF")
-    parser.add_argument("-o", "--out", required=True, help="report to write, .rst or .txt")
-    parser.add_argument("--cell-lef", nargs="+", help="LEFs of the cells, pads and macros (default: the flow's)")
-    args = parser.parse_args()
+    args = parse_arguments(__doc__)
     started = time.monotonic()
 
     try:

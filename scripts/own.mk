@@ -284,7 +284,7 @@ gating-report:
 	timeout $(OWN_TIMEOUT) $(PYTHON) scripts/gating_report.py $(GATING_SIGNOFF) $(GATING_DEF) -o $(OWN_REPORTS)/gating_report.rst
 
 power-units-selftest:
-	$(OWN_ENV) timeout $(OWN_TIMEOUT) bash scripts/power_units_selftest.sh
+	$(OWN_ENV) timeout $(OWN_TIMEOUT) bash scripts/power_reports_selftest.sh power_units
 
 gating-report-selftest:
-	$(OWN_ENV) timeout $(OWN_TIMEOUT) bash scripts/gating_report_selftest.sh
+	$(OWN_ENV) timeout $(OWN_TIMEOUT) bash scripts/power_reports_selftest.sh gating_report

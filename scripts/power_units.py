@@ -399,13 +399,17 @@ def difference(milliwatts):
     return f"{round(milliwatts, 3) + 0.0:+.3f}"
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+def parse_arguments(description):
+    parser = argparse.ArgumentParser(description=description)
     parser.add_argument("report_dir", help="a whole sign-off's output folder")
     parser.add_argument("def_file", help="the layout's DEF")
     parser.add_argument("-o", "--out", required=True, help="report to write, .rst or .txt")
     parser.add_argument("--cell-lef", nargs="+", help="LEFs of the cells, pads and macros (default: the flow's)")
-    args = parser.parse_args()
+    return parser.parse_args()
+
+
+def main():
+    args = parse_arguments(__doc__)
     started = time.monotonic()
 
     try:
