@@ -229,10 +229,12 @@ own-checks-lp:
 	  PLACED_DEF=$(BUILD)/lp/flow/final.def SIGNOFF_REPORT=$(BUILD)/signoff/vidin_bpm_lp REPORT_DEF=$(BUILD)/lp/flow/final.def \
 	  GATING_SIGNOFF=$(BUILD)/signoff/vidin_bpm_lp GATING_DEF=$(BUILD)/lp/flow/final.def
 
-# the floorplan and scan check and the scan shift on the placed low-power
-# netlist, for CI (DR-23)
+# The floorplan and scan check and the scan shift on the placed low-power
+# netlist, for CI (DR-23). The placed layout takes the check of 1.0, whose
+# selftest needs no routing; the 1.1 copy's selftest breaks routed links.
 own-checks-lp-placed:
-	$(MAKE) -k LP=1 BUILD=$(BUILD)/lp check-floorplan-eco1 check-floorplan-selftest-eco1 scan-shift-eco1 \
+	$(MAKE) -k LP=1 BUILD=$(BUILD)/lp check-floorplan check-floorplan-selftest scan-shift-eco1 \
+	  PLACED_DEF=$(BUILD)/lp/flow/4_place.def \
 	  ECO_OWN_DEF=$(BUILD)/lp/flow/4_place.def ECO_SCAN_CHAINS=$(BUILD)/lp/flow/scan_chains.txt
 
 # The release: the whole sign-off with the release bars, which allow no open
