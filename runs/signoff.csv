@@ -53,3 +53,21 @@ vidin_bpm_eco1,setup_slack_ns,0.251134
 vidin_bpm_eco1,synth_cells,55377
 vidin_bpm_eco1,timed_endpoints,43428
 vidin_bpm_eco1,wire_length_um,4.12501e+06
+vidin_bpm_lp,bench_latency_cycles,75.1
+vidin_bpm_lp,bench_overlap_end_ns,531538
+vidin_bpm_lp,bench_overlap_start_ns,22151.8
+vidin_bpm_lp,bench_record_cycles,110
+vidin_bpm_lp,cell_area_um2,1.03625e+06
+vidin_bpm_lp,core_area_um2,4.03395e+06
+vidin_bpm_lp,die_area_um2,7.6729e+06
+vidin_bpm_lp,excepted_endpoints,18870
+vidin_bpm_lp,exceptions,24
+vidin_bpm_lp,hold_slack_ns,0.100765
+vidin_bpm_lp,max_delays_ns,8.5
+vidin_bpm_lp,multicycles,3
+vidin_bpm_lp,period_ns,8.5106
+vidin_bpm_lp,power_mw,47.677
+vidin_bpm_lp,setup_slack_ns,0.174882
+vidin_bpm_lp,synth_cells,47474
+vidin_bpm_lp,timed_endpoints,43801
+vidin_bpm_lp,wire_length_um,3.81199e+06
