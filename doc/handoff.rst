@@ -242,6 +242,41 @@ The constraint files of the package are those of the repository with ``constrain
 
 Because the read data of a 512x64 SRAM leaves only about 0.8 ns at its read register at 125 MHz, the worst setup paths of 1.2 are the SRAM reads, 0.14 to 0.18 ns at sign-off. An integrator who adds delay on ``core_clk`` inside the block, or a later change near the SRAM column, must keep the read registers' clock from arriving earlier against the macros' clock.
 
+Release 1.3
+-----------
+
+Release 1.3 is built by ``make LP=1 gds`` in ``build/lp``, and its package by ``make LP=1 views``, checked by ``make LP=1 check-views``. Its ports, pins, pad order, die, floorplan, supply grid, modes, clocks and constraint files are those of 1.0, and its registers and ``ID`` those of 1.1, cycle for cycle at the pins. You tell it from 1.1 by its marking alone. The figures of this section come from the whole run of the release commit (:doc:`../runs/release_1_3`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.3
+     - 1.1
+   * - power over the peak window, typical corner
+     - 47.68 mW, of which the pads take 7.13 mW
+     - 73.05 mW, of which the pads take 7.13 mW
+   * - static drop at the workload, VDD and VSS
+     - 2.22 mV and 2.42 mV
+     - 3.21 mV and 3.43 mV
+   * - static drop at 1.25 times, VDD and VSS (own check)
+     - 2.78 mV and 3.03 mV, against 24 mV
+     - 4.01 mV and 4.29 mV
+   * - worst supply wire or via at 1.25 times (own check)
+     - 27.5% of 70% of the LEF DC limit
+     - 31.0%
+   * - worst setup and hold slack at sign-off
+     - 0.175 ns, 0.101 ns
+     - 0.251 ns, 0.077 ns
+   * - flip-flops behind a clock gate
+     - 7,916 of 8,892, behind 123 gates
+     - 1,617 of 8,881, behind 12 gates
+   * - placed instances, spare cells
+     - 59,680; 627 spare gates and 171 tie cells in 57 clusters, all unused
+     - 67,754; 615 left after 1.1
+
+Clock gating and integration. The gates are ``sg13g2_slgcp_1`` cells inside the block, all on ``core_clk``, ``adc_clk`` and ``dn_clk`` as they enter from their pads, so nothing changes at the block's boundary: the clock pins, their insertion figures and the port budgets are checked by the sign-off as in 1.0. The supply current now follows the data. In the workload's peak window the core draws about 40 mW at the typical corner, but in a clock cycle in which many banks load together (a FIR output with a CIC output and a position record) the current is higher than the average, and in idle stretches lower. The grid is still sized for 125 mW, so the static drop stays small, but if you model the block's supply for noise, take the current per cycle from a simulation of your own traffic rather than from the average. Every gate is open while ``scan_en`` is high, so scan shift clocks every register as in 1.0; a tester that shifts with ``scan_en`` low would see the gated banks hold. In BIST mode the gates follow their functional enables, and the SRAM read registers load on every BIST read.
+
 Known limits of the verification
 --------------------------------
 
@@ -255,7 +290,7 @@ Known limits of the verification
 Open items
 ----------
 
-No pending list is kept (``tb/pending`` is the locked list's place): nothing is waived or left open in 1.0, 1.1 or 1.2.
+No pending list is kept (``tb/pending`` is the locked list's place): nothing is waived or left open in 1.0, 1.1, 1.2 or 1.3.
 
 Rebuilding
 ----------
@@ -269,14 +304,20 @@ Every result is made by ``make`` from a clean clone with the installed tools (``
      - result
      - time at 8 threads
    * - ``bash .ci/run``
-     - the test command of the repository, 14 steps over the three levels
-     - about 10 minutes
+     - the test command of the repository, 23 steps over the four levels
+     - about 20 minutes alone, 26 beside a whole run
    * - ``make gds``
      - synthesis, the layout stages and the GDS
      - about 10 minutes
    * - ``make signoff``
-     - the 1.0 layout, the change of revision 1.1 on it and the 1.2 layout, the whole sign-off of each with ``--record``, and the project's own checks on each layout
-     - about 120 minutes on 15 cores, two sign-offs at a time
+     - the 1.0 layout, the change of revision 1.1 on it, the 1.2 layout, and the 1.3 layout after ``make lp-equiv``, the whole sign-off of each with ``--record``, and the project's own checks on each layout
+     - about 131 minutes on 15 cores, two sign-offs at a time
+   * - ``make release-lp``
+     - the release bars on the 1.3 layout of a build that ``make signoff`` made
+     - about 48 minutes at 8 cores
+   * - ``make LP=1 gds``, ``make LP=1 views check-views``, ``make LP=1 lp-equiv``
+     - the 1.3 layout and GDS in ``build/lp``, its package with the check, and its RTL against 1.1
+     - about 7 minutes, and 5 for ``lp-equiv``
    * - ``make release``
      - the same with the release bars, which allow no open item, compared with ``runs/signoff.csv``
      - about 75 minutes

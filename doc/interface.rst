@@ -253,7 +253,7 @@ Revision 1.1 is a metal-only change of 1.0. Only the two registers below differ.
      - 3:0
      - 3:0 and 14
 
-Release 1.2 has the registers of 1.1 and reads ``ID`` as 0x56420002 too. It differs only in its core clock of 125 MHz (:doc:`specification`, speed grades), which its marking gives.
+Release 1.2 has the registers of 1.1 and reads ``ID`` as 0x56420002 too. It differs only in its core clock of 125 MHz (:doc:`specification`, speed grades), which its marking gives. Release 1.3 has the registers, ``ID`` and timing of 1.1 at every pin. It differs only in its power (:doc:`specification`, releases and power), which its marking gives.
 
 To tell the revisions apart, read ``ID``. Bit 14 of ``STATUS`` reads 0 on 1.0 whatever the ADC does, so you must check ``ID`` before you take a 0 there to mean that no over-range was seen.
 

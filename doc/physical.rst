@@ -567,6 +567,57 @@ To report the trees of a routed layout, you run ``make clock-report``. The route
 
 The port registers are the flip-flops that the timer checks against a data pad: the ADC, marker, trigger and ``dn_d`` captures and the ``up_d`` word register in ``func``, and the chain heads and tails in ``shift``. Of the 7,697 ``core_clk`` sinks, 1,635 lie behind the twelve clock gates (the buffers with 300 sinks, the BIST with 556, the tune estimator with 761, and one gate in front of each of the nine macros), and 6,062 are ungated. A gate's clock pin is reached 0.9 to 2.0 ns after the pad at the slow corner, and the tree below it brings its sinks within the spread of the ungated ones (1.85 to 2.16 ns behind the gates against 1.83 to 2.18 ns ungated).
 
+Clock gating in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 puts 111 more ``sg13g2_slgcp_1`` gates into the RTL through ``clock_gate``, so that 123 gates clock 7,916 of its 8,892 flip-flops and all nine macros. Each gate serves one register bank of 16 to 384 flip-flops that shares one load condition, and its enable is exactly the condition under which the 1.1 code assigns the bank. The registers keep their 1.1 names, code and resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gated banks
+     - gates
+     - enable duty in the peak window
+   * - FIR
+     - each 40-bit partial sum, each 128-bit input row, the coefficient window, each output stream, the token fields
+     - 60
+     - 0.9% to 11.9%
+   * - CIC
+     - held samples, first-stage sums, halfband outputs, second-stage sums, outputs
+     - 5
+     - 20% to 80%
+   * - mixer and NCO
+     - samples, in-phase terms, outputs, phase, sine and cosine tables
+     - 7
+     - 40% to 60%
+   * - position
+     - CORDIC stages, sums, dividers, output record
+     - 4
+     - 1% to 11%
+   * - links and turn tracker
+     - downstream body and packet, command FIFO rows, upstream record and packet, turn word
+     - 13
+     - 0% to 51%
+   * - capture
+     - the eight rows of the ADC FIFO (in ``adc_clk``)
+     - 8
+     - 12.5%
+   * - buffers and SRAM wrappers
+     - record and sample registers, and the read register of each SRAM, which loads only in the cycle after a read (BIST reads included)
+     - 9 new
+     - 0.06% to 49%
+   * - register file
+     - configuration, command, response, result and pulse registers
+     - 5
+     - 0%
+
+The synchronizer and reset synchronizer stages, the port registers, the falling-edge flip-flops, the ``up_clk`` divider, the spare flip-flops and the banks that load in nearly every cycle (the FIR's products and sums, the mixer's products) stay on the free clock. Every gate's ``SCE`` is on ``scan_en``: the RTL wires it, the scan stage puts any gate found by its master on that net before the ``scan_en`` tree is built, and the floorplan and scan check fails on a gate off that tree. So every gate is open in ``shift``, and the eight chains shift through every gated bank.
+
+The placer puts each gate beside its bank. Every gate with more than eight sinks gets a subtree from the tree builder, and the tree stage would split a gate output that it left with more than eight loads (DR-22). ``make LP=1 gate-report`` gives each gate's sinks, loads, output and branch slew at the typical corner, and its sinks' arrival against the free sinks' mean: on the 1.3 layout at most eight loads, at most 109 ps at a gate output and 134 ps in any branch, and -0.054 to +0.044 ns against the free sinks (the tree stage of the whole run of commit ``0b9578a``). A gate's enable path is about 1 ns shorter than the same path to its flip-flops, because the gate's clock pin is higher in the tree; the worst enable in synthesis's estimate kept 2.66 ns. The sign-off's gating checks pass in every mode and corner.
+
+Gating adds 462 tree cells and 93 mm of clock wire against 1.0 (2,086 cells and 306 mm in all), and 248 hold cells, mostly on scan links between gated and free flip-flops (1,056 in all, 0.14 mW). The tree then draws 6.60 mW against 15.15 mW, since most of it is still behind closed gates. How each measure was judged, with its run, is in :doc:`../runs/lp`.
+
 ADC capture
 ~~~~~~~~~~~
 
@@ -802,3 +853,10 @@ The routing picture gives, for each 25 um tile and layer, the routed signal and 
    Clock trees: routed wires of each tree, tree cells, clock gates and sinks.
 
 ``core_clk`` enters from the north and covers the logic area with 185 mm of wire. ``adc_clk`` enters at the southwest corner and runs to the capture cluster at the south edge (15 mm), and ``dn_clk`` drops from its north pad to the downstream link (13 mm). Each macro's clock gate sits at its macro's pin edge.
+
+Release 1.3 keeps every block of 1.0 where it was (``doc/images/lp_units.png``). Its clock trees are below: 105 gates on ``core_clk``, 10 on ``dn_clk`` (the command FIFO rows and the deframer) and 8 on ``adc_clk`` (the capture FIFO rows), with 255.9, 25.1 and 24.9 mm of wire. Routing stays light: Metal2 to Metal5 are 10.2% used on average and 28.3% at the 95th percentile, with 10 tiles of Metal4 over 90% along the SRAM column (``doc/images/lp_routing.png``).
+
+.. figure:: images/lp_clock_trees.png
+   :width: 100%
+
+   Clock trees of release 1.3, with its 123 clock gates.

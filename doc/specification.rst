@@ -521,6 +521,29 @@ Release 1.2 is revision 1.1 laid out afresh for a core clock of 125 MHz. Its fun
 
 The ADC keeps its 47 MSPS, so a turn of 44 samples lasts 117.0 cycles of the faster core clock. The upstream word still changes 1.5 core periods (12.0 ns) before the ``up_clk`` rise that samples it, so the pin window of :doc:`interface` (6.8 ns before and 1.0 ns after that rise) holds at both grades. ``adc_clk``, ``dn_clk``, the scan shift clock, the pins and their budgets are the same.
 
+Releases and power
+------------------
+
+Release 1.3 is revision 1.1 laid out afresh at 117.5 MHz for less power. Its function, registers and ``ID`` (0x56420002) are those of 1.1, cycle for cycle at every pin, so you tell 1.1 and 1.3 apart by their marking. Every limit of 1.0 stands, and power over the workload's peak window at the typical corner must be at most 65.0 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - core clock
+     - power over the peak window (limit)
+   * - 1.0 and 1.1
+     - 117.5 MHz
+     - 73.05 mW (planned 125 mW)
+   * - 1.2
+     - 125 MHz
+     - 76.75 mW (planned 125 mW)
+   * - 1.3
+     - 117.5 MHz
+     - 47.68 mW (at most 65.0 mW)
+
+The peak window is the stretch of the workload run in which all four channels run, both buffers write, the tune estimator runs and turn records stream. The pads take 7.13 mW of it in every release, for the board's 5 pF on each upstream pin. Release 1.3 reaches its figure by clock gates in front of 7,916 of its 8,892 flip-flops and by read registers of the SRAMs that load only after a read. The gated banks and their enables are in :doc:`physical` (clock gating). A gate never closes in scan shift, and the registers behind it keep the 1.1 reset values and reset behaviour.
+
 Verification
 ------------
 

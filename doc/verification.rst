@@ -184,6 +184,27 @@ Release 1.2
 
 Release 1.2 is the RTL of revision 1.1 at 125 MHz, and its bench is the locked bench of the 1.1 copy with its ten runs. The grade's design description sets ``core_clk`` to 8.0 ns, so the sign-off runs every bench run with ``+period_ns=8``, and the workload's power window, the record spacing and the latency are all taken at that period. On the RTL the ten runs pass with a record spacing of 117.02 cycles (goal 117.5) and a worst latency of 76.6 cycles (limit 120), in the grade's first bench run (``signoff run --only lock,design,bench`` on commit ``9e13c60``). No RTL change was needed to close the grade, so the mutant and coverage figures are those of the 1.1 copy run at the new period (:doc:`../runs/g125`).
 
+Release 1.3
+-----------
+
+Release 1.3 is the RTL of revision 1.1 with the release's own patch, which adds clock gates in front of register banks and load enables on the SRAM read registers (:doc:`physical`, clock gating). Its bench is the locked bench of the 1.1 copy, unchanged, at 8.5106 ns: the ten runs pass with a record spacing of 110.0 cycles and a worst latency of 77.5 cycles, as in 1.1. The sign-off's ``equiv``, ``rtl`` and ``eqcheck`` prove the 1.3 netlist against the 1.3 RTL, with the gates proved as enables. Two checks of the project hold the patch to the 1.1 RTL, and ``make signoff`` runs them before the release's layout (DR-24):
+
+* Unit proofs (``tests/lp/unit_proofs.py``). Every RTL file that the patch changes is a unit, proved equal to its 1.1 unit at its outputs with free inputs. An induction with the registers of both units paired by name covers every depth and every reset. Where a register legitimately differs (the SRAM read registers, which now hold instead of loading; the record and sample registers of the buffers), a miter of both units, with the resets asserted first and free afterwards and the SRAMs replaced by one shared model, is proved by induction or searched to the unit's depth, which covers its latency, a reset in mid-traffic and the first output after it. All 15 units pass in about 4 minutes.
+* Differential simulation (``tests/lp/diff_sim.py``). Both whole-chip RTLs run in one simulation from the bench's pins, the 1.1 copy with renamed modules, on the bench's ten runs and again on each with four ``rst_n`` pulses at random times. ``up_d`` and ``up_clk`` are compared on both edges of every ``core_clk`` cycle. All 20 runs agree, and the ten plain runs also end with ``BENCH PASS``.
+
+``make lp-equiv-selftest`` shows both failing on a record gate whose enable comes one cycle late: the unit proof finds ``up_word`` differing five cycles after reset, and 12 of the 20 simulation runs differ on ``up_d``.
+
+The mutant check on the patched copy catches 26 of 30 and 19 of 20 in control (limits 85% and 70%), in the first run after the FIR's gated arrays were declared packed. Three survivors are those of 1.0 (below). The fourth, drawn twice (numbers 8 and 97), holds ``men`` at 1 in the term ``men & ren`` of an SRAM read register's load enable. It changes no output: the read register then also loads while the macro is not enabled, whose output holds its last read. The unit proof of ``sram_512x64`` with that change against its 1.1 unit passes by induction:
+
+.. code-block:: sh
+
+   make LP=1 lp-equiv        # makes build/lp/reference/eco1/src and build/lp/eco1/src
+   mkdir -p /tmp/m/src && cp -r build/lp/eco1/src/rtl /tmp/m/src/
+   sed -i 's/(men & ren)/(1'"'"'b1 \& ren)/' /tmp/m/src/rtl/sram_512x64.sv
+   python3 tests/lp/unit_proofs.py build/lp/reference/eco1/src /tmp/m/src --unit sram_512x64 --out /tmp/m/proofs
+
+Coverage on the patched copy is 99.1% of lines and 95.8% of branches (1.1: 99.0% and 98.0%), in the whole run of commit ``0b9578a``; most of the drop comes from banks whose 1.1 ``if`` now sits behind a gate with the same condition, so that its implicit ``else`` is never taken (the CIC's ``held`` registers, for example).
+
 Known limits
 ------------
 
@@ -197,6 +218,9 @@ These weaknesses are known and are not covered by a test.
 * The scan capture of the final netlist uses one random pattern and a slow capture pulse, and is compared with an evaluation of the same netlist, not with the RTL. The SRAMs' read-data registers are not compared after it.
 * In 1.1, a clear of ``STATUS`` bit 14 that meets a set in the same cycle cannot be told from the pins. The bench sweeps the write across the take and checks that bit 14 follows ``marker_error``, which the same sample set raises; a probe outside the bench showed 8 of the 32 trials in that cycle. A change of the command or capture latency could move the trials off it without the bench noticing.
 * The BIST check on the final netlist predicts the failing reads with its own March C- model in ``tests/bist_faults.py``, not with the reference model, and the SRAM fault model holds at most four faults a run.
-* The sign-off's ``rtl`` check proves 28,422 of its 28,626 compare points (1.2; 28,623 in 1.0). The other 204, bits of the FIR's first products, rest on 20,000 random cycles, as its note says in every whole run of 1.0, 1.1 and 1.2. ``make eqcheck`` proves a netlist against the RTL with no such exception: the routed 1.2 netlist (layout MD5 ``fdb1dc4f``) was proved equivalent to the 1.1 copy's RTL in 20 s, and CI proves the placed netlists of 1.0 and 1.2.
+* The sign-off's ``rtl`` check proves 28,422 of its 28,626 compare points (1.2; 28,623 in 1.0; 28,452 of 28,656 in 1.3). The other 204, bits of the FIR's first products, rest on 20,000 random cycles, as its note says in every whole run of 1.0, 1.1 and 1.2. ``make eqcheck`` proves a netlist against the RTL with no such exception: the routed 1.2 netlist (layout MD5 ``fdb1dc4f``) was proved equivalent to the 1.1 copy's RTL in 20 s, and CI proves the placed netlists of 1.0 and 1.2.
 * The BIST log fill check binds a watcher to ``mbist`` and runs on the RTL only. The SRAM fault model holds at most four faults a run, so at most four bit lines can be stuck at once.
+* In 1.3, the FIR is proved against its 1.1 unit by the induction over paired registers alone; its miter did not finish within 180 s. The miters start both units from zero, and the induction takes it that paired registers power up alike.
+* In 1.3, the FIR's gated rows and the FIFO rows load whatever their clock gate lets through, without the 1.1 write condition, so in scan shift, where every gate is open, they load in every cycle. This changes nothing in functional mode, which the unit proofs check with ``scan_en`` at 0, and the scan checks shift through them.
+* The differential simulation of 1.3 compares the pins at clock edges only, and its runs with random resets set the SRAMs' start fill alike in both chips.
 * The tune engine's ``capture`` register without its reset is caught or missed by the mutant check depending on the simulator's random start values (caught by ``test=stall`` in the first whole sign-off of 1.1, missed in the later ones). The bench is locked, so no test of it was added for 1.2.

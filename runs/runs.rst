@@ -215,3 +215,69 @@ Each row is one run of the flow that decided something. Times are at 8 threads u
      - 0 (deck)
      - 1.10
      - :doc:`release_1_2`
+   * - release 1.3: the 1.1 copy laid out by the release's flow, no patch (power 74.04 mW)
+     - ``c62ab90``
+     - finish
+     - 55,404 synthesized
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - :doc:`lp`
+   * - release 1.3, measure 1: register-bank gating (power 52.09 mW)
+     - ``43a7ba8`` without the SRAM hunks
+     - finish
+     - 47,345 synthesized
+     - 0.388 (flow)
+     - 0.000
+     - 0.298 (flow)
+     - 0
+     - 0 (router)
+     - not kept
+     - :doc:`lp`
+   * - release 1.3, measure 2: SRAM read registers too (power 48.36 mW)
+     - ``43a7ba8``
+     - finish
+     - 47,501 synthesized
+     - 0.112 (sign-off ``slack``)
+     - 0.000
+     - 0.093 (sign-off ``slack``)
+     - 0
+     - 0 (router)
+     - not kept
+     - :doc:`lp`
+   * - release 1.3: 57 spare clusters, no power recovery (power 47.91 mW)
+     - ``c394b1e`` with ``RECOVER_POWER=0``
+     - finish
+     - 47,501 synthesized
+     - 0.464 (flow)
+     - 0.000
+     - 0.322 (flow)
+     - 0
+     - 0 (router)
+     - not kept
+     - :doc:`lp`
+   * - release 1.3, measure 5: power recovery on the global routes (power 47.68 mW)
+     - ``c394b1e``
+     - finish
+     - 59,680 placed
+     - 0.382 (flow)
+     - 0.000
+     - 0.323 (flow)
+     - 0
+     - 0 (router)
+     - 1.04
+     - :doc:`lp`
+   * - four levels from one commit, SIGNOFF PASS for each; release of 1.3
+     - ``0b9578a``
+     - sign-off
+     - 59,680 placed (1.3)
+     - 0.175 (sign-off)
+     - 0.000
+     - 0.101 (sign-off)
+     - 0
+     - 0 (deck)
+     - 1.04
+     - :doc:`release_1_3`
