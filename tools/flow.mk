@@ -81,7 +81,9 @@ $(NETLIST): $(SYNTH_DIR)/synth.md5
 synth: $(NETLIST)
 
 # layout stages, each reading the database that the stage before saved
-PNR_ENV := NETLIST=$(NETLIST) SDC_FILE=$(SDC_FUNC) RESULTS_DIR=$(FLOW_DIR) NUM_CORES=$(THREADS) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) $(if $(CORE_SIDE_UM),CORE_SIDE_UM=$(CORE_SIDE_UM))$(if $(GRADE_ENV), $(GRADE_ENV))
+# the compact die's named settings, when given, are part of each stage's stamp
+LAYOUT_SETTINGS := COEF_PLACE FFT_PLACE PAD_SUPPLY_RULE PLACE_DENSITY_ROOM
+PNR_ENV := NETLIST=$(NETLIST) SDC_FILE=$(SDC_FUNC) RESULTS_DIR=$(FLOW_DIR) NUM_CORES=$(THREADS) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) $(if $(CORE_SIDE_UM),CORE_SIDE_UM=$(CORE_SIDE_UM))$(if $(GRADE_ENV), $(GRADE_ENV))$(foreach name,$(LAYOUT_SETTINGS),$(if $($(name)), $(name)=$($(name))))
 
 define stage_rule
 $(FLOW_DIR)/$(2).md5: flow/$(1).tcl flow/settings.tcl $(3) $(SDC_LAYOUT_FILES) FORCE
