@@ -57,10 +57,47 @@ else ifneq ($(LP),)
 $(error LP is empty or 1)
 endif
 
-# configuration of the sign-off and of its early run
-CONFIG := $(if $(GRADE),$(GRADE_CONFIG),$(if $(LP),$(LP_CONFIG),signoff/vidin_bpm.toml))
+# Compact die. COMPACT=1 chooses release 1.4: the source of release 1.3,
+# unchanged, laid out on a smaller core with the compact die's named settings
+# (flow/settings.tcl), in its own folder (build/c unless BUILD is given).
+COMPACT ?=
+C_CONFIG := signoff/vidin_bpm_c.toml
+ifeq ($(COMPACT),1)
+ifneq ($(GRADE)$(LP),)
+$(error COMPACT=1 excludes GRADE and LP)
+endif
+ifneq ($(origin BUILD),command line)
+BUILD := build/c
+endif
+# the low-power release's layout steps, on the compact die
+GRADE_ENV := LOW_POWER=1 COMPACT=1
+# the source of the low-power release: revision 1.1 with its patches
+LP_PATCHES := $(wildcard lp/rtl.patch lp/bench.patch)
+GRADE_SRC := $(BUILD)/eco1/src
+RTL_FILES := $(addprefix $(GRADE_SRC)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+RTL_INCLUDE :=
+# utilization bounds of the floorplan check: the plan's 67.5% with room
+export UTIL_MIN_PCT := 62
+export UTIL_MAX_PCT := 72
+# The column's top stands 319 um below the north core edge, and the north
+# signal pads core_clk, rev_marker and pm_trig, which continue after the
+# one-third supply pair, stand above its east end. The floorplan check holds
+# a macro 300 um clear of the edge there, not the 400 um of 1.0.
+export NORTH_CLEAR_UM := 300
+# supply pairs within half a pad pitch of their fixed positions, and the
+# same die floorplanned by the 1.0 rule for the check's selftest to fail
+PAD_ORDER_FLAGS := --supply-tolerance 40
+PAD_RULE_BUILD := $(BUILD)/rule_1_0
+PAD_RULE_DEF := $(PAD_RULE_BUILD)/flow/3_pdn.def
+PAD_ORDER_DOC := doc/pad_order_1_4.rst
+else ifneq ($(COMPACT),)
+$(error COMPACT is empty or 1)
+endif
 
-.PHONY: all cases bench pad-order ci ci-signoff ci-signoff-eco1 signoff signoff-early check-floorplan check-floorplan-selftest \
+# configuration of the sign-off and of its early run
+CONFIG := $(if $(GRADE),$(GRADE_CONFIG),$(if $(LP),$(LP_CONFIG),$(if $(COMPACT),$(C_CONFIG),signoff/vidin_bpm.toml)))
+
+.PHONY: all cases bench pad-order ci ci-signoff ci-signoff-eco1 ci-signoff-c signoff signoff-early check-floorplan check-floorplan-selftest \
   own-checks own-checks-eco1 release release-eco1 reports clean
 
 all: place
@@ -83,14 +120,23 @@ include scripts/own.mk
 include tools/eco.mk
 
 # the grade's and the low-power release's RTL is the patched copy
-ifneq ($(GRADE)$(LP),)
+ifneq ($(GRADE)$(LP)$(COMPACT),)
 $(RTL_FILES): $(ECO_SRC)/design.json
 	@test -f $@ || { echo "$@ is not in the patched copy"; exit 1; }
 endif
 
 # pad-order table of the documents, from the placed design
+PAD_ORDER_DOC ?= doc/pad_order.rst
 pad-order: $(PLACED_DEF)
-	$(PYTHON) scripts/pad_order.py $(PLACED_DEF) doc/pad_order.rst
+	$(PYTHON) scripts/pad_order.py $(PLACED_DEF) $(PAD_ORDER_DOC)
+
+# the compact die floorplanned by the 1.0 pad rule, with its supply nets joined
+# by the grid stage, for the pad-order selftest
+ifneq ($(PAD_RULE_BUILD),)
+.PHONY: $(PAD_RULE_DEF)
+$(PAD_RULE_DEF):
+	$(MAKE) COMPACT=1 BUILD=$(PAD_RULE_BUILD) PAD_SUPPLY_RULE=after pdn
+endif
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(PLACED_DEF)
@@ -121,6 +167,11 @@ ci-signoff-lp:
 	$(MAKE) LP=1 eco-src
 	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench,mutants,coverage -D build=$(BUILD)/lp --out $(BUILD)/lp/signoff_ci
 
+# the compact die's lock: its source and bench are those of 1.3, which the
+# steps above run
+ci-signoff-c:
+	$(SIGNOFF) run $(C_CONFIG) --only lock -D build=$(BUILD)/c --out $(BUILD)/c/signoff_ci
+
 ci: ci-signoff ci-signoff-eco1 ci-signoff-125 ci-signoff-lp
 	$(MAKE) place
 	$(MAKE) eqcheck
@@ -135,16 +186,21 @@ ci: ci-signoff ci-signoff-eco1 ci-signoff-125 ci-signoff-lp
 	$(MAKE) LP=1 eqcheck
 	$(MAKE) LP=1 signoff-early
 	$(MAKE) own-checks-lp-placed power-units-selftest gating-report-selftest
+	$(MAKE) ci-signoff-c
+	$(MAKE) COMPACT=1 place
+	$(MAKE) COMPACT=1 eqcheck
+	$(MAKE) COMPACT=1 signoff-early
+	$(MAKE) own-checks-c-placed
 
-# The whole sign-off from a clean checkout. The 125 MHz grade is laid out in
-# its own folder while the 1.0 layout and the change of revision 1.1 on it are
-# built; then the three levels are signed off, each with the project's own
-# checks on its layout. Two sign-offs run side by side: each holds up to 12 GB,
+# The whole sign-off from a clean checkout. The compact die, the low-power
+# release and the 125 MHz grade are laid out in their own folders while the
+# 1.0 layout and the change of revision 1.1 on it are built; then the five
+# levels are signed off, each with the project's own checks on its layout. Two sign-offs run side by side: each holds up to 12 GB,
 # and three together ran out of the machine's 48 GB. Every part runs whatever
 # the others gave, and the target fails if any failed.
 SIGNOFF_JOBS ?= 2
 signoff:
-	$(MAKE) -k -j $(SIGNOFF_JOBS) --output-sync=recurse signoff-vidin_bpm_lp signoff-vidin_bpm_125 signoff-vidin_bpm signoff-vidin_bpm_eco1
+	$(MAKE) -k -j $(SIGNOFF_JOBS) --output-sync=recurse signoff-vidin_bpm_c signoff-vidin_bpm_lp signoff-vidin_bpm_125 signoff-vidin_bpm signoff-vidin_bpm_eco1
 
 .PHONY: layouts-117 layout-125 layout-lp signoff-vidin_bpm signoff-vidin_bpm_eco1 signoff-vidin_bpm_125 signoff-vidin_bpm_lp \
   own-checks-125 own-checks-lp own-checks-lp-placed release-125 release-lp
@@ -176,6 +232,12 @@ layout-lp:
 	$(MAKE) -j1 LP=1 BUILD=$(BUILD)/lp lp-equiv lp-equiv-selftest
 	$(MAKE) -j1 LP=1 BUILD=$(BUILD)/lp gds
 
+# The compact die takes the low-power release's source unchanged, so the
+# proofs of 1.3 against revision 1.1 hold for it
+.PHONY: layout-c signoff-vidin_bpm_c own-checks-c own-checks-c-placed release-c
+layout-c:
+	$(MAKE) -j1 COMPACT=1 BUILD=$(BUILD)/c gds
+
 signoff-vidin_bpm: layouts-117
 	status=0; \
 	$(SIGNOFF) run signoff/vidin_bpm.toml $(SIGNOFF_FLAGS) -D build=$(BUILD) --out $(BUILD)/signoff/vidin_bpm || status=1; \
@@ -198,6 +260,12 @@ signoff-vidin_bpm_lp: layout-lp
 	status=0; \
 	$(SIGNOFF) run $(LP_CONFIG) $(SIGNOFF_FLAGS) -D build=$(BUILD)/lp --out $(BUILD)/signoff/vidin_bpm_lp || status=1; \
 	$(MAKE) -j1 own-checks-lp || status=1; \
+	exit $$status
+
+signoff-vidin_bpm_c: layout-c
+	status=0; \
+	$(SIGNOFF) run $(C_CONFIG) $(SIGNOFF_FLAGS) -D build=$(BUILD)/c --out $(BUILD)/signoff/vidin_bpm_c || status=1; \
+	$(MAKE) -j1 own-checks-c || status=1; \
 	exit $$status
 
 # own checks of the 1.0 layout
@@ -229,6 +297,22 @@ own-checks-lp:
 	  PLACED_DEF=$(BUILD)/lp/flow/final.def SIGNOFF_REPORT=$(BUILD)/signoff/vidin_bpm_lp REPORT_DEF=$(BUILD)/lp/flow/final.def \
 	  GATING_SIGNOFF=$(BUILD)/signoff/vidin_bpm_lp GATING_DEF=$(BUILD)/lp/flow/final.def
 
+# own checks of the compact die: those of the low-power layout, with the
+# pad-order selftest that fails the 1.0 placement rule on the same die
+own-checks-c:
+	$(MAKE) -k COMPACT=1 BUILD=$(BUILD)/c own-eco1 check-views check-pad-order check-pad-order-selftest check-em check-ir \
+	  bist-log-fill-eco1 gate-report power-units gating-report power-units-selftest gating-report-selftest \
+	  ECO_OWN_DEF=$(BUILD)/c/flow/final.def ECO_SCAN_CHAINS=$(BUILD)/c/flow/5_cts_scan_chains.txt \
+	  PLACED_DEF=$(BUILD)/c/flow/final.def SIGNOFF_REPORT=$(BUILD)/signoff/vidin_bpm_c REPORT_DEF=$(BUILD)/c/flow/final.def \
+	  GATING_SIGNOFF=$(BUILD)/signoff/vidin_bpm_c GATING_DEF=$(BUILD)/c/flow/final.def
+
+# the floorplan, scan and pad-order checks of the placed compact die, for CI
+own-checks-c-placed:
+	$(MAKE) -k COMPACT=1 BUILD=$(BUILD)/c check-floorplan check-floorplan-selftest scan-shift-eco1 \
+	  check-pad-order check-pad-order-selftest \
+	  PLACED_DEF=$(BUILD)/c/flow/4_place.def \
+	  ECO_OWN_DEF=$(BUILD)/c/flow/4_place.def ECO_SCAN_CHAINS=$(BUILD)/c/flow/scan_chains.txt
+
 # The floorplan and scan check and the scan shift on the placed low-power
 # netlist, for CI (DR-23). The placed layout takes the check of 1.0, whose
 # selftest needs no routing; the 1.1 copy's selftest breaks routed links.
@@ -254,6 +338,10 @@ release-125:
 # the release run of the low-power release alone, on a build that holds its layout
 release-lp:
 	$(SIGNOFF) run $(LP_CONFIG) $(SIGNOFF_SOLO_CORES) --release -D build=$(BUILD)/lp --out $(BUILD)/signoff/vidin_bpm_lp_release
+
+# the release run of the compact die alone, on a build that holds its layout
+release-c:
+	$(SIGNOFF) run $(C_CONFIG) $(SIGNOFF_SOLO_CORES) --release -D build=$(BUILD)/c --out $(BUILD)/signoff/vidin_bpm_c_release
 
 # the hand-off reports of a signed layout, from its sign-off outputs
 reports:

@@ -48,8 +48,13 @@ proc read_constraints {} {
   read_sdc -mode shift $::shift_sdc_file
   # Repair the shift mode for hold alone. Its output setup is set by the
   # tester's 5 pF on the pads, which no repair moves, and sign-off judges it.
-  set_mode shift
-  set_false_path -setup -to [all_outputs]
+  # On the compact die the upstream link sits at the column's west face, some
+  # 800 um from its pads, and the core side of those paths needs buffers:
+  # there the repair takes the shift mode's output setup too.
+  if {!$::COMPACT} {
+    set_mode shift
+    set_false_path -setup -to [all_outputs]
+  }
   set_mode func
 }
 read_constraints

@@ -113,6 +113,26 @@ set pad_order(north) [concat rst_n test_mode scan_en [bus dn_d 0 3] dn_clk {{cor
   core_clk rev_marker pm_trig {{core 0.6667}} {{io end}}]
 set pad_order(east) [concat [bus up_d 0 10] up_clk {{core 0.5}} {{io end}}]
 
+# Start of a core pair that the fixed rule centres at a fraction of the side
+proc pair_start_um {anchor} {
+  return [snap_down [expr {$::row_start + $anchor * $::row_length - $::pad_width}] 1.0]
+}
+
+# The next power and ground pads of a kind on this side, placed from a start.
+# Power pads come first in the list, then ground pads, each in name order.
+proc take_pair {kind first} {
+  global supply next_pair side pad_width
+  set count [llength $supply($kind)]
+  set half [expr {$count / 2}]
+  set index $next_pair($kind)
+  if {$index >= $half} {
+    fail "side $side has no $kind supply pair left"
+  }
+  incr next_pair($kind)
+  return [list [list [lindex $supply($kind) $index] $first 1] \
+    [list [lindex $supply($kind) [expr {$half + $index}]] [expr {$first + $pad_width}] 1]]
+}
+
 set pad_rows {west IO_WEST south IO_SOUTH north IO_NORTH east IO_EAST}
 set supply_masters {core {sg13g2_IOPadVdd sg13g2_IOPadVss} io {sg13g2_IOPadIOVdd sg13g2_IOPadIOVss}}
 set all_pads {}
@@ -141,37 +161,64 @@ foreach {side row_name} $pad_rows {
   set next_pair(io) 0
 
   # Give each pad a slot of one pad width from the start of the side, and a
-  # pair at the end a place against the far corner
+  # pair at the end a place against the far corner. Under the "after" rule a
+  # core pair starts at its fraction of the side or at the first free slot.
+  # Under the "fixed" rule it is centred at its fraction, and a pad listed
+  # before it that would reach into it, with the gap, continues after it.
   set pad_width [expr {double([[[pad_of_port [lindex $pad_order($side) 0]] getMaster] getWidth]) / $dbu}]
   set slot_count [expr {int(floor($row_length / $pad_width))}]
   set cursor 0
+  set cursor_um $row_start
   set placed {}
-  foreach entry $pad_order($side) {
+  set entries $pad_order($side)
+  set taken {}
+  for {set position 0} {$position < [llength $entries]} {incr position} {
+    set entry [lindex $entries $position]
+    if {[lsearch -exact $taken $position] >= 0} {
+      continue
+    }
     if {[llength $entry] == 1} {
-      lappend placed [list [pad_of_port $entry] [expr {$row_start + $cursor * $pad_width}] 0]
-      incr cursor
+      if {$PAD_SUPPLY_RULE eq "fixed"} {
+        # the next core pair in the order, if this pad would reach into it
+        for {set ahead [expr {$position + 1}]} {$ahead < [llength $entries]} {incr ahead} {
+          if {[llength [lindex $entries $ahead]] == 2 && [lsearch -exact $taken $ahead] < 0} {
+            break
+          }
+        }
+        if {$ahead < [llength $entries] && [lindex $entries $ahead 1] ne "end"} {
+          set first [pair_start_um [lindex $entries $ahead 1]]
+          if {$cursor_um + $pad_width + $SUPPLY_PAD_GAP_UM > $first} {
+            lappend placed {*}[take_pair [lindex $entries $ahead 0] $first]
+            lappend taken $ahead
+            set cursor_um [expr {$first + 2.0 * $pad_width + $SUPPLY_PAD_GAP_UM}]
+          }
+        }
+        lappend placed [list [pad_of_port $entry] $cursor_um 0]
+        set cursor_um [expr {$cursor_um + $pad_width}]
+      } else {
+        lappend placed [list [pad_of_port $entry] [expr {$row_start + $cursor * $pad_width}] 0]
+        incr cursor
+      }
       continue
     }
     lassign $entry kind anchor
-    # power pads come first in the list, then ground pads, each in name order
-    set count [llength $supply($kind)]
-    set half [expr {$count / 2}]
-    set index $next_pair($kind)
-    if {$index >= $half} {
-      fail "side $side has no $kind supply pair left for anchor $anchor"
-    }
-    set power [lindex $supply($kind) $index]
-    set ground [lindex $supply($kind) [expr {$half + $index}]]
-    incr next_pair($kind)
     if {$anchor eq "end"} {
       set start [expr {$slot_count - 2}]
       set first [expr {$row_end - 2.0 * $pad_width - $SUPPLY_PAD_GAP_UM}]
+    } elseif {$PAD_SUPPLY_RULE eq "fixed"} {
+      set first [pair_start_um $anchor]
+      if {$first < $cursor_um} {
+        fail [format "side %s: the %s pair at %.3g of the side starts at %.1f um, before the end of the pads ahead of it at %.1f um" \
+          $side $kind $anchor $first $cursor_um]
+      }
+      set start [expr {int(floor(($first - $row_start) / $pad_width))}]
     } else {
       set start [expr {max(int(round($anchor * $slot_count)) - 1, $cursor)}]
       set first [expr {$row_start + $start * $pad_width}]
     }
-    lappend placed [list $power $first 1] [list $ground [expr {$first + $pad_width}] 1]
+    lappend placed {*}[take_pair $kind $first]
     set cursor [expr {$start + 2}]
+    set cursor_um [expr {$first + 2.0 * $pad_width + $SUPPLY_PAD_GAP_UM}]
   }
   foreach kind {core io} {
     if {$next_pair($kind) * 2 != [llength $supply($kind)]} {
@@ -282,9 +329,11 @@ set column_height [expr {3.0 * $pair_height + 2.0 * $PAIR_GAP_UM}]
 # where they abut.
 set fft_gap_um 4.2
 set fft_height [expr {$fft_gap_um + 2.0 * $small_height + $FFT_CHANNEL_UM}]
-set stack_height [expr {$COLUMN_LIFT_UM + $column_height + $fft_height}]
+# The FFT pair stands on the column, or beside it
+set stack_height [expr {$COLUMN_LIFT_UM + $column_height + ($FFT_PLACE eq "top" ? $fft_height : 0.0)}]
 if {$stack_height > $core_height} {
-  fail [format "macro column and FFT pair need %.1f um of height, the core has %.1f um" $stack_height $core_height]
+  fail [format "macro column%s needs %.1f um of height, the core has %.1f um" \
+    [expr {$FFT_PLACE eq "top" ? " and FFT pair" : ""}] $stack_height $core_height]
 }
 if {$big_width + $EAST_BAND_UM > $core_width} {
   fail [format "macro column and east band need %.1f um of width, the core has %.1f um" [expr {$big_width + $EAST_BAND_UM}] $core_width]
@@ -313,23 +362,92 @@ foreach {lower upper} {u_raw0 u_raw1 u_trk0 u_trk1 u_trk2 u_trk3} {
   set y [expr {$y + $pair_height + $PAIR_GAP_UM}]
 }
 
-# Place the FFT pair on the column, east against the keep-out's halo
-set fft_x0 [snap_down [expr {$keepout_x0 - $MACRO_HALO_UM - $small_width}] $site_width]
-if {$fft_x0 < $core_x0} {
-  fail "FFT pair does not fit west of the keep-out"
+# West face of the column, and the span between the pin channels of two
+# pairs (0 the lowest) that a small macro block beside it may take
+set logic_x1 [expr {$column_x0 - $MACRO_HALO_UM}]
+proc between_channels {lower} {
+  global column_y0 pair_height PAIR_GAP_UM big_height PIN_CHANNEL_UM
+  set y0 [expr {$column_y0 + $lower * ($pair_height + $PAIR_GAP_UM) + $big_height + $PIN_CHANNEL_UM}]
+  return [list $y0 [expr {$y0 + $pair_height + $PAIR_GAP_UM - $PIN_CHANNEL_UM}]]
 }
-set fft0_y [expr {$column_top + $fft_gap_um}]
+# x of a small macro against the column's west face, with a channel of one
+# halo between
+proc beside_column_x {} {
+  global column_x0 MACRO_HALO_UM small_width site_width core_x0
+  set x0 [snap_down [expr {$column_x0 - $MACRO_HALO_UM - $small_width}] $site_width]
+  if {$x0 - $MACRO_HALO_UM < $core_x0} {
+    fail "a small macro and its halo do not fit west of the macro column"
+  }
+  return $x0
+}
+# y of a block of one height centred in a span, or a failure if it overflows
+proc centred_y {span height what} {
+  lassign $span y0 y1
+  if {$height > $y1 - $y0} {
+    fail [format "%s needs %.1f um between the pin channels, the column leaves %.1f um" $what $height [expr {$y1 - $y0}]]
+  }
+  return [snap_down [expr {($y0 + $y1 - $height) / 2.0}] $::TRACK_Y_PITCH]
+}
+
+if {$FFT_PLACE eq "top"} {
+  # Place the FFT pair on the column, east against the keep-out's halo
+  set fft_x0 [snap_down [expr {$keepout_x0 - $MACRO_HALO_UM - $small_width}] $site_width]
+  if {$fft_x0 < $core_x0} {
+    fail "FFT pair does not fit west of the keep-out"
+  }
+  set fft0_y [expr {$column_top + $fft_gap_um}]
+} else {
+  # Place the FFT pair against the column between the pin channels of the
+  # second and third pairs, so that it leaves the north edge and its row of
+  # macros leaves one wide passage west of it
+  set fft_x0 [beside_column_x]
+  set fft0_y [centred_y [between_channels 1] [expr {2.0 * $small_height + $FFT_CHANNEL_UM}] "FFT pair"]
+}
 place_fixed $macro(u_fft0) $fft_x0 $fft0_y MX
 place_fixed $macro(u_fft1) $fft_x0 [expr {$fft0_y + $small_height + $FFT_CHANNEL_UM}] R0
 
-# Place COEF in the middle of the logic, where the FIR gathers
-set logic_x1 [expr {$column_x0 - $MACRO_HALO_UM}]
-set coef_x0 [snap_down [expr {($core_x0 + $logic_x1 - $small_width) / 2.0}] $site_width]
-set coef_y0 [snap_down [expr {($core_y0 + $core_y1 - $small_height) / 2.0}] $TRACK_Y_PITCH]
-if {$coef_x0 - $MACRO_HALO_UM < $core_x0} {
-  fail "COEF and its halo do not fit west of the macro column"
+switch $COEF_PLACE {
+  centre {
+    # Place COEF in the middle of the logic, where the FIR gathers
+    set coef_x0 [snap_down [expr {($core_x0 + $logic_x1 - $small_width) / 2.0}] $site_width]
+    set coef_y0 [snap_down [expr {($core_y0 + $core_y1 - $small_height) / 2.0}] $TRACK_Y_PITCH]
+    if {$coef_x0 - $MACRO_HALO_UM < $core_x0} {
+      fail "COEF and its halo do not fit west of the macro column"
+    }
+  }
+  west {
+    # Place COEF against the west core edge at the middle of the side, in
+    # front of the west core supply pair, where no signal pad enters
+    set coef_x0 [snap_up $core_x0 $site_width]
+    set coef_y0 [snap_down [expr {($core_y0 + $core_y1 - $small_height) / 2.0}] $TRACK_Y_PITCH]
+    if {$coef_x0 + $small_width + $MACRO_HALO_UM > $logic_x1} {
+      fail "COEF and its halo do not fit west of the macro column"
+    }
+  }
+  column {
+    # Place COEF against the column between the pin channels of the first
+    # and second pairs
+    set coef_x0 [beside_column_x]
+    set coef_y0 [centred_y [between_channels 0] $small_height "COEF"]
+  }
 }
 place_fixed $macro(u_coef) $coef_x0 $coef_y0 R0
+
+# Fail where two macros overlap, as COEF centred in the logic would on the
+# FFT pair beside the column
+set placed_macros [lsort [array names macro]]
+foreach first $placed_macros {
+  foreach second $placed_macros {
+    if {[string compare $first $second] >= 0} {
+      continue
+    }
+    set a [$macro($first) getBBox]
+    set b [$macro($second) getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      fail "macros $first and $second overlap"
+    }
+  }
+}
 
 # Block the keep-out for cells and signal wires
 create_blockage -region [list $keepout_x0 $keepout_y0 $core_x1 $core_y1]
@@ -388,7 +506,8 @@ foreach box $macro_boxes {
       continue
     }
     lassign [clip_to_core {*}[dict get $strips $face]] sx0 sy0 sx1 sy1
-    if {$sx1 > $sx0 && $sy1 > $sy0} {
+    # a face on the core edge has no halo inside the core
+    if {$sx1 - $sx0 > 1e-6 && $sy1 - $sy0 > 1e-6} {
       create_blockage -region [list $sx0 $sy0 $sx1 $sy1]
     }
   }

@@ -6,7 +6,8 @@ load_stage 3_pdn
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# target density of global placement
+# Target density of global placement: fixed for 1.0 to 1.3; for the compact
+# die derived below from the cells over the placeable rows
 set PLACE_DENSITY 0.60
 # width of the columns that a chain walks through, west to east
 set chain_column_um 60.0
@@ -47,6 +48,127 @@ set scan_tie_net [[$scan_tie findITerm L_LO] getNet]
 
 # Keep the scan nets out of placement repair until the chains exist
 set_dont_touch [list [$scan_en_net getName] [$scan_tie_net getName]]
+
+# Measure the standard cells against the placeable rows: the rows less
+# every placement blockage over them (halos, channels and gaps, hard or soft).
+# The compact die's target density is that share and its room.
+proc placeable_row_area {} {
+  set blocks {}
+  foreach blockage [$::block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set area 0.0
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    set cuts {}
+    foreach other $blocks {
+      lassign $other bx0 by0 bx1 by1
+      if {$by0 < $y1 && $y0 < $by1 && $bx0 < [$box xMax] && [$box xMin] < $bx1} {
+        lappend cuts [list [expr {max($bx0, [$box xMin])}] [expr {min($bx1, [$box xMax])}]]
+      }
+    }
+    set free [expr {double([$box xMax] - [$box xMin])}]
+    set reach -1
+    foreach cut [lsort -integer -index 0 $cuts] {
+      lassign $cut cx0 cx1
+      set cx0 [expr {max($cx0, $reach)}]
+      if {$cx1 > $cx0} {
+        set free [expr {$free - ($cx1 - $cx0)}]
+        set reach $cx1
+      }
+    }
+    set area [expr {$area + $free * ($y1 - $y0)}]
+  }
+  return [expr {$area / $::dbu / $::dbu}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isCore]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+set row_area [placeable_row_area]
+set row_density [expr {$cell_area / $row_area}]
+puts [format "placeable rows %.0f um2, standard cells %.0f um2, row density %.4f" $row_area $cell_area $row_density]
+if {$PLACE_DENSITY_ROOM ne ""} {
+  set PLACE_DENSITY [format %.3f [expr {$row_density + $PLACE_DENSITY_ROOM}]]
+}
+puts "target density of global placement $PLACE_DENSITY"
+
+# On the compact die the upstream link's word register stands in the east
+# band beside the up_d pads, and the placer left the up_clk divider 800 um
+# west of its pad, at the column's west face: its output, a generated clock
+# that no repair buffers, then missed the shift mode's output setup by
+# 0.16 ns. Fix the divider in the east band beside its pad before placing.
+proc pad_inst {port} {
+  foreach iterm [[[$::block findBTerm $port] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isPad]} {
+      return [$iterm getInst]
+    }
+  }
+  fail "no pad on port $port"
+}
+# the flip-flop that drives an output pad through buffers and inverters
+proc pad_source {port} {
+  set pad [pad_inst $port]
+  set net ""
+  foreach iterm [$pad getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      set net [$iterm getNet]
+    }
+  }
+  for {set depth 0} {$depth < 8 && $net ne ""} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      return $driver
+    }
+    set net ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  fail "no flip-flop drives the $port pad through buffers and inverters"
+}
+if {$COMPACT} {
+  set divider [pad_source up_clk]
+  set pad_box [[pad_inst up_clk] getBBox]
+  set core [$block getCoreArea]
+  set divider_width [[$divider getMaster] getWidth]
+  set pad_middle [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+  set chosen ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] == [$core xMax] && [$box yMin] <= $pad_middle && $pad_middle < [$box yMax]} {
+      set chosen $row
+    }
+  }
+  if {$chosen eq ""} {
+    fail "no row reaches the east core edge beside the up_clk pad"
+  }
+  set site_width [[$chosen getSite] getWidth]
+  set x [expr {[$core xMax] - 2 * $divider_width}]
+  set x [expr {[lindex [$chosen getOrigin] 0] + (($x - [lindex [$chosen getOrigin] 0]) / $site_width) * $site_width}]
+  $divider setOrient [$chosen getOrient]
+  $divider setLocation $x [[$chosen getBBox] yMin]
+  $divider setPlacementStatus FIRM
+  puts [format "up_clk divider %s fixed at (%.2f %.2f) beside its pad" [$divider getName] \
+    [expr {$x / double($dbu)}] [expr {[[$chosen getBBox] yMin] / double($dbu)}]]
+}
 
 # Place globally, driven by timing
 global_placement -timing_driven -density $PLACE_DENSITY

@@ -48,13 +48,16 @@ read_db [stage_db 5_cts]
 set block [ord::get_db_block]
 
 # Time the func and shift modes at both corners, and leave the shift mode's
-# output setup out of repair, as the clock tree stage does
+# output setup out of repair, as the clock tree stage does (but for the
+# compact die)
 set ::clock_tree_built 1
 set_mode func
 read_sdc $sdc_file
 read_sdc -mode shift $shift_sdc_file
-set_mode shift
-set_false_path -setup -to [all_outputs]
+if {!$COMPACT} {
+  set_mode shift
+  set_false_path -setup -to [all_outputs]
+}
 set_mode func
 foreach corner {slow fast} {
   define_scene shift_$corner -mode shift -liberty $corner_libs($corner)

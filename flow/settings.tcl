@@ -53,8 +53,12 @@ foreach {corner cells pads srams} {
     [file join $sram_dir lib RM_IHPSG13_1P_256x32_c2_bm_bist_$srams.lib]]
 }
 
-# core side fixed at RTL freeze from 53% utilization
-set CORE_SIDE_UM 2010.0
+# Release 1.4, the compact die: the layout of release 1.3 on a smaller core,
+# with the named settings below
+set COMPACT [expr {[info exists ::env(COMPACT)] && $::env(COMPACT) eq "1"}]
+# core side fixed at RTL freeze from 53% utilization, and that of the compact
+# die, derived from the placed scan netlist of release 1.3
+set CORE_SIDE_UM [expr {$COMPACT ? 1760.0 : 2010.0}]
 if {[info exists ::env(CORE_SIDE_UM)]} {
   set CORE_SIDE_UM $::env(CORE_SIDE_UM)
 }
@@ -86,6 +90,45 @@ set IO_CORNER_CELL sg13g2_Corner
 set IO_FILLER_CELLS {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 # gap beside each supply pad, filled with I/O fillers
 set SUPPLY_PAD_GAP_UM 10.0
+
+# Supply pairs of the pad ring: "after" starts a pair at its fraction of the
+# side or after the pads listed before it (1.0); "fixed" puts it at its
+# fraction, and the pads listed before it that do not fit there continue
+# after it (1.4)
+set PAD_SUPPLY_RULE [expr {$COMPACT ? "fixed" : "after"}]
+if {[info exists ::env(PAD_SUPPLY_RULE)]} {
+  set PAD_SUPPLY_RULE $::env(PAD_SUPPLY_RULE)
+}
+if {$PAD_SUPPLY_RULE ni {after fixed}} {
+  puts stderr "ERROR: PAD_SUPPLY_RULE is after or fixed, not $PAD_SUPPLY_RULE"
+  exit 1
+}
+# Places of COEF and of the FFT pair. COEF: "centre" of the logic (1.0),
+# "west" against the west core edge in front of its supply pair, or "column"
+# against the SRAM column between the first two pin channels (1.4). FFT pair:
+# "top" of the column (1.0), or "column" against the column's west side
+# between the second and third pin channels (1.4). On the compact die COEF
+# on the west edge meets the FFT pair edge to edge at the middle of the side,
+# and the two wall off the logic's north from its south: global routing
+# overflowed along the wall (runs/compact.rst).
+set COEF_PLACE [expr {$COMPACT ? "column" : "centre"}]
+set FFT_PLACE [expr {$COMPACT ? "column" : "top"}]
+foreach {name allowed} {COEF_PLACE {centre west column} FFT_PLACE {top column}} {
+  if {[info exists ::env($name)]} {
+    set $name $::env($name)
+  }
+  if {[set $name] ni $allowed} {
+    puts stderr "ERROR: $name is one of $allowed, not [set $name]"
+    exit 1
+  }
+}
+# Target density of global placement: fixed for 1.0 to 1.3, and for the
+# compact die the placed cells over the placeable rows plus this room for the
+# tree, hold and spare cells and the placer's own spread
+set PLACE_DENSITY_ROOM [expr {$COMPACT ? 0.10 : ""}]
+if {[info exists ::env(PLACE_DENSITY_ROOM)]} {
+  set PLACE_DENSITY_ROOM $::env(PLACE_DENSITY_ROOM)
+}
 
 # macro placement
 set sram_big RM_IHPSG13_1P_512x64_c2_bm_bist

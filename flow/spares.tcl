@@ -77,6 +77,11 @@ set cluster_count [expr {int(ceil($spare_share * $cell_count / [llength $templat
 if {$LOW_POWER} {
   set cluster_count 58
 }
+# The compact die keeps the 57 clusters that 1.0 placed, spread over its own
+# logic region
+if {$COMPACT} {
+  set cluster_count 57
+}
 
 # Find the core-side net of the core_clk pad, which the tree builder buffers
 set clock_net ""
@@ -190,7 +195,14 @@ while {[llength $sites] < $cluster_count} {
   }
   set sites [grid_sites $columns $lines]
 }
-if {$coarser ne "" && $cluster_count - [llength [lindex $coarser 2]] < [llength $sites] - $cluster_count} {
+if {$COMPACT} {
+  # thin the grid evenly to the clusters wanted
+  set all_sites $sites
+  set sites {}
+  for {set i 0} {$i < $cluster_count} {incr i} {
+    lappend sites [lindex $all_sites [expr {int($i * [llength $all_sites] / double($cluster_count))}]]
+  }
+} elseif {$coarser ne "" && $cluster_count - [llength [lindex $coarser 2]] < [llength $sites] - $cluster_count} {
   lassign $coarser columns lines sites
 }
 set dbu [$block getDbUnitsPerMicron]

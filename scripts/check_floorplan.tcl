@@ -202,7 +202,11 @@ foreach inst $pads {
 result pad_count [expr {$seen_pads == 54}] "$seen_pads signal pads found, 54 expected"
 result pad_sides [expr {[llength $wrong_side] == 0}] "pads on the wrong side: $wrong_side"
 
-# no north signal pad stands over a macro or the keep-out
+# No north signal pad stands over a macro or the keep-out, nor over a macro
+# within NORTH_CLEAR_UM of the north core edge (400 um unless given). The
+# compact die gives less: its column's top stands 319 um below the edge, and
+# the rows between take the three north pads' nets that enter above it.
+set north_clear_um [expr {[info exists ::env(NORTH_CLEAR_UM)] ? $::env(NORTH_CLEAR_UM) : 400.0}]
 set north_clash {}
 foreach inst $pads {
   set name [$inst getName]
@@ -220,12 +224,13 @@ foreach inst $pads {
   }
   foreach macro $macros {
     set mbox [$macro getBBox]
-    if {$px0 < [um [$mbox xMax]] && [um [$mbox xMin]] < $px1 && [um [$mbox yMax]] > $core_y1 - 400.0} {
+    if {$px0 < [um [$mbox xMax]] && [um [$mbox xMin]] < $px1 && [um [$mbox yMax]] > $core_y1 - $north_clear_um} {
       lappend north_clash "$signal:[$macro getName]"
     }
   }
 }
-result north_pads_clear [expr {[llength $north_clash] == 0}] "north signal pads above a macro or the keep-out: $north_clash"
+result north_pads_clear [expr {[llength $north_clash] == 0}] \
+  "north signal pads above a macro within [format %.0f $north_clear_um] um of the edge or the keep-out: $north_clash"
 
 # the stack of SRAMs fits the core
 set stack_top 0.0
@@ -239,6 +244,47 @@ foreach macro $macros {
 }
 result stack_fits [expr {$stack_bottom >= $core_y0 && $stack_top <= $core_y1}] \
   "east stack from [format %.1f $stack_bottom] to [format %.1f $stack_top] um within core [format %.1f $core_y0] to [format %.1f $core_y1] um"
+
+# No signal pad on any side enters the core where a macro or the keep-out
+# stands nearer the core edge than one macro halo (DR-6): its wire needs that
+# room to turn. Halos themselves may be crossed, as bus B runs along the 40 um
+# lift under RAW0's halo.
+set entry_depth_um 40.0
+set entry_clash {}
+foreach inst $pads {
+  set name [$inst getName]
+  if {![regexp {u_pad_(.*)$} $name -> signal] || ![dict exists $expected_side $signal]} {
+    continue
+  }
+  set side [pad_side $inst]
+  set pbox [$inst getBBox]
+  if {$side in {west east}} {
+    set p0 [um [$pbox yMin]]
+    set p1 [um [$pbox yMax]]
+  } else {
+    set p0 [um [$pbox xMin]]
+    set p1 [um [$pbox xMax]]
+  }
+  set blockers [list [list keep-out $ko_x0 $ko_y0 $core_x1 $core_y1]]
+  foreach macro $macros {
+    set mbox [$macro getBBox]
+    lappend blockers [list [$macro getName] [um [$mbox xMin]] [um [$mbox yMin]] [um [$mbox xMax]] [um [$mbox yMax]]]
+  }
+  foreach blocker $blockers {
+    lassign $blocker what bx0 by0 bx1 by1
+    switch $side {
+      west  { set near [expr {$bx0 < $core_x0 + $entry_depth_um}]; set b0 $by0; set b1 $by1 }
+      east  { set near [expr {$bx1 > $core_x1 - $entry_depth_um}]; set b0 $by0; set b1 $by1 }
+      south { set near [expr {$by0 < $core_y0 + $entry_depth_um}]; set b0 $bx0; set b1 $bx1 }
+      north { set near [expr {$by1 > $core_y1 - $entry_depth_um}]; set b0 $bx0; set b1 $bx1 }
+    }
+    if {$near && $p0 < $b1 && $b0 < $p1} {
+      lappend entry_clash "$signal:$what"
+    }
+  }
+}
+result pad_entries_clear [expr {[llength $entry_clash] == 0}] \
+  "signal pads entering within [format %.0f $entry_depth_um] um of a macro or the keep-out: $entry_clash"
 
 # scan chains: trace back from the scan output muxes to the scan-in pads
 proc driver_of {net} {

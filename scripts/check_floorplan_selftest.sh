@@ -31,6 +31,13 @@ adc=$(grep -m1 -A2 ' u_pad_adc_clk ' "$def" | grep -oE '(PLACED|FIXED) \( [0-9-]
 awk -v spot="$adc" 'done == 0 && / u_pad_up_clk / { pending = 1 } pending && /PLACED|FIXED/ { sub(/(PLACED|FIXED) \( [0-9-]+ [0-9-]+ \) [A-Z]+/, spot); pending = 0; done = 1 } { print }' "$def" > "$work/pad_side.def"
 expect_fail pad_side pad_sides "$work/pad_side.def"
 
+# move COEF onto the west core edge in front of the adca_d2 pad
+pad_y=$(grep -m1 -E '^ *- u_pad_adca_d2 ' "$def" | grep -oE '(PLACED|FIXED) \( [0-9-]+ [0-9-]+ \)' | awk '{print $4}')
+row_x=$(awk '/^ROW / { if (min == "" || $4 < min) min = $4 } END { print min }' "$def")
+awk -v x="$row_x" -v y="$pad_y" '/^ *- [^ ]*u_coef[^ ]*u_macro / { sub(/(PLACED|FIXED) \( [0-9-]+ [0-9-]+ \)/, "FIXED ( " x " " y " )") } { print }' \
+  "$def" > "$work/coef_entry.def"
+expect_fail coef_entry pad_entries_clear "$work/coef_entry.def"
+
 # move one clock gate's test enable from the scan_en tree to a tie-low net
 gate=$(grep -m1 -oE '^ *- [^ ]+ sg13g2_slgcp_1' "$def" | awk '{print $2}')
 tie=$(grep -m1 -oE '^ *- [^ ]+ sg13g2_tielo' "$def" | awk '{print $2}')

@@ -45,8 +45,12 @@ check-em:
 check-ir:
 	timeout $(OWN_TIMEOUT) $(PYTHON) scripts/check_ir.py $(SIGNOFF_REPORT)
 
+# how far a core supply pair may lie from its fixed position, where a level
+# holds it tighter than one pad pitch
+PAD_ORDER_FLAGS ?=
+
 check-pad-order: $(PLACED_DEF)
-	$(PYTHON) scripts/pad_order.py --check $(PLACED_DEF)
+	$(PYTHON) scripts/pad_order.py --check $(PAD_ORDER_FLAGS) $(PLACED_DEF)
 
 # reports of the sign-off's ir and power outputs, for the hand-off
 ir-report:
@@ -70,8 +74,12 @@ check-em-selftest:
 check-ir-selftest:
 	$(OWN_ENV) timeout $(OWN_TIMEOUT) bash scripts/check_ir_selftest.sh
 
-check-pad-order-selftest: $(PLACED_DEF)
-	$(OWN_ENV) timeout $(OWN_TIMEOUT) bash scripts/pad_order_selftest.sh $(PLACED_DEF)
+# A level may add the floorplan of its die by another placement rule, which
+# the check must fail
+PAD_RULE_DEF ?=
+
+check-pad-order-selftest: $(PLACED_DEF) $(PAD_RULE_DEF)
+	$(OWN_ENV) PAD_ORDER_FLAGS="$(PAD_ORDER_FLAGS)" timeout $(OWN_TIMEOUT) bash scripts/pad_order_selftest.sh $(PLACED_DEF) $(PAD_RULE_DEF)
 
 # the reports must fail on a sign-off run that lacks one of their inputs
 report-selftest:
@@ -176,6 +184,29 @@ pictures:
 	@mkdir -p $(PICTURE_DIR)
 	@timeout $(OWN_TIMEOUT) $(PYTHON_EXE) scripts/layout_pictures.py --def $(PICTURE_DEF) --out $(PICTURE_DIR) \
 	  --lef $(LEF_FILES) $(PLATFORM_DIR)/lef/bondpad_70x70.lef --caption "$(PICTURE_CAPTION)"
+
+# Global-route overflow over the layout's frame, from the routing stage's
+# congestion report (or another stage's, given on the command line)
+CONGESTION_REPORT ?= $(FLOW_DIR)/6_route_congestion.rpt
+CONGESTION_DEF ?= $(FLOW_DIR)/5_cts.def
+CONGESTION_PNG ?= $(PICTURE_DIR)/congestion.png
+
+.PHONY: congestion-picture layout-picture grid-picture
+congestion-picture:
+	@test -f $(CONGESTION_REPORT) && test -f $(CONGESTION_DEF) || { echo "$(CONGESTION_REPORT) or $(CONGESTION_DEF) is missing"; exit 1; }
+	@mkdir -p $(dir $(CONGESTION_PNG))
+	@cd scripts && timeout $(OWN_TIMEOUT) $(PYTHON_EXE) congestion_picture.py --def $(abspath $(CONGESTION_DEF)) \
+	  --report $(abspath $(CONGESTION_REPORT)) --out $(abspath $(CONGESTION_PNG)) \
+	  --lef $(LEF_FILES) $(PLATFORM_DIR)/lef/bondpad_70x70.lef --caption "$(CONGESTION_REPORT)|work tree at $$(git describe --always --dirty)"
+
+# The layout with its cells, macros and supply wires, and the grid alone
+layout-picture grid-picture:
+	@test -f $(PICTURE_DEF) || { echo "$(PICTURE_DEF) is missing: run make finish first"; exit 1; }
+	@mkdir -p $(PICTURE_DIR)
+	@env LAYOUT_DEF=$(PICTURE_DEF) LAYOUT_PNG=$(PICTURE_DIR)/$(subst -picture,,$@).png PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+	  $(if $(filter grid-picture,$@),LAYOUT_GRID=1) timeout $(OWN_TIMEOUT) openroad -no_splash -exit scripts/plot_layout.tcl > $(PICTURE_DIR)/$@.log 2>&1 \
+	  || { tail -20 $(PICTURE_DIR)/$@.log; exit 1; }
+	@echo "wrote $(PICTURE_DIR)/$(subst -picture,,$@).png"
 
 # Summary of the GDS: top cell, extent, checksum and layer use
 KIT_LYP ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp

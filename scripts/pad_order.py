@@ -224,7 +224,7 @@ def write_table(layout, def_path, out_path):
     print(f"pad_order: {len(layout['pads'])} pads written to {out_path}")
 
 
-def check(layout):
+def check(layout, tolerance=PAD_PITCH_UM):
     """Problems of the order against the port groups, and the supply pairs found."""
     problems = []
     notes = []
@@ -299,7 +299,7 @@ def check(layout):
                 target = start + fraction * (end - start)
                 notes.append(f"{side}: core supply pair in slots {first['slot']} and {second['slot']}, centred at "
                              f"{centre:,.0f} um, planned at {target:,.0f} um")
-                if abs(centre - target) > PAD_PITCH_UM:
+                if abs(centre - target) > tolerance:
                     problems.append(f"{side}: core supply pair in slots {first['slot']} and {second['slot']} is "
                                     f"centred at {centre:,.0f} um, planned at {target:,.0f} um ({fraction:.3g} of "
                                     f"the side)")
@@ -316,6 +316,9 @@ def main():
     parser.add_argument("def_file", help="placed DEF with the pad ring")
     parser.add_argument("output", nargs="?", help="reStructuredText table to write")
     parser.add_argument("--check", action="store_true", help="check the order against the port groups")
+    parser.add_argument("--supply-tolerance", type=float, default=PAD_PITCH_UM, metavar="UM",
+                        help="how far a core supply pair's centre may lie from its fixed position "
+                             "(default one pad pitch, 80 um; the compact die holds half a pitch, 40 um)")
     args = parser.parse_args()
     if not args.check and not args.output:
         parser.error("give an output file, or --check")
@@ -335,7 +338,7 @@ def main():
         row = [pad for pad in layout["pads"] if pad["side"] == side]
         signals = [pad["signal"] for pad in row]
         print(f"{side}, {start}: {len(row)} pads, slots {row[0]['slot']} to {row[-1]['slot']}: {' '.join(signals)}")
-    problems, notes = check(layout)
+    problems, notes = check(layout, args.supply_tolerance)
     for note in notes:
         print(note)
     for problem in problems:

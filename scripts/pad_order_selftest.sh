@@ -3,7 +3,11 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-def=${1:?usage: pad_order_selftest.sh PLACED_DEF}
+def=${1:?usage: pad_order_selftest.sh PLACED_DEF [RULE_DEF]}
+# the same die floorplanned by the 1.0 rule, which the check must fail, and
+# the check's options of the level
+rule_def=${2:-}
+flags=${PAD_ORDER_FLAGS:-}
 python=${PYTHON:-/usr/bin/python3}
 work=${OWN_BUILD:-build/own}/pad_order_selftest
 failed=0
@@ -25,7 +29,7 @@ swap() {
 expect() {
   local case=$1 verdict=$2 line=$3
   local log=$work/$case.log
-  "$python" scripts/pad_order.py --check "$work/$case.def" > "$log" 2>&1
+  "$python" scripts/pad_order.py --check $flags "$work/$case.def" > "$log" 2>&1
   local status=$?
   if [ "$verdict" = pass ] && [ $status -ne 0 ]; then
     echo "FAIL selftest $case: the check failed the placed order"
@@ -70,6 +74,20 @@ expect bus_order fail '^FAIL bus adcb_d is out of order on the south side'
 expect clock_side fail '^FAIL core clock and reset: core_clk is on the west side'
 expect supply_split fail '^FAIL north: supply pad VDD in slot 1 has no VSS pad beside it'
 expect pair_moved fail '^FAIL east: core supply pair in slots 1 and 2 is centred at'
+
+# The 1.0 rule starts a core pair after the pads listed before it. On the
+# compact die it puts the east pair and the north one-third pair about 100 um
+# from their fixed positions.
+if [ -n "$rule_def" ]; then
+  if [ ! -f "$rule_def" ]; then
+    echo "FAIL selftest rule_1_0: no DEF at $rule_def"
+    failed=1
+  else
+    cp "$rule_def" "$work/rule_1_0.def"
+    expect rule_1_0 fail '^FAIL east: core supply pair in slots [0-9]+ and [0-9]+ is centred at'
+    expect rule_1_0 fail '^FAIL north: core supply pair in slots [0-9]+ and [0-9]+ is centred at'
+  fi
+fi
 
 if [ $failed -ne 0 ]; then
   echo "pad order selftest FAIL"

@@ -40,6 +40,11 @@ set options {
   {Layers/Metal4 false}
 }
 
+# The grid alone: supply wires on Metal5 and the top metals, no cells
+if {[info exists ::env(LAYOUT_GRID)] && $::env(LAYOUT_GRID) eq "1"} {
+  lappend options {Misc/Instances/StdCells false} {Layers/Metal5 true} {Layers/TopMetal1 true} {Layers/TopMetal2 true}
+}
+
 # Write the picture
 set arguments {}
 foreach option $options {
