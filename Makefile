@@ -343,6 +343,17 @@ release-lp:
 release-c:
 	$(SIGNOFF) run $(C_CONFIG) $(SIGNOFF_SOLO_CORES) --release -D build=$(BUILD)/c --out $(BUILD)/signoff/vidin_bpm_c_release
 
+# The kit's extra DRC rules, which the release leaves out at this size: one
+# run of the drc check on the 1.4 GDS by its own configuration, and the same
+# on the 1.3 GDS for markers in structures that both share
+C_EXTRA_CONFIG := signoff/vidin_bpm_c_extra.toml
+.PHONY: drc-extra-c drc-extra-lp
+drc-extra-c:
+	$(SIGNOFF) run $(C_EXTRA_CONFIG) --only drc $(SIGNOFF_SOLO_CORES) -D build=$(BUILD)/c --out $(BUILD)/signoff/vidin_bpm_c_extra
+
+drc-extra-lp:
+	$(SIGNOFF) run $(C_EXTRA_CONFIG) --only drc $(SIGNOFF_SOLO_CORES) -D build=$(BUILD)/lp --out $(BUILD)/signoff/vidin_bpm_lp_extra
+
 # the hand-off reports of a signed layout, from its sign-off outputs
 reports:
 	$(MAKE) -k ir-report em-report gds-report clock-report scan-report pictures \

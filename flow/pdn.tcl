@@ -88,6 +88,15 @@ set dense_x0 [expr {min([$coef xMin] / double($dbu), $centre_x) - $dense_margin_
 set dense_x1 [expr {max([$coef xMax] / double($dbu), $centre_x) + $dense_margin_um}]
 set dense_y0 [expr {min([$coef yMin] / double($dbu), $centre_y) - $dense_margin_um}]
 set dense_y1 [expr {max([$coef yMax] / double($dbu), $centre_y) + $dense_margin_um}]
+# On the compact die COEF stands against the column and the FIR settles in
+# the north-west of the logic (runs/compact.rst): the band reaches from the
+# west core edge and COEF to the north core edge.
+if {$COMPACT} {
+  set dense_x0 $core_x0
+  set dense_x1 [expr {[$coef xMax] / double($dbu) + $dense_margin_um}]
+  set dense_y0 [expr {[$coef yMin] / double($dbu) - $dense_margin_um}]
+  set dense_y1 $core_y1
+}
 puts [format "dense straps over x %.1f to %.1f um, y %.1f to %.1f um" $dense_x0 $dense_x1 $dense_y0 $dense_y1]
 
 # Build the core grid

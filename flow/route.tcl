@@ -224,8 +224,15 @@ check_antennas -report_file [file join $results_dir 6_route_antenna.rpt]
 set spef_file [file join $results_dir 6_route.spef]
 read_extraction $spef_file
 report_slacks [file join $results_dir 6_route_extracted.rpt]
-if {[worst_setup] < $SETUP_MARGIN || [worst_hold] < $ROUTED_HOLD_MARGIN} {
+# On the compact die the detours of the routes past the FFT pair and along
+# the column leave some nets over their slew and load limits on the extracted
+# wires (the first 1.4 layout: 29 pins over slew, up to 4.0 ns, and 3 over
+# load): there the slew, load and fanout repair runs here too.
+if {[worst_setup] < $SETUP_MARGIN || [worst_hold] < $ROUTED_HOLD_MARGIN || $COMPACT} {
   global_route -start_incremental
+  if {$COMPACT} {
+    repair_design
+  }
   repair_timing -setup -setup_margin $SETUP_MARGIN
   repair_timing -hold -hold_margin $ROUTED_HOLD_MARGIN
   detailed_placement

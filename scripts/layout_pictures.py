@@ -1,4 +1,4 @@
-"""Pictures of a routed layout: units, routing usage and clock trees"""
+"""Pictures of a routed layout: units, routing usage, clock trees and the power grid"""
 
 import argparse
 import math
@@ -557,6 +557,56 @@ def clocks_picture(path, die, keepouts, components, masters, nets, trees, captio
     return lines
 
 
+GRID_LAYERS = [("Metal5", 0x40A040), ("TopMetal1", 0x3060D0), ("TopMetal2", 0xD04040)]
+
+
+def read_grid(path):
+    """Return the supply wires of VDD and VSS: [(net, layer, x0, y0, x1, y1)] in um, widths drawn"""
+    with open(path) as handle:
+        text = handle.read()
+    units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    wires = []
+    wire = re.compile(r"(?:ROUTED|NEW) (\S+) (\d+)(?: \+ SHAPE \S+)? \( (\S+) (\S+) \) \( (\S+) (\S+) \)")
+    for statement in section(text, "SPECIALNETS").split(";"):
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-" or words[1] not in ("VDD", "VSS"):
+            continue
+        for layer, width, x0, y0, x1, y1 in wire.findall(statement):
+            half = float(width) / units / 2.0
+            if half == 0.0:
+                continue
+            x0, y0 = float(x0) / units, float(y0) / units
+            x1 = x0 if x1 == "*" else float(x1) / units
+            y1 = y0 if y1 == "*" else float(y1) / units
+            wires.append((words[1], layer, min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half))
+    if not wires:
+        sys.exit("pictures: ERROR: no VDD or VSS wires in the DEF's special nets")
+    return wires
+
+
+def grid_picture(path, def_file, die, keepouts, components, masters, caption, width):
+    wires = read_grid(def_file)
+    canvas = Canvas()
+    layers = {name: canvas.layer(color, frame=color) for name, color in GRID_LAYERS}
+    counts = defaultdict(lambda: [0, 0.0])
+    for net, layer, x0, y0, x1, y1 in wires:
+        if layer not in layers:
+            continue
+        canvas.box(layers[layer], x0, y0, x1, y1)
+        counts[(layer, net)][0] += 1
+        counts[(layer, net)][1] += max(x1 - x0, y1 - y0)
+    labels = draw_frame(canvas, die, keepouts, components, masters, text_height=40.0)
+    top = die[3] - 20
+    canvas.label(labels, "Power grid", die[2] + 60, top - 50, 50)
+    legend(canvas, [(name, layers[name]) for name, _ in GRID_LAYERS], die[2] + 60, top - 140, 52, labels)
+    caption_lines(canvas, labels, caption + ["VDD and VSS wires from Metal5 up; macros outlined"], die[2] + 60, die[1] + 200, 30)
+    canvas.save(path, (die[0] - 30, die[1] - 30, die[2] + 850, die[3] + 30), width)
+    lines = ["power grid: VDD and VSS wires on Metal5 and the top metals, count and length in mm"]
+    for (layer, net), (count, length) in sorted(counts.items()):
+        lines.append(f"  {layer:10s} {net:4s} {count:6d} {length / 1000.0:8.1f}")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -591,6 +641,7 @@ def main():
     lines = routing_picture(f"{args.out}/routing.png", die, core, keepouts, components, masters, layers, nets, caption, args.width)
     summary += lines
     summary += clocks_picture(f"{args.out}/clock_trees.png", die, keepouts, components, masters, nets, trees, caption, args.width)
+    summary += grid_picture(f"{args.out}/grid.png", args.def_file, die, keepouts, components, masters, caption, args.width)
     with open(f"{args.out}/pictures.txt", "w") as handle:
         handle.write("\n".join(summary) + "\n")
     print("\n".join(summary))

@@ -203,7 +203,7 @@ congestion-picture:
 layout-picture grid-picture:
 	@test -f $(PICTURE_DEF) || { echo "$(PICTURE_DEF) is missing: run make finish first"; exit 1; }
 	@mkdir -p $(PICTURE_DIR)
-	@env LAYOUT_DEF=$(PICTURE_DEF) LAYOUT_PNG=$(PICTURE_DIR)/$(subst -picture,,$@).png PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+	@env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PICTURE_DEF) LAYOUT_PNG=$(PICTURE_DIR)/$(subst -picture,,$@).png PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
 	  $(if $(filter grid-picture,$@),LAYOUT_GRID=1) timeout $(OWN_TIMEOUT) openroad -no_splash -exit scripts/plot_layout.tcl > $(PICTURE_DIR)/$@.log 2>&1 \
 	  || { tail -20 $(PICTURE_DIR)/$@.log; exit 1; }
 	@echo "wrote $(PICTURE_DIR)/$(subst -picture,,$@).png"
