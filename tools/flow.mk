@@ -179,9 +179,12 @@ check-tools:
 PYTHON_EXE ?= /opt/eda/bin/python3
 FINAL_GDS := $(FLOW_DIR)/final.gds
 
+# a level's own fill options (the compact die's), empty for 1.0 to 1.3
+GDS_FLAGS ?=
+
 $(FINAL_GDS): $(FLOW_DIR)/7_finish.odb flow/gds.py
 	@echo "GDS of $(TOP), log in $(FLOW_DIR)/gds.log"
-	@env FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) $(PYTHON_EXE) flow/gds.py --def $(FLOW_DIR)/final.def --out $@ --threads $(THREADS) > $(FLOW_DIR)/gds.log 2>&1 \
+	@env FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) $(PYTHON_EXE) flow/gds.py --def $(FLOW_DIR)/final.def --out $@ --threads $(THREADS) $(GDS_FLAGS) > $(FLOW_DIR)/gds.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/gds.log; rm -f $@; exit 1; }
 
 gds: $(FINAL_GDS)
