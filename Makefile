@@ -90,6 +90,11 @@ PAD_ORDER_FLAGS := --supply-tolerance 40
 PAD_RULE_BUILD := $(BUILD)/rule_1_0
 PAD_RULE_DEF := $(PAD_RULE_BUILD)/flow/3_pdn.def
 PAD_ORDER_DOC := doc/pad_order_1_4.rst
+# Fill of the compact die: its rows hold fewer filler cells, whose GatPoly
+# kept 1.0 to 1.3 over the kit's global GatPoly density of 15% (1.4 at
+# 5e05cab: 13.97%), and one 800 um window over the south-west logic had
+# 24.93% of Metal2 against 25% (runs/compact.rst, fill density)
+GDS_FLAGS := --poly-bar 2.6 --metal-aim 0.55 --small-step 1.45 --metal2-strips
 else ifneq ($(COMPACT),)
 $(error COMPACT is empty or 1)
 endif

@@ -63,6 +63,24 @@ TILE = 200.0
 HALO = 5.0
 
 
+def set_fill_options(poly_bar, metal_aim, small_step):
+    """Set the GatPoly bar of the device fill, centred on its Activ square, the metal aim and the small boxes' pitch"""
+    global METAL_AIM
+    activ_height = DEVICE_FILL["size"][1]
+    if not 0.7 <= poly_bar <= activ_height - 0.4:
+        sys.exit(f"--poly-bar {poly_bar} is outside 0.7 to {activ_height - 0.4:.1f} um")
+    if not 0.2 <= metal_aim <= 0.6:
+        sys.exit(f"--metal-aim {metal_aim} is outside 0.2 to 0.6")
+    low = (activ_height - poly_bar) / 2.0
+    DEVICE_FILL["boxes"] = [(ACTIV, (0.8, 0.0, 4.2, activ_height)), (GATPOLY, (0.0, low, 5.0, low + poly_bar))]
+    if not 1.42 <= small_step <= 3.0:
+        sys.exit(f"--small-step {small_step} is outside 1.42 to 3.0 um")
+    METAL_AIM = metal_aim
+    SMALL_BOX["step"] = (small_step, small_step)
+    log(f"device fill: GatPoly bar {poly_bar} um high; metal fill aim {metal_aim:.2f} of each tile, "
+        f"small boxes at {small_step} um")
+
+
 def log(message):
     print(f"[{time.strftime('%H:%M:%S')}] {message}", flush=True)
 
@@ -183,9 +201,20 @@ def fill_into(layout, region, tile, pattern):
 
 
 # The fill kinds: name, layer of the keep-outs' metal, patterns
+# Strips of metal fill for the long gaps between vertical Metal2 wires, laid
+# after the large boxes where --metal2-strips asks for them
+METAL2_STRIP = {"size": (1.0, 4.0), "step": (1.45, 4.45)}
+FILL_OPTIONS = {"metal2_strips": False, "small_passes": 1}
+
+
 def fill_plan():
     plan = [("DEVICE", None, [DEVICE_FILL])]
-    plan += [(name.upper(), layer, METAL_FILL) for name, layer in METALS.items()]
+    for name, layer in METALS.items():
+        patterns = METAL_FILL
+        if name == "Metal2" and FILL_OPTIONS["metal2_strips"]:
+            patterns = [LARGE_BOX, METAL2_STRIP, SMALL_BOX]
+        patterns = patterns + [SMALL_BOX] * (FILL_OPTIONS["small_passes"] - 1)
+        plan.append((name.upper(), layer, patterns))
     plan += [(name.upper(), layer, [TOP_METAL_FILL]) for name, layer in TOP_METALS.items()]
     return plan
 
@@ -282,7 +311,24 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--no-fill", action="store_true")
     parser.add_argument("--threads", type=int, default=8)
+    # The compact die of release 1.4 has fewer filler cells, whose GatPoly
+    # carried 1.0 over the kit's global GatPoly density, and more macro area
+    # in some 800 um windows: it asks for taller GatPoly bars across the Activ
+    # fill and a higher metal aim in each tile.
+    parser.add_argument("--poly-bar", type=float, default=1.4,
+                        help="height in um of the GatPoly bar across each Activ fill square (1.4, at most 3.0)")
+    parser.add_argument("--metal-aim", type=float, default=METAL_AIM,
+                        help="share of each tile that the metal fill tops Metal1 to Metal5 up to (0.45)")
+    parser.add_argument("--small-step", type=float, default=SMALL_BOX["step"][0],
+                        help="pitch in um of the small 1 um metal fill boxes between wires (1.5, at least 1.42)")
+    parser.add_argument("--metal2-strips", action="store_true",
+                        help="fill long gaps between Metal2 wires with 1 x 4 um strips before the small boxes")
+    parser.add_argument("--small-passes", type=int, default=1, choices=(1, 2),
+                        help="passes of the small metal fill boxes, each at its own best offset in what is left")
     args = parser.parse_args()
+    set_fill_options(args.poly_bar, args.metal_aim, args.small_step)
+    FILL_OPTIONS["metal2_strips"] = args.metal2_strips
+    FILL_OPTIONS["small_passes"] = args.small_passes
 
     width, height = die_size(args.def_file)
     seal_file = os.path.splitext(args.out)[0] + "_sealring.gds"
