@@ -198,3 +198,29 @@ The plan of release 1.3, revision 1.1 laid out afresh at 117.5 MHz for at most 6
      - ``equiv``, ``rtl`` and ``eqcheck`` prove the 1.3 netlist equal to the 1.3 RTL only. A register without a reset that gains a load enable keeps its value across a datapath or ADC reset, an enable one cycle off mixes old samples into the first record, and power-only enables add mutants that change no pin.
      - Before the layout, ``make lp-equiv`` proves each patched unit equal to its 1.1 unit at its outputs from reset and runs both RTLs side by side on the ten runs with resets at random times, comparing every output pin in every cycle. Mutants run on the patched copy in CI.
      - ``make lp-equiv`` in ``make signoff`` and CI, each part seen to fail on a patch whose enable is one cycle late; the mutants of the patched copy (:doc:`../runs/lp`, :doc:`verification`).
+
+Release 1.4 review
+------------------
+
+The plan of release 1.4, the source of 1.3 on a compact die of at most 2,520 um, was reviewed before its first layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - id
+     - failing case
+     - fix
+     - covering test or run
+   * - DR-25
+     - The pad script of 1.0 starts a supply pair at its fraction of the side or after the pads listed before it. On a 2,490 to 2,520 um die the twelve pads before the east pair push it about 115 um past the middle of the side, and the eight north pads before the one-third pair push it about 110 um late. The supply positions of the requirements are lost.
+     - Each core supply pair stands at its fixed position within half a pad pitch, and the signal pads of each side keep their 1.0 order and continue after it (``PAD_SUPPLY_RULE`` fixed). No signal pad enters the core where a macro or the keep-out stands within one halo of the core edge (``pad_entries_clear``); halos may be crossed.
+     - ``make COMPACT=1 check-pad-order`` with half a pitch of tolerance on the 1.4 floorplan (centres 5 um from their positions), and its selftest, which floorplans the same die by the 1.0 rule and fails it (east pair 115 um, north one-third pair 108 um off); the floorplan check's ``pad_entries_clear`` on every side, seen to fail on COEF moved before a west pad; the table :doc:`pad_order_1_4` (:doc:`../runs/compact`).
+   * - DR-26
+     - The plan's 60 to 65% row density left out the halos, channels and gaps. On a 1,730 um core the 0.98 mm² placed netlist would fill 72% of the rows and the final cells 76%, and the fixed 0.60 target density stops global placement. The strip above the column is lower than the FFT pair, and COEF centred in the logic leaves two narrow passages.
+     - A 1,760 um core (2,520 um die). The target density is the measured cells over the placeable rows plus 0.10. COEF and the FFT pair stand against the column's west face, each between two pin channels, so that each macro row leaves one passage of 378 um; the global-route congestion map decided against COEF on the west edge.
+     - The placement stage's density lines on the 1.4 placements (rows 1,485,143 um², row density 62.2% before and 66.3% after placement, target 0.722) and the floorplan check's utilization of 67.7%; the global-route congestion of each floorplan: COEF on the west edge overflowed 2,869 gcell edges along a wall of COEF and the FFT pair, COEF against the column none (:doc:`../runs/compact`).
+   * - DR-27
+     - The plan timed ADC hold again at the fast corner only. In 1.0 the slow corner binds: the capture clock arrives 1.45 to 1.59 ns after the pad, later than the 1.0 ns minimum input delay, and delay cells stand in front of most capture flip-flops. A fast-corner check passes whatever the new tree does.
+     - Port hold of the ADC buses, the marker, the trigger and ``dn_d`` is timed at every corner with OCV by the sign-off, and the per-edge ADC hold table is made again for 1.4 with the capture insertion and the delay cells.
+     - The sign-off's ``slack`` and ``clocks`` checks in ``func``, ``shift`` and ``bist`` at every corner on the 1.4 layout, and ``make COMPACT=1 clock-report``: on the 1.4 layout the slow corner binds, with 0.575 ns (rise) and 0.599 ns (fall) of hold, a capture insertion of 1.656 to 1.720 ns and 122 hold cells in front of 52 of the 62 flip-flops (:doc:`../runs/compact`, ``doc/reports/clock_report_1_4.txt``).

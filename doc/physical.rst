@@ -860,3 +860,118 @@ Release 1.3 keeps every block of 1.0 where it was (``doc/images/lp_units.png``).
    :width: 100%
 
    Clock trees of release 1.3, with its 123 clock gates.
+
+The compact die (release 1.4)
+-----------------------------
+
+Release 1.4 lays out the source of release 1.3, unchanged, on a die of 2,520 um, 17% less area than 1.0's 2,770 um (:doc:`specification`, releases). ``make COMPACT=1`` builds it in ``build/c`` with the stages above. The floorplan, pad ring, grid, spare and scan stages are those of 1.0 and 1.3. ``COMPACT=1`` gives them the core side of 1,760 um and the compact die's named settings in ``flow/settings.tcl``. The record of each floorplan tried, with its figures and pictures, is :doc:`../runs/compact`. The figures below are those of the layout that ``make COMPACT=1`` builds from the release commit at 8 threads (:doc:`../runs/release_1_4`).
+
+Sizes
+~~~~~
+
+The core side comes from the placed scan netlist of 1.3, measured as the specification defines utilization, on the placement database of 1.3 (``build/lp/flow/4_place.def``): 981,266 um² of standard cells. With the macros, 2,030,346 um² fills 67.5% of 3,007,900 um², and with the keep-out the core is 3,097,900 um², 1,760.1 um a side. The die goal of 2,520 um leaves 2,520 - 2 x 380 = 1,760 um for the core, so that side is taken. A smaller core was not tried: the plan expects the rows at about 72% at placement on a 1,730 um core, which the FIR and the butterflies are not expected to route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - 1.4
+     - 1.3
+   * - die, side and area
+     - 2,520 um, 6,350,400 um²
+     - 2,770 um, 7,672,900 um²
+   * - core as built, whole sites and rows
+     - 1,759.68 x 1,757.70 um from (380.16, 381.78) um, 3,092,990 um²
+     - 2,009.76 x 2,007.18 um, 4,033,950 um²
+   * - core less the keep-out
+     - 3,002,990 um²
+     - 3,943,950 um²
+   * - utilization, 1.3's placed scan netlist (981,266 um²) and the macros
+     - 67.6%
+     - 51.5%
+   * - utilization, the 1.4 placement itself (984,820 um² of cells)
+     - 67.7% (``make COMPACT=1 check-floorplan`` holds 62 to 72%)
+     - \-
+   * - placeable rows: the rows less every blockage over them (keep-out, macros with halos, pin channels, pair gaps and the channels beside the column)
+     - 1,485,143 um²
+     - 2,428,022 um²
+   * - row density before global placement (synthesized cells with their scan twins, 923,234 um²)
+     - 62.2%
+     - 38.0%
+   * - target density of global placement
+     - 0.722, the row density and 0.10 of room (``PLACE_DENSITY_ROOM``)
+     - 0.60, fixed
+   * - row density after placement and its electrical repair
+     - 66.3%
+     - 40.4%
+   * - row density after the tree, hold and spare cells (1,040,956 um²)
+     - 70.1%
+     - \-
+   * - row density of the final layout (1,048,658 um², fillers left out)
+     - 70.6%
+     - \-
+   * - hold cells in the final layout
+     - 937
+     - 1,056
+   * - spare cells
+     - 627 gates and 171 tie cells in 57 clusters, 10,239 um²
+     - the same
+   * - pad row and slots, each side
+     - 1,880 um (320 to 2,200 um), 23 slots of 80 um
+     - 2,130 um, 26 slots
+   * - pads on the west, south, north and east sides
+     - 20, 19, 17 and 16
+     - the same
+
+Macros
+~~~~~~
+
+The SRAM column of 1.0 fits the smaller core unchanged: three back-to-back pairs with 70 um pin channels and 20 um gaps, 40 um above the south core edge and 100 um from the east edge, at x = 1,255.20 um, from 422.10 to 1,820.14 um. The keep-out's lower edge is at 1,839.48 um, so the floorplan stage fails on a core whose column would reach it. The strip above the column is 319 um high, and the FFT pair with its channel (288 um) and two halos would not fit there under the keep-out and the north pads. The FFT pair and COEF therefore stand against the column's west face, each between two of its pin channels, with a 40 um channel to the column (a soft blockage, as the other channels):
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - place (um), orientation
+     - span of the column it faces
+   * - COEF
+     - (798.24, 825.30), N
+     - between the pin channels of RAW0/RAW1 and TRK0/TRK1 (683 to 1,086 um)
+   * - FFT0, FFT1
+     - (798.24, 1,213.38) FS and (798.24, 1,382.16) N, with their 50 um channel
+     - between the pin channels of TRK0/TRK1 and TRK2/TRK3 (1,156 to 1,559 um)
+
+Each row of macros then leaves one north-south passage of 378 um west of its macro (380.16 to 758.24 um), and each pin channel of the column opens west, between or beside COEF and the FFT pair. The floorplan stage fails where two macros overlap, as COEF centred in the logic as in 1.0 would on FFT0. A macro face on the core edge gets no halo inside the core.
+
+Pads
+~~~~
+
+Each core supply pair stands at its fixed position: the pair's start is the side's middle (or one or two thirds of the north side) less one pad width, on the micron grid, so that its centre lies 5 um past the position after the 10 um gap between the two pads. A signal pad that would reach into a pair, with the gap, continues after it, and the signal pads of each side keep their 1.0 order (``PAD_SUPPLY_RULE`` fixed). On the compact die ``adca_d9`` (west), ``dn_d3`` and ``dn_clk`` (north) and ``up_d10`` and ``up_clk`` (east), which 1.0 lists before their pairs, continue after them. ``make COMPACT=1 check-pad-order`` holds each pair within half a pad pitch of its position (centres at 1,265, 1,265 and 1,265 um on the west, south and east sides against 1,260 um, and at 951 and 1,578 um on the north side against 947 and 1,573 um). Its selftest floorplans the same die by the 1.0 rule and fails it: the east pair lands 115 um and the north one-third pair 108 um from their positions. The table is :doc:`pad_order_1_4`.
+
+No signal pad enters the core where a macro or the keep-out stands within one halo (40 um) of the core edge (``pad_entries_clear``, DR-6). The north signal pads ``core_clk``, ``rev_marker`` and ``pm_trig`` stand above the east end of the column, whose top is 319 um below the north core edge; their nets enter into the rows of the strip above it. The floorplan check holds a macro 300 um clear of the north edge below a north signal pad on the compact die, not the 400 um of 1.0 (``NORTH_CLEAR_UM``), and lists this in :doc:`verification`.
+
+Placement and the upstream clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global placement takes the target density above. On the first 1.4 layout the placer left the ``up_clk`` divider at the column's west face, about 800 um from its pad: its output is a generated clock, which no repair buffers, and in the scan shift mode its output path missed setup by 0.158 ns at the slow corner (the tester's 5 pF takes 3.75 ns of it). The placement stage of the compact die fixes the divider in the east band beside its pad before global placement, and the tree and routing stages of the compact die also repair the shift mode's output setup. The ``up_clk`` output then keeps 1.5 ns of setup in shift mode at the finish stage.
+
+The routes past the FFT pair and along the column detour, and on the first layouts 29 pins were over the slew limit (up to 4.0 ns) and 3 over the load limit on the extracted wires, which the sign-off's ``electrical`` check failed. The routing stage of the compact die runs the slew, load and fanout repair on the extracted wires before its last setup and hold repair. Only the board-facing pins of the upstream pads stay over their Liberty limits, as in 1.0.
+
+Grid
+~~~~
+
+The ring, straps and their widths and pitches are those of 1.0, drawn for the new core by the same script. On the compact die the FIR settles in the north-west of the logic, not around COEF, so the dense band runs from the west core edge and COEF to the north core edge (x 380 to 1,415 um, y 625 to 2,140 um), with 80 um pitches on both top metals. Metal5 stripes cross every SRAM as in 1.0. The picture ``doc/images/c_grid.png`` shows the supply wires from Metal5 up.
+
+The sizing estimate of 1.0, done again for the compact die with the same 130 mA per rail:
+
+* Ring. The ring is about 6,830 um long (1.0's 7,800 um scaled with the core side), so the straps draw 19.0 uA/um from it. The longest stretch between two pads of one net is about 1,760 um (from a side's middle round a corner to the next side's middle), which drops 19.0 uA/um x 0.74 mohm/um x 1,760² / 8 = 5.4 mV (1.0: 5.9 mV).
+* Top straps. The sheet resistances at the 120 um pitch do not depend on the core's size, so a square sheet fed at its edges drops 3.4 mV at its centre as in 1.0, and less in the dense band, which covers more of the logic.
+* Rails and stacks. 130 mA in the 1.05 mm² of cells gives 0.47 uA for each um of rail, 0.26 mV in mid-span between stacks 120 um apart and 0.36 mV in a stack: 0.6 mV.
+* SRAM grid. Unchanged, 0.1 mV.
+
+The estimate is 9.5 mV against the budget of 24 mV. The ring side, a pad strap and a Metal1 rail carry what they carried in 1.0 (the same 130 mA through the same ten pads). The plan expected each top strap to carry about 14% more on the shorter core. The wider dense band makes up for that: the core has 19 VDD straps on TopMetal1 and 21 on TopMetal2, 40 as in 1.0 (21 and 19), so each strap takes about the current of 1.0. Sign-off's ``ir`` check and the project's own IR and EM checks at 1.25 times the peak give the drop and the worst wire of the built grid (:doc:`../runs/compact`).
+
+Fill
+~~~~
+
+The rows of the compact die hold about 1 mm² fewer filler cells than those of 1.3, and the filler cells carry GatPoly: with 1.0's fill the GatPoly density of the die was 13.97%, under the kit's global 15% (``GFil.g``), and the south-west logic routes more Metal2, so one 800 um window held 24.93% of Metal2 and fill against 25% (``M2Fil.h``). ``flow/gds.py`` takes the compact die's own fill options (``GDS_FLAGS`` in the ``Makefile``): a GatPoly bar 2.6 um high across each Activ fill square (1.4 um in 1.0), a metal aim of 55% of each tile (45%), small boxes 1.45 um apart (1.5 um) and 1 x 4 um strips in the long gaps between Metal2 wires. On the release layout that gives 17.83% of GatPoly and at least 26.68% of Metal2 in every window (:doc:`../runs/compact`, fill density).

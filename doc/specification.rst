@@ -541,6 +541,24 @@ Release 1.3 is revision 1.1 laid out afresh at 117.5 MHz for less power. Its fun
    * - 1.3
      - 117.5 MHz
      - 47.68 mW (at most 65.0 mW)
+   * - 1.4
+     - 117.5 MHz
+     - 49.71 mW (at most 50.0 mW)
+
+Release 1.4 is the source of release 1.3, unchanged, on a smaller square die of at most 6,350,400 um² (2,520 um), 17% less than 1.0's. Its function, registers, pins and ``ID`` (0x56420002) are those of 1.3 and 1.1, cycle for cycle, and its clock, pad sides, supply pad positions, signal order within each side, keep-out, routing and grid layers and every other limit are those of 1.3. Its power over the peak window must be at most 50.0 mW, so that the compact die keeps the gain of 1.3. You tell it from 1.3 by its marking and its outline. Its pads sit at other coordinates than in 1.0 to 1.3, in the same order on the same sides (:doc:`pad_order_1_4`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - die
+     - core utilization: the placed scan netlist and the macros over the core less the keep-out (:doc:`physical`)
+   * - 1.0 to 1.3
+     - 2,770 um square, 7,672,900 um²
+     - 53% at RTL freeze (1.3: 51.5% with its own placed netlist)
+   * - 1.4
+     - 2,520 um square, 6,350,400 um²
+     - 67.7%
 
 The peak window is the stretch of the workload run in which all four channels run, both buffers write, the tune estimator runs and turn records stream. The pads take 7.13 mW of it in every release, for the board's 5 pF on each upstream pin. Release 1.3 reaches its figure by clock gates in front of 7,916 of its 8,892 flip-flops and by read registers of the SRAMs that load only after a read. The gated banks and their enables are in :doc:`physical` (clock gating). A gate never closes in scan shift, and the registers behind it keep the 1.1 reset values and reset behaviour.
 
