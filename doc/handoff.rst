@@ -277,20 +277,58 @@ Release 1.3 is built by ``make LP=1 gds`` in ``build/lp``, and its package by ``
 
 Clock gating and integration. The gates are ``sg13g2_slgcp_1`` cells inside the block, all on ``core_clk``, ``adc_clk`` and ``dn_clk`` as they enter from their pads, so nothing changes at the block's boundary: the clock pins, their insertion figures and the port budgets are checked by the sign-off as in 1.0. The supply current now follows the data. In the workload's peak window the core draws about 40 mW at the typical corner, but in a clock cycle in which many banks load together (a FIR output with a CIC output and a position record) the current is higher than the average, and in idle stretches lower. The grid is still sized for 125 mW, so the static drop stays small, but if you model the block's supply for noise, take the current per cycle from a simulation of your own traffic rather than from the average. Every gate is open while ``scan_en`` is high, so scan shift clocks every register as in 1.0; a tester that shifts with ``scan_en`` low would see the gated banks hold. In BIST mode the gates follow their functional enables, and the SRAM read registers load on every BIST read.
 
+Release 1.4
+-----------
+
+Release 1.4 is built by ``make COMPACT=1 gds`` in ``build/c``, and its package by ``make COMPACT=1 views``, checked by ``make COMPACT=1 check-views``. Its source, registers, ``ID``, ports, modes, clocks and constraint files are those of 1.3, cycle for cycle at the pins, on a die of 2,520 um square (6,350,400 um²). You tell it from 1.3 by its marking and its outline. The figures of this section come from the whole run of the release commit (:doc:`../runs/release_1_4`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.4
+     - 1.3
+   * - die
+     - 2,520 um square, core 1,759.68 x 1,757.70 um
+     - 2,770 um square, core 2,009.76 x 2,007.18 um
+   * - power over the peak window, typical corner
+     - 49.71 mW, of which the pads take 7.12 mW
+     - 47.68 mW, of which the pads take 7.13 mW
+   * - static drop at the workload, VDD and VSS
+     - 2.45 mV and 2.74 mV
+     - 2.22 mV and 2.42 mV
+   * - static drop at 1.25 times, VDD and VSS (own check)
+     - 3.07 mV and 3.43 mV, against 24 mV
+     - 2.78 mV and 3.03 mV, against 24 mV
+   * - worst supply wire or via at 1.25 times (own check)
+     - 37.3% of 70% of the LEF DC limit, on a Metal1 rail beside the ``up_clk`` divider in the east band
+     - 27.5% of 70% of the LEF DC limit
+   * - worst setup and hold slack at sign-off
+     - 0.259 ns, 0.078 ns
+     - 0.175 ns, 0.101 ns
+   * - placed instances, spare cells
+     - 59,867; 627 spare gates and 171 tie cells in 57 clusters, all unused
+     - 59,680; the same spare cells
+
+Packaging. The pad sides and the order of the signal pads on each side are those of 1.0 to 1.3, and so are the pad cells and the bond pads. The positions are new: the pad row runs from 320 to 2,200 um on each side (23 slots of 80 um, against 26), each core supply pair stands at the middle of the west, south and east sides and at one and two thirds of the north side, and the signal pads listed before a pair in 1.0 that do not fit before it continue after it (``adca_d9``; ``dn_d3`` and ``dn_clk``; ``up_d10`` and ``up_clk``). :doc:`pad_order_1_4` gives every pad's side, slot and position, which is the pad cell's lower or left edge from the die's corner along the side. Each bond pad (70 x 70 um) is centred 40 um past that position along the side and 105 um in from the die edge, as in 1.0. A lead frame or substrate of 1.0 to 1.3 therefore does not fit 1.4.
+
+Integration. The clock pins, port budgets and board loads are those of 1.3, and the sign-off checks them as in 1.0. On the compact die the ADC capture clock arrives 1.66 to 1.72 ns after the pad at the slow corner (1.3: 1.28 to 1.70 ns), and the hold of the ADC buses keeps 0.575 ns at the slow corner, which binds (``doc/reports/clock_report_1_4.txt``). The ``up_clk`` divider stands in the east band beside its pad, so ``up_clk`` and ``up_d`` leave from the same corner of the logic. The grid's dense band covers the north-west of the logic, where the FIR sits; the current per strap is about that of 1.0.
+
 Known limits of the verification
 --------------------------------
 
 * Three mutants survive that no test at the pins can reach, and the bench leaves a few states unread (:doc:`verification`, known limits).
 * The netlist simulations of scan and BIST run without delays: they show the logic and the connections of the final netlist, and its timing is left to the sign-off's static timing. The scan capture is compared against an evaluation of the same netlist, not against the RTL, which the equivalence proof covers, and the 480 read-data registers of the SRAMs are not compared after a capture.
 * The power and IR figures come from a simulation without cell delays, so glitch power is left out, and the workload's window holds the transforms for about 15% of its length, which the specification fixes.
-* The kit's extra DRC rules are not run, as at a release of a design this size (``[decks] extra_rules = false``), and the DRC treats the kit's SRAMs and pads as black boxes.
+* The kit's extra DRC rules are not run by the sign-off, as at a release of a design this size (``[decks] extra_rules = false``), and the DRC treats the kit's SRAMs and pads as black boxes. For 1.4 they were run once on its GDS by their own configuration (``make drc-extra-c``, :doc:`../runs/release_1_4`).
+* On the compact die the floorplan check holds a macro 300 um clear of the north core edge below a north signal pad, not the 400 um of 1.0: the column's top stands 319 um below the edge under ``core_clk``, ``rev_marker`` and ``pm_trig``, whose nets enter into the rows above it.
 * The floorplan and scan check of 1.0 (``make check-floorplan``) runs on the placed layout. On the routed layout its chain tracer stops at the inverters that timing repair puts on scan links, so the chains of the routed 1.0 netlist are checked by the scan shift simulation instead. The 1.1 copy of the check follows those inverters and runs on the routed 1.1 layout.
 * In 1.1, a clear of ``STATUS`` bit 14 that meets a set in the same cycle is shown by the bench only through ``marker_error``, which the same sample set raises (:doc:`verification`, known limits).
 
 Open items
 ----------
 
-No pending list is kept (``tb/pending`` is the locked list's place): nothing is waived or left open in 1.0, 1.1, 1.2 or 1.3.
+No pending list is kept (``tb/pending`` is the locked list's place): no sign-off item is waived or left open in 1.0, 1.1, 1.2, 1.3 or 1.4. Outside the sign-off, 1.4 leaves open the whole run of all five levels from one commit, the markers of the kit's extra DRC rules (metal filler spacing and slits in the pad straps) with those runs on the 1.3 and the release GDS, and CI's time alone (:doc:`../runs/release_1_4`).
 
 Rebuilding
 ----------
@@ -304,14 +342,23 @@ Every result is made by ``make`` from a clean clone with the installed tools (``
      - result
      - time at 8 threads
    * - ``bash .ci/run``
-     - the test command of the repository, 23 steps over the four levels
-     - about 20 minutes alone, 26 beside a whole run
+     - the test command of the repository, 28 steps over the five levels
+     - 48 minutes beside two sign-offs (commit ``3bcbb14``); not timed alone
    * - ``make gds``
      - synthesis, the layout stages and the GDS
      - about 10 minutes
    * - ``make signoff``
-     - the 1.0 layout, the change of revision 1.1 on it, the 1.2 layout, and the 1.3 layout after ``make lp-equiv``, the whole sign-off of each with ``--record``, and the project's own checks on each layout
-     - about 131 minutes on 15 cores, two sign-offs at a time
+     - the 1.0 layout, the change of revision 1.1 on it, the 1.2 layout, the 1.3 layout after ``make lp-equiv``, and the 1.4 layout, the whole sign-off of each with ``--record``, and the project's own checks on each layout
+     - 278 minutes at commit ``5e05cab`` beside other runs, on 15 cores, two sign-offs at a time
+   * - ``make release-c``
+     - the release bars on the 1.4 layout of a build that ``make signoff`` made
+     - about 61 minutes at 7 cores beside other runs
+   * - ``make COMPACT=1 gds``, ``make COMPACT=1 views check-views``
+     - the 1.4 layout and GDS in ``build/c``, and its package with the check
+     - about 7 minutes
+   * - ``make drc-extra-c``, ``make drc-extra-lp``
+     - the kit's extra DRC rules on the 1.4 and the 1.3 GDS of a build that ``make signoff`` made
+     - about 90 minutes at 4 cores beside other runs
    * - ``make release-lp``
      - the release bars on the 1.3 layout of a build that ``make signoff`` made
      - about 48 minutes at 8 cores

@@ -281,3 +281,80 @@ Each row is one run of the flow that decided something. Times are at 8 threads u
      - 0 (deck)
      - 1.04
      - :doc:`release_1_3`
+   * - 1.4, floorplan A: COEF against the west core edge
+     - work tree before ``7cdcfdf``
+     - global route (failed)
+     - 55,719 placed
+     - -0.038 (placement)
+     - -0.038
+     - \-
+     - 2,869 gcell edges
+     - \-
+     - 0.98
+     - :doc:`compact`
+   * - 1.4, floorplan B: COEF against the column, first routed layout
+     - work tree before ``7cdcfdf``
+     - finish
+     - \-
+     - 0.152 (flow); shift -0.158 at the ``up_clk`` output
+     - 0.000
+     - 0.112 (flow)
+     - 0
+     - 0 (router)
+     - 0.98
+     - :doc:`compact`
+   * - 1.4, ``up_clk`` divider beside its pad; sign-off ``electrical`` failed (29 slew, 3 load)
+     - ``7cdcfdf``
+     - sign-off (stopped after ``power``)
+     - \-
+     - 0.212 (flow)
+     - 0.000
+     - 0.105 (flow)
+     - 0
+     - 0 (router)
+     - 0.98
+     - :doc:`compact`
+   * - 1.4, slew and load repair on the extracted wires, dense band over the FIR
+     - ``5e05cab``
+     - finish; ``electrical`` 28 of 28
+     - 55,726 placed
+     - 0.259 (sign-off)
+     - 0.000
+     - 0.078 (sign-off)
+     - 0
+     - 0 (router)
+     - 0.98
+     - :doc:`compact`
+   * - five levels from one commit: 1.0 to 1.3 SIGNOFF PASS, 1.4 failed ``GFil.g`` and ``M2Fil.h`` (fill density)
+     - ``5e05cab``
+     - sign-off
+     - 59,867 placed (1.4)
+     - 0.259 (sign-off)
+     - 0.000
+     - 0.078 (sign-off)
+     - 0
+     - 2 (deck, density)
+     - 1.05
+     - :doc:`release_1_4`
+   * - 1.4 with its own fill: the 1.4 level alone, SIGNOFF PASS (29 checks)
+     - ``3bcbb14``
+     - sign-off
+     - 59,867 placed
+     - 0.259 (sign-off)
+     - 0.000
+     - 0.078 (sign-off)
+     - 0
+     - 0 (deck, density included)
+     - 1.05
+     - :doc:`release_1_4`
+   * - release run of 1.4, SIGNOFF PASS under the release bars (30 checks)
+     - ``3bcbb14``
+     - sign-off
+     - 59,867 placed
+     - 0.259 (sign-off)
+     - 0.000
+     - 0.078 (sign-off)
+     - 0
+     - 0 (deck, density included)
+     - 1.05
+     - :doc:`release_1_4`

@@ -35,6 +35,24 @@ vidin_bpm_125,setup_slack_ns,0.143292
 vidin_bpm_125,synth_cells,55596
 vidin_bpm_125,timed_endpoints,43428
 vidin_bpm_125,wire_length_um,4.03486e+06
+vidin_bpm_c,bench_latency_cycles,75.1
+vidin_bpm_c,bench_overlap_end_ns,531538
+vidin_bpm_c,bench_overlap_start_ns,22151.8
+vidin_bpm_c,bench_record_cycles,110
+vidin_bpm_c,cell_area_um2,1.04866e+06
+vidin_bpm_c,core_area_um2,3.09299e+06
+vidin_bpm_c,die_area_um2,6.3504e+06
+vidin_bpm_c,excepted_endpoints,18870
+vidin_bpm_c,exceptions,24
+vidin_bpm_c,hold_slack_ns,0.078477
+vidin_bpm_c,max_delays_ns,8.5
+vidin_bpm_c,multicycles,3
+vidin_bpm_c,period_ns,8.5106
+vidin_bpm_c,power_mw,49.7141
+vidin_bpm_c,setup_slack_ns,0.259446
+vidin_bpm_c,synth_cells,47474
+vidin_bpm_c,timed_endpoints,43801
+vidin_bpm_c,wire_length_um,4.35157e+06
 vidin_bpm_eco1,bench_latency_cycles,75.1
 vidin_bpm_eco1,bench_overlap_end_ns,531538
 vidin_bpm_eco1,bench_overlap_start_ns,22151.8
