@@ -260,6 +260,34 @@ proc trim_other_net {net_name layer_name area side} {
   return $count
 }
 
+# Split a pad strap across its width into equal pieces of at most
+# PAD_STRAP_MAX_UM, a pair spacing apart; one piece where it is "".
+# A strap across a west or east margin runs in x and its width is in y.
+proc strap_pieces {strap across_y} {
+  if {$::PAD_STRAP_MAX_UM eq ""} {
+    return [list $strap]
+  }
+  lassign $strap x0 y0 x1 y1
+  set low [expr {$across_y ? $y0 : $x0}]
+  set width [expr {($across_y ? $y1 : $x1) - $low}]
+  set gap [expr {round($::strap_spacing_um * $::dbu)}]
+  set most [expr {round($::PAD_STRAP_MAX_UM * $::dbu)}]
+  set count [expr {int(ceil(double($width + $gap) / ($most + $gap)))}]
+  # each piece on the grid, the last one taking the remainder
+  set grid [expr {round(0.01 * $::dbu)}]
+  set piece [expr {(($width - ($count - 1) * $gap) / $count / $grid) * $grid}]
+  set pieces {}
+  for {set index 0} {$index < $count} {incr index} {
+    set a [expr {$low + $index * ($piece + $gap)}]
+    set b [expr {$index == $count - 1 ? $low + $width : $a + $piece}]
+    if {$b - $a > $most} {
+      fail "pad strap piece of [expr {($b - $a) / double($::dbu)}] um is wider than $::PAD_STRAP_MAX_UM um"
+    }
+    lappend pieces [expr {$across_y ? [list $x0 $a $x1 $b] : [list $a $y0 $b $y1]}]
+  }
+  return $pieces
+}
+
 set inset [expr {round($pad_inset_um * $dbu)}]
 set pad_straps 0
 foreach {master net_name pin landing_layer} {sg13g2_IOPadVdd VDD vdd TopMetal2 sg13g2_IOPadVss VSS vss TopMetal1} {
@@ -325,15 +353,18 @@ foreach {master net_name pin landing_layer} {sg13g2_IOPadVdd VDD vdd TopMetal2 s
     # them on its own layer, so that the two nets never share metal there.
     set trimmed [trim_other_net $net_name $strap_layer $strap $side]
 
-    odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $strap_layer] {*}$strap STRIPE
     set arrays 0
-    if {$ring_layer ne $strap_layer} {
-      incr arrays [tile_vias $swire [overlap_box $strap $ring]]
+    set pieces [strap_pieces $strap $vertical_side]
+    foreach piece $pieces {
+      odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $strap_layer] {*}$piece STRIPE
+      if {$ring_layer ne $strap_layer} {
+        incr arrays [tile_vias $swire [overlap_box $piece $ring]]
+      }
+      if {$landing_layer ne $strap_layer} {
+        incr arrays [tile_vias $swire [overlap_box $piece $landing]]
+      }
     }
-    if {$landing_layer ne $strap_layer} {
-      incr arrays [tile_vias $swire [overlap_box $strap $landing]]
-    }
-    puts "[$inst getName]: $strap_layer strap to the $net_name ring, $arrays via arrays, $trimmed shapes of the other net cut back"
+    puts "[$inst getName]: $strap_layer strap to the $net_name ring, pieces [llength $pieces], $arrays vias, $trimmed shapes of the other net cut back"
     incr pad_straps
   }
 }

@@ -130,6 +130,16 @@ if {[info exists ::env(PLACE_DENSITY_ROOM)]} {
   set PLACE_DENSITY_ROOM $::env(PLACE_DENSITY_ROOM)
 }
 
+# Widest piece of a core supply pad's strap across the margin. The kit's
+# extra rules ask for slits in top metal wider than 30 um, and the strap is
+# the pad's width less two insets (60 um). "" draws each strap in one piece
+# (1.0 to 1.3, whose layouts stay as released); the compact die draws it as
+# parallel pieces of at most this width (runs/release_1_4.rst, extra rules).
+set PAD_STRAP_MAX_UM [expr {$COMPACT ? 30.0 : ""}]
+if {[info exists ::env(PAD_STRAP_MAX_UM)]} {
+  set PAD_STRAP_MAX_UM $::env(PAD_STRAP_MAX_UM)
+}
+
 # macro placement
 set sram_big RM_IHPSG13_1P_512x64_c2_bm_bist
 set sram_small RM_IHPSG13_1P_256x32_c2_bm_bist

@@ -162,8 +162,9 @@ def main():
             box = placed_box(sizes[master], x, y, orient)
             found = [(name, net, layer, stripe) for net, layer, stripe in stripes
                      if net == CORE_PADS[master] and layer in STRAP_VIAS and overlap(stripe, box)]
-            if len(found) != 1:
-                print(f"em_report FAIL: {len(found)} stripes of {CORE_PADS[master]} reach into {name}, 1 expected")
+            # one stripe, or the parallel pieces of a strap drawn narrow enough to need no slits
+            if not found:
+                print(f"em_report FAIL: no stripe of {CORE_PADS[master]} reaches into {name}")
                 return 1
             straps += found
     if len(macros) != 9 or len(pads) != 10:
