@@ -94,7 +94,7 @@ PAD_ORDER_DOC := doc/pad_order_1_4.rst
 # kept 1.0 to 1.3 over the kit's global GatPoly density of 15% (1.4 at
 # 5e05cab: 13.97%), and one 800 um window over the south-west logic had
 # 24.93% of Metal2 against 25% (runs/compact.rst, fill density)
-GDS_FLAGS := --poly-bar 2.6 --metal-aim 0.55 --small-step 1.45 --metal2-strips
+GDS_FLAGS := --poly-bar 2.6 --metal-aim 0.55 --small-step 1.45 --metal2-strips --piece-spacing
 else ifneq ($(COMPACT),)
 $(error COMPACT is empty or 1)
 endif
