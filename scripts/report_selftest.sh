@@ -94,6 +94,46 @@ expect ir_report short_instances fail 'ir_report FAIL: the instances add up to'
 copy_without no_vss_current ir/VSS.current.csv
 expect em_report no_vss_current fail 'em_report FAIL: no current file'
 
+# a core supply pad that no stripe of its net reaches: the west VDD pad's
+# strap, or each piece of it, cut back to start at the pad's east edge
+if [ ${#def_given[@]} -eq 2 ]; then
+  copy_without pad_without_strap
+  "$python" - "${def_given[1]}" "$work/pad_without_strap.def" <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+pad = re.search(r"- u_pad_vdd_west sg13g2_IOPadVdd \+ FIXED \( (\d+) \d+ \)", text)
+if not pad:
+    sys.exit("no u_pad_vdd_west in the DEF")
+# the pad is 180 um deep on a west side, in DEF units of 1 nm
+edge = int(pad.group(1)) + 180000
+# horizontal TopMetal2 stripes of VDD that start inside the pad and run east past its edge
+pattern = re.compile(r"(TopMetal2 \d+ \+ SHAPE STRIPE \( )(\d+)( (\d+) \) \( )(\d+)( \4 \))")
+count = 0
+def cut(match):
+    global count
+    if int(match.group(2)) < edge < int(match.group(5)) and int(match.group(2)) > int(pad.group(1)):
+        count += 1
+        return f"{match.group(1)}{edge}{match.group(3)}{match.group(5)}{match.group(6)}"
+    return match.group(0)
+vdd = text.index("- VDD ", text.index("SPECIALNETS"))
+vdd_end = text.index("\n    - ", vdd + 1)
+text = text[:vdd] + pattern.sub(cut, text[vdd:vdd_end]) + text[vdd_end:]
+if count == 0:
+    sys.exit("no VDD stripe runs out of u_pad_vdd_west")
+open(sys.argv[2], "w").write(text)
+PYTHON
+  if [ -s "$work/pad_without_strap.def" ]; then
+    expect em_report pad_without_strap fail 'em_report FAIL: no stripe of VDD reaches into u_pad_vdd_west' \
+      --def "$work/pad_without_strap.def"
+  else
+    echo "FAIL selftest pad_without_strap: the DEF's west VDD strap could not be cut back"
+    failed=1
+  fi
+else
+  echo "FAIL selftest pad_without_strap: the run holds no layout/final.def"
+  failed=1
+fi
+
 if [ $failed -ne 0 ]; then
   echo "report selftest FAIL"
   exit 1
