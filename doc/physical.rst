@@ -969,9 +969,13 @@ The sizing estimate of 1.0, done again for the compact die with the same 130 mA 
 * Rails and stacks. 130 mA in the 1.05 mm² of cells gives 0.47 uA for each um of rail, 0.26 mV in mid-span between stacks 120 um apart and 0.36 mV in a stack: 0.6 mV.
 * SRAM grid. Unchanged, 0.1 mV.
 
+Pad straps. The kit's extra rules ask for slits in any top metal wider than 30 um (``Slt.c.TM1``, ``Slt.c.TM2``; bond pads are exempt), and the 60 um pad straps of 1.0 broke it at all ten pads on the first 1.4 GDS. On the compact die each pad strap is drawn as two pieces of 28 um, 4 um apart (``PAD_STRAP_MAX_UM`` of 30 um in ``flow/settings.tcl``); each piece has its own via arrays onto the ring or the landing, 18 vias where the single strap had 21 and 30 where it had 35. The pieces carry the pad's current in 56 um of metal instead of 60 um, 7% less width. 1.0 to 1.3 keep the single strap, since their layouts stay as released.
+
 The estimate is 9.5 mV against the budget of 24 mV. The ring side, a pad strap and a Metal1 rail carry what they carried in 1.0 (the same 130 mA through the same ten pads). The plan expected each top strap to carry about 14% more on the shorter core. The wider dense band makes up for that: the core has 19 VDD straps on TopMetal1 and 21 on TopMetal2, 40 as in 1.0 (21 and 19), so each strap takes about the current of 1.0. Sign-off's ``ir`` check and the project's own IR and EM checks at 1.25 times the peak give the drop and the worst wire of the built grid (:doc:`../runs/compact`).
 
 Fill
 ~~~~
 
-The rows of the compact die hold about 1 mm² fewer filler cells than those of 1.3, and the filler cells carry GatPoly: with 1.0's fill the GatPoly density of the die was 13.97%, under the kit's global 15% (``GFil.g``), and the south-west logic routes more Metal2, so one 800 um window held 24.93% of Metal2 and fill against 25% (``M2Fil.h``). ``flow/gds.py`` takes the compact die's own fill options (``GDS_FLAGS`` in the ``Makefile``): a GatPoly bar 2.6 um high across each Activ fill square (1.4 um in 1.0), a metal aim of 55% of each tile (45%), small boxes 1.45 um apart (1.5 um) and 1 x 4 um strips in the long gaps between Metal2 wires. On the release layout that gives 17.83% of GatPoly and at least 26.68% of Metal2 in every window (:doc:`../runs/compact`, fill density).
+The rows of the compact die hold about 1 mm² fewer filler cells than those of 1.3, and the filler cells carry GatPoly: with 1.0's fill the GatPoly density of the die was 13.97%, under the kit's global 15% (``GFil.g``), and the south-west logic routes more Metal2, so one 800 um window held 24.93% of Metal2 and fill against 25% (``M2Fil.h``). ``flow/gds.py`` takes the compact die's own fill options (``GDS_FLAGS`` in the ``Makefile``): a GatPoly bar 2.6 um high across each Activ fill square (1.4 um in 1.0), a metal aim of 55% of each tile (45%), small boxes 1.45 um apart (1.5 um) and 1 x 4 um strips in the long gaps between Metal2 wires. On the layout of commit ``3bcbb14`` that gave 17.83% of GatPoly and at least 26.68% of Metal2 in every window (:doc:`../runs/compact`, fill density).
+
+The fill script gives each separate piece of a tile's free area its own offset, the one that fits the most boxes. Two pieces that come closer than a pattern's spacing, for example on either side of a wire's end, could then hold boxes of the same pass closer than that spacing: the kit's extra rules found 108 such pairs, 0.26 to 0.38 um apart, on Metal2 to Metal4 (``M2Fil.b``, ``M3Fil.b``, ``M4Fil.b``, at least 0.42 um). With ``--piece-spacing``, which the compact die's options include, each pass checks its own boxes for that spacing and drops, of each pair, the box that holds the check's second edge. 1.0 to 1.3 draw their fill as released, without it.

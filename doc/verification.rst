@@ -226,4 +226,6 @@ These weaknesses are known and are not covered by a test.
 * In 1.4, the floorplan check holds a macro 300 um clear of the north core edge below a north signal pad (``NORTH_CLEAR_UM``), not the 400 um of 1.0, because the column's top stands 319 um below the edge under ``core_clk``, ``rev_marker`` and ``pm_trig``. A macro moved to between 300 and 400 um of the north edge below a north pad would pass the compact die's check. The entry rule of every side (``pad_entries_clear``) takes a macro within one halo (40 um) of the core edge as a block; a macro just beyond that in front of a pad passes it.
 * In 1.4, the dense band of the grid was placed from where the FIR settled on the first compact placement (the north-west of the logic). The band's edges are set by COEF and the core edges, not by the FIR's cells, so a placement that moved the FIR out of the north-west would leave it under the sparse straps, and no check would fail; the sign-off's ``ir`` check and the own IR check still bound the drop.
 * In 1.4, the ``up_clk`` divider is fixed beside its pad by the placement stage, found as the flip-flop that drives the ``up_clk`` pad through buffers and inverters. The stage fails if it finds none, but nothing checks that the divider stays the only flip-flop there in a later change.
+* In 1.4, the kit's extra DRC rules are not part of the sign-off run; ``make drc-extra-c`` runs them apart, and the 1.4 release GDS passed them. No check of the project keeps the pad straps under 30 um or the fill boxes 0.42 um apart in a later change: a change to ``flow/pdn.tcl`` or ``flow/gds.py`` is seen only by that run. The probe that found the fill pairs before the run is not kept in the repository.
+* ``make grid-picture`` stops in OpenROAD (``GUI-0013``: it does not find the display control that hides the standard cells). The grid pictures of the documents are drawn by ``make pictures`` instead.
 * The tune engine's ``capture`` register without its reset is caught or missed by the mutant check depending on the simulator's random start values (caught by ``test=stall`` in the first whole sign-off of 1.1, missed in the later ones). The bench is locked, so no test of it was added for 1.2.

@@ -333,7 +333,7 @@ The sign-off's ``power`` of the 1.4 layout (typical corner, the locked workload 
 IR drop and electromigration
 ----------------------------
 
-The sign-off's ``ir`` check reads 2.74 mV on VSS at the workload (0.23%; 1.3: 2.42 mV). The project's own checks at 1.25 times the peak (``make own-checks-c`` in the whole run):
+The sign-off's ``ir`` check of the whole run of ``c9cb156`` reads 2.78 mV on VSS at the workload (0.23%; 1.3: 2.42 mV). The project's own checks at 1.25 times the peak (``make own-checks-c`` in the same run):
 
 .. list-table::
    :header-rows: 1
@@ -342,13 +342,26 @@ The sign-off's ``ir`` check reads 2.74 mV on VSS at the workload (0.23%; 1.3: 2.
      - 1.4
      - 1.3
    * - static drop, VDD and VSS, at the workload
-     - 2.452 mV (at a filler by the west core edge, (381, 627) um), 2.740 mV
+     - 2.450 mV (at a filler by the west core edge, (381, 627) um), 2.780 mV
      - 2.22 mV, 2.42 mV
    * - at 1.25 times, against 24 mV
-     - 3.065 mV, 3.425 mV
+     - 3.062 mV, 3.475 mV
      - 2.78 mV, 3.03 mV
    * - worst wire or via at 1.25 times, against 70% of the LEF DC limit
      - 37.3%: a VSS Metal1 rail at (2,098, 1,478) um, beside the ``up_clk`` divider in the east band
      - 27.5%
+   * - worst pad strap at 1.25 times (``scripts/em_report.py`` on the sign-off folders of the same run)
+     - 5.7%: a TopMetal2 segment of ``u_pad_vdd_west``'s strap, 15 um wide where it meets the pad's pin
+     - 2.5%
 
-The worst rail sits in the east band between the column and the core edge, where the top straps' via stacks are sparse and the divider and its drivers now stand. The sizing estimate of the grid, done again for the compact die in :doc:`../doc/physical`, gave 9.5 mV at 130 mA; the built grid reads 3.4 mV at 1.25 times the peak.
+The worst rail sits in the east band between the column and the core edge, where the top straps' via stacks are sparse and the divider and its drivers now stand. The sizing estimate of the grid, done again for the compact die in :doc:`../doc/physical`, gave 9.5 mV at 130 mA; the built grid reads 3.5 mV at 1.25 times the peak. At ``3bcbb14``, with each pad strap in one piece of 60 um, the drop on VSS was 2.740 mV at the workload and 3.425 mV at 1.25 times: the straps in two pieces, with 18 vias where there were 21, add 0.04 mV.
+
+Extra DRC rules: pad straps and fill spacing
+--------------------------------------------
+
+The kit's extra rules, run once on the 1.4 GDS of ``5e05cab`` (:doc:`release_1_4`, extra DRC rules), left two kinds of marker in the project's own drawing, both fixed for the compact die in ``96c4ed0`` and ``5f0ab32``:
+
+* ``Slt.c.TM1`` and ``Slt.c.TM2`` at the ten core supply pads: the power grid stage draws each pad's strap across the margin 60 um wide, over the 30 um that the kit allows without slits. Slits would have to keep their own rules (2.8 to 20 um wide, 1 um inside the metal, clear of the vias); two pieces of 28 um, 4 um apart (the spacing of a strap pair), need none. ``PAD_STRAP_MAX_UM`` sets the widest piece; 1.0 to 1.3 leave it empty and keep one strap, and 1.3 rebuilt byte for byte with it (``daeb81b5``). The 1.4 layout kept its routing and timing (the routing stage's slacks equal those of ``3bcbb14`` to the picosecond); only the ``3_pdn`` stage's straps and vias changed.
+* ``M2Fil.b``, ``M3Fil.b`` and ``M4Fil.b``: two boxes of the same fill pass, each in its own piece of a tile's free area, 0.26 to 0.38 um apart. The fill gives every piece the offset that fits the most boxes there, and nothing kept two pieces' boxes apart. With ``--piece-spacing`` each pass checks its own boxes for its spacing and drops one of each close pair. The first version missed the boxes that the fill writes as single instances (an array of one reads 0 by 0), and a probe of its GDS still found 36 pairs on Metal2, 16 on Metal3, 7 on Metal4 and 2 on Metal5; counted as one box each, they are dropped, and the probe found none. The fill log now counts single boxes too.
+
+The extra-rules run on the release GDS then passed with no marker outside the kit's black boxes.
