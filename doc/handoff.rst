@@ -280,7 +280,7 @@ Clock gating and integration. The gates are ``sg13g2_slgcp_1`` cells inside the 
 Release 1.4
 -----------
 
-Release 1.4 is built by ``make COMPACT=1 gds`` in ``build/c``, and its package by ``make COMPACT=1 views``, checked by ``make COMPACT=1 check-views``. Its source, registers, ``ID``, ports, modes, clocks and constraint files are those of 1.3, cycle for cycle at the pins, on a die of 2,520 um square (6,350,400 um²). You tell it from 1.3 by its marking and its outline. The figures of this section come from the whole run of the release commit (:doc:`../runs/release_1_4`).
+Release 1.4 is commit ``c9cb156``. It is built by ``make COMPACT=1 gds`` in ``build/c``, and its package by ``make COMPACT=1 views``, checked by ``make COMPACT=1 check-views``. Its source, registers, ``ID``, ports, modes, clocks and constraint files are those of 1.3, cycle for cycle at the pins, on a die of 2,520 um square (6,350,400 um²). You tell it from 1.3 by its marking and its outline. The figures of this section come from the whole run of the release commit (:doc:`../runs/release_1_4`).
 
 .. list-table::
    :header-rows: 1
@@ -295,10 +295,10 @@ Release 1.4 is built by ``make COMPACT=1 gds`` in ``build/c``, and its package b
      - 49.71 mW, of which the pads take 7.12 mW
      - 47.68 mW, of which the pads take 7.13 mW
    * - static drop at the workload, VDD and VSS
-     - 2.45 mV and 2.74 mV
+     - 2.45 mV and 2.78 mV
      - 2.22 mV and 2.42 mV
    * - static drop at 1.25 times, VDD and VSS (own check)
-     - 3.07 mV and 3.43 mV, against 24 mV
+     - 3.06 mV and 3.48 mV, against 24 mV
      - 2.78 mV and 3.03 mV, against 24 mV
    * - worst supply wire or via at 1.25 times (own check)
      - 37.3% of 70% of the LEF DC limit, on a Metal1 rail beside the ``up_clk`` divider in the east band
@@ -320,7 +320,7 @@ Known limits of the verification
 * Three mutants survive that no test at the pins can reach, and the bench leaves a few states unread (:doc:`verification`, known limits).
 * The netlist simulations of scan and BIST run without delays: they show the logic and the connections of the final netlist, and its timing is left to the sign-off's static timing. The scan capture is compared against an evaluation of the same netlist, not against the RTL, which the equivalence proof covers, and the 480 read-data registers of the SRAMs are not compared after a capture.
 * The power and IR figures come from a simulation without cell delays, so glitch power is left out, and the workload's window holds the transforms for about 15% of its length, which the specification fixes.
-* The kit's extra DRC rules are not run by the sign-off, as at a release of a design this size (``[decks] extra_rules = false``), and the DRC treats the kit's SRAMs and pads as black boxes. For 1.4 they were run once on its GDS by their own configuration (``make drc-extra-c``, :doc:`../runs/release_1_4`).
+* The kit's extra DRC rules are not run by the sign-off, as at a release of a design this size (``[decks] extra_rules = false``), and the DRC treats the kit's SRAMs and pads as black boxes. For 1.4 they were run on its release GDS by their own configuration (``make drc-extra-c``) and found no marker outside the black boxes. Their first run, on an earlier 1.4 GDS, found the 60 um pad straps without slits (``Slt.c``) and fill boxes closer than 0.42 um (``M2Fil.b`` to ``M4Fil.b``); 1.4 draws its pad straps in two pieces and keeps its fill apart. 1.0 to 1.3 keep their released layouts, with both: the run on the 1.3 GDS found 106 filler pairs and the ten pad straps, 116 markers (:doc:`../runs/release_1_4`).
 * On the compact die the floorplan check holds a macro 300 um clear of the north core edge below a north signal pad, not the 400 um of 1.0: the column's top stands 319 um below the edge under ``core_clk``, ``rev_marker`` and ``pm_trig``, whose nets enter into the rows above it.
 * The floorplan and scan check of 1.0 (``make check-floorplan``) runs on the placed layout. On the routed layout its chain tracer stops at the inverters that timing repair puts on scan links, so the chains of the routed 1.0 netlist are checked by the scan shift simulation instead. The 1.1 copy of the check follows those inverters and runs on the routed 1.1 layout.
 * In 1.1, a clear of ``STATUS`` bit 14 that meets a set in the same cycle is shown by the bench only through ``marker_error``, which the same sample set raises (:doc:`verification`, known limits).
@@ -328,7 +328,7 @@ Known limits of the verification
 Open items
 ----------
 
-No pending list is kept (``tb/pending`` is the locked list's place): no sign-off item is waived or left open in 1.0, 1.1, 1.2, 1.3 or 1.4. Outside the sign-off, 1.4 leaves open the whole run of all five levels from one commit, the markers of the kit's extra DRC rules (metal filler spacing and slits in the pad straps) with those runs on the 1.3 and the release GDS, and CI's time alone (:doc:`../runs/release_1_4`).
+No pending list is kept (``tb/pending`` is the locked list's place): no sign-off item is waived or left open in 1.0, 1.1, 1.2, 1.3 or 1.4. Outside the sign-off, the released GDS of 1.0 to 1.3 keep the pad straps without slits and the close fill pairs that the kit's extra DRC rules mark (the run on the 1.3 GDS found 106 filler pairs and the ten pad straps, 116 markers), and CI was timed beside other runs only (:doc:`../runs/release_1_4`).
 
 Rebuilding
 ----------
@@ -342,17 +342,17 @@ Every result is made by ``make`` from a clean clone with the installed tools (``
      - result
      - time at 8 threads
    * - ``bash .ci/run``
-     - the test command of the repository, 28 steps over the five levels
-     - 48 minutes beside two sign-offs (commit ``3bcbb14``); not timed alone
+     - the test command of the repository, 32 steps over the five levels in three lanes side by side
+     - 22.7 minutes beside two layouts and an extra-rules DRC run (commit ``c9cb156``); not timed alone
    * - ``make gds``
      - synthesis, the layout stages and the GDS
      - about 10 minutes
    * - ``make signoff``
      - the 1.0 layout, the change of revision 1.1 on it, the 1.2 layout, the 1.3 layout after ``make lp-equiv``, and the 1.4 layout, the whole sign-off of each with ``--record``, and the project's own checks on each layout
-     - 278 minutes at commit ``5e05cab`` beside other runs, on 15 cores, two sign-offs at a time
+     - 243 minutes at commit ``c9cb156`` beside other runs, on 15 cores, two sign-offs at a time
    * - ``make release-c``
      - the release bars on the 1.4 layout of a build that ``make signoff`` made
-     - about 61 minutes at 7 cores beside other runs
+     - 50 minutes at 7 cores beside one sign-off (commit ``c9cb156``)
    * - ``make COMPACT=1 gds``, ``make COMPACT=1 views check-views``
      - the 1.4 layout and GDS in ``build/c``, and its package with the check
      - about 7 minutes

@@ -358,3 +358,69 @@ Each row is one run of the flow that decided something. Times are at 8 threads u
      - 0 (deck, density included)
      - 1.05
      - :doc:`release_1_4`
+   * - 1.4, pad straps in two pieces of 28 um and fill kept to its spacing; routing and slacks as before, 1.3 byte for byte
+     - ``c9cb156``
+     - GDS
+     - 59,867 placed
+     - 0.232 (finish)
+     - 0.000
+     - 0.112 (finish)
+     - 0
+     - 0 (router)
+     - 1.05
+     - :doc:`compact`
+   * - the kit's extra DRC rules on the 1.4 GDS: no marker outside the black boxes (first run at ``5e05cab``: 120 markers)
+     - ``c9cb156``
+     - extra DRC
+     - 59,867 placed
+     -
+     -
+     -
+     -
+     - 0 (extra rules)
+     - 1.05
+     - :doc:`release_1_4`
+   * - five levels from one commit: 1.0, 1.1, 1.2, 1.3 and 1.4 SIGNOFF PASS with --record, own checks passing on all five, 1.0 to 1.3 byte for byte
+     - ``c9cb156``
+     - sign-off
+     - 59,867 placed (1.4)
+     - 0.259 (sign-off, 1.4)
+     - 0.000
+     - 0.078 (sign-off, 1.4)
+     - 0
+     - 0 (deck, density included)
+     - 1.05
+     - :doc:`release_1_4`
+   * - release run of 1.4 on that build, SIGNOFF PASS under the release bars (30 checks, record 20 of 20)
+     - ``c9cb156``
+     - sign-off
+     - 59,867 placed
+     - 0.259 (sign-off)
+     - 0.000
+     - 0.078 (sign-off)
+     - 0
+     - 0 (deck, density included)
+     - 1.05
+     - :doc:`release_1_4`
+   * - the kit's extra DRC rules on the 1.3 GDS: 116 markers, the pad straps (10) and close fill pairs (106) that 1.4 fixed
+     - ``c9cb156``
+     - extra DRC
+     - 59,680 placed
+     -
+     -
+     -
+     -
+     - 116 (extra rules)
+     - 1.04
+     - :doc:`release_1_4`
+   * - CI in three lanes, 32 of 32 steps in 22.7 minutes beside two layouts and an extra-rules DRC run
+     - ``c9cb156``
+     - CI
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`release_1_4`
