@@ -76,7 +76,8 @@
       "+test=resets",
       "+test=bist",
       "+test=history",
-      "+test=stall"
+      "+test=stall",
+      "+test=overrange"
     ],
     "timescale": "1ns/1ps"
   },

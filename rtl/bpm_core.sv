@@ -460,6 +460,10 @@ module bpm_core #(
   logic               rsp_ready;
   logic [15:0]        rsp_addr;
   logic [31:0]        rsp_data;
+  logic               sample_overrange;
+
+  // an over-range sample set taken by the running datapath
+  assign sample_overrange = raw_valid & (raw_word[56] | raw_word[57]);
 
   regs #(
     .FIR_MACS (FIR_MACS)
@@ -472,6 +476,7 @@ module bpm_core #(
     .dn_error         (dn_error),
     .fifo_overflow    (fifo_overflow),
     .marker_error     (marker_error),
+    .sample_overrange (sample_overrange),
     .dp_running       (dp_running),
     .bist_busy        (bist_busy),
     .bist_done        (bist_done),

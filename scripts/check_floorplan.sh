@@ -1,5 +1,5 @@
 #!/bin/bash
-# Floorplan and scan check on a placed DEF
+# Floorplan and scan check on a placed or routed DEF
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -14,7 +14,7 @@ export DEF_FILE=$def
 export KEEPOUT_UM=300
 export UTIL_MIN_PCT=${UTIL_MIN_PCT:-50}
 export UTIL_MAX_PCT=${UTIL_MAX_PCT:-60}
-export FLOW_SETTINGS=flow/settings.tcl
+export FLOW_SETTINGS=${FLOW_SETTINGS:-flow/settings.tcl}
 
 echo "floorplan check of $def"
 openroad -no_splash -exit scripts/check_floorplan.tcl

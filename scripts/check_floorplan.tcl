@@ -330,6 +330,7 @@ proc clock_root {iterm} {
 
 set chains {}
 set chain_problems {}
+set used_spares 0
 set chain_flops 0
 for {set bit 0} {$bit < 8} {incr bit} {
   set mux [$block findInst "u_core/u_scan_port/g_bit\\\[$bit\\\].u_mux"]
@@ -352,6 +353,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
   set length 0
   set order {}
   set head ""
+  set link_inverters 0
   while {$net ne "NULL" && $length < 100000} {
     set driver [driver_of $net]
     if {$driver eq ""} {
@@ -365,12 +367,20 @@ for {set bit 0} {$bit < 8} {incr bit} {
       break
     }
     if {[string match sg13g2_sdf* $master]} {
+      if {$link_inverters % 2} {
+        lappend chain_problems "chain $bit inverts the link into [$inst getName]"
+      }
+      set link_inverters 0
       incr length
       set root [clock_root [$inst findITerm CLK]]
       lappend domains [lindex $root 0]
       lappend order [list [$inst getName] [lindex $root 1]]
       set net [[$inst findITerm SCD] getNet]
     } elseif {[string match *buf* $master] || [string match *dly* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match *inv* $master]} {
+      # the routing stage's repairs put inverter pairs on some links
+      incr link_inverters
       set net [[$inst findITerm A] getNet]
     } else {
       set head "stopped at $master [$inst getName]"
@@ -392,6 +402,19 @@ for {set bit 0} {$bit < 8} {incr bit} {
     if {[string match *stage1* $last]} {
       lappend chain_problems "chain $bit ends on synchronizer stage $last"
     }
+  }
+  for {set index 0} {$index < [llength $order]} {incr index} {
+    lassign [lindex $order $index] name edge
+    if {![string match spare_* $name]} {
+      continue
+    }
+    foreach neighbour [list [expr {$index - 1}] [expr {$index + 1}]] {
+      if {$neighbour >= 0 && $neighbour < [llength $order] && [lindex $order $neighbour 1] != $edge} {
+        lappend chain_problems "chain $bit: $name sits beside [lindex $order $neighbour 0] of the other clock edge"
+      }
+    }
+    incr used_spares
+    puts "INFO chain $bit holds the used spare $name, [expr {$index + 1}] flip-flops from the scan output"
   }
   lappend chains [list $bit $length $domain_set]
   puts "INFO chain $bit: $length flops, clock [lindex $domain_set 0]"
@@ -467,21 +490,20 @@ set text [read $handle]
 close $handle
 result routing_layers [regexp {MAX_ROUTING_LAYER\s+Metal5} $text] "the flow's top signal layer is Metal5 in $settings"
 set high_wires 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  foreach shape [$wire getGeometry] {
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL" && [string match TopMetal* [$layer getName]]} {
-      incr high_wires
-    }
+# Count top-metal shapes in the DEF's regular nets, where the router's wires
+# stand
+set handle [open [env_or_fail DEF_FILE]]
+set in_nets 0
+while {[gets $handle line] >= 0} {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
+  } elseif {[regexp {^END NETS} $line]} {
+    set in_nets 0
+  } elseif {$in_nets && [regexp {TopMetal} $line]} {
+    incr high_wires
   }
 }
+close $handle
 result signal_top_layer [expr {$high_wires == 0}] "$high_wires signal wire shapes above Metal5"
 
 puts "$checks checks, $failures failed"

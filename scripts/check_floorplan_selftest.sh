@@ -1,10 +1,10 @@
 #!/bin/bash
-# Floorplan check against deliberately broken copies of a placed DEF
+# Floorplan check against deliberately broken copies of a placed or routed DEF
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-def=${1:?usage: check_floorplan_selftest.sh PLACED_DEF}
-work=build/check_floorplan_selftest
+def=${1:?usage: check_floorplan_selftest.sh DEF}
+work=${OWN_BUILD:-build}/check_floorplan_selftest
 mkdir -p "$work"
 failed=0
 
@@ -53,6 +53,69 @@ awk -v gate="$gate" -v tie="$tie" '
   }
   { print nets ? line : $0 }' "$def" > "$work/gate_tied.def"
 expect_fail gate_tied clock_gate_test_enables "$work/gate_tied.def"
+
+# give a falling-edge flip-flop of a core_clk chain a spare's name, so that a
+# used spare sits beside flip-flops of the other edge
+sed 's/u_core\.u_up_link\.up_clk\$_DFF_NN0_/spare_selftest_edge/g' "$def" > "$work/spare_edge.def"
+expect_fail spare_edge scan_chains "$work/spare_edge.def"
+
+# Take one inverter out of an inverter pair on a scan link, by moving the
+# scan input from the second inverter's output to the first one's
+if python3 - "$def" "$work/odd_link.def" <<'PY'
+import re
+import sys
+
+source, target = sys.argv[1:]
+text = open(source).read()
+start = text.index("\nNETS ")
+end = text.index("END NETS")
+components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+masters = dict(re.findall(r"\n\s*- (\S+) (\S+)", components))
+blocks = re.split(r"\n(?=\s*- )", text[start:end])
+drivers = {}
+pins = {}
+for index, block in enumerate(blocks):
+    name = re.match(r"\s*- (\S+)", block)
+    if not name:
+        continue
+    connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", block.split("+ ROUTED")[0])
+    pins[name.group(1)] = (index, connections)
+    for instance, pin in connections:
+        if pin == "Y" and "inv" in masters.get(instance, ""):
+            drivers[name.group(1)] = instance
+inputs = {}
+for net, (index, connections) in pins.items():
+    for instance, pin in connections:
+        if pin == "A" and "inv" in masters.get(instance, ""):
+            inputs[instance] = net
+for net, instance in drivers.items():
+    first = inputs.get(instance)
+    if first not in drivers:
+        continue
+    for flop, pin in pins[net][1]:
+        if pin == "SCD":
+            moved = f"( {flop} SCD )"
+            second_index = pins[net][0]
+            first_index = pins[first][0]
+            blocks[second_index] = blocks[second_index].replace(moved, "", 1)
+            blocks[first_index] = re.sub(r"(\s*- \S+)", lambda match: match.group(1) + " " + moved, blocks[first_index], count=1)
+            open(target, "w").write(text[:start] + "\n".join(blocks) + text[end:])
+            print(f"selftest: {flop} takes its scan input before the second inverter of {net}")
+            sys.exit(0)
+sys.exit(1)
+PY
+then
+  expect_fail odd_link scan_chains "$work/odd_link.def"
+else
+  echo "FAIL selftest odd_link: no scan link with an inverter pair to break"
+  failed=1
+fi
+
+# move one routed signal segment onto TopMetal1, where a routed DEF has wires
+if grep -q ' ROUTED Metal' "$def"; then
+  awk '/^NETS / { nets = 1 } /^END NETS/ { nets = 0 } nets && done == 0 && / ROUTED Metal5 / { sub(/ ROUTED Metal5 /, " ROUTED TopMetal1 "); done = 1 } { print }' "$def" > "$work/top_metal.def"
+  expect_fail top_metal signal_top_layer "$work/top_metal.def"
+fi
 
 if [ $failed -ne 0 ]; then
   echo "floorplan check selftest FAILED"

@@ -1,6 +1,8 @@
 # Settings shared by the own checks
 
 python=${PYTHON:-/usr/bin/python3}
+# the project's root, where the hooks are; a patched copy of the scripts runs elsewhere
+project_root=${PROJECT_ROOT:-.}
 own_build=${OWN_BUILD:-build/own}
 sim_seconds=${SIM_SECONDS:-900}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
@@ -37,7 +39,7 @@ need_files() {
 # Run the simulation hook under a time limit
 simulate() {
   local status
-  timeout "$sim_seconds" tools/simulate.sh "$@"
+  timeout "$sim_seconds" "$project_root/tools/simulate.sh" "$@"
   status=$?
   if [ $status -eq 124 ]; then
     echo "simulation stopped after $sim_seconds s"

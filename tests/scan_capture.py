@@ -133,7 +133,7 @@ def compile_function(function):
 class Netlist:
     """Zero-delay three-valued model of the netlist's flip-flops, clock gates and logic."""
 
-    def __init__(self, netlist, models, liberty):
+    def __init__(self, netlist, models, liberty, used_spares=()):
         outputs = scan_chains.cell_directions(models)
         self.instances, self.drivers, self.loads = scan_chains.read_netlist(netlist, outputs)
         self.liberty = Liberty(liberty)
@@ -147,7 +147,7 @@ class Netlist:
         sram_outputs = self.sram_outputs(netlist)
         for name, (cell, pins) in self.instances.items():
             kind = scan_chains.cell_kind(cell)
-            if kind == "scan_flop" and name.startswith(scan_chains.SPARE_PREFIX):
+            if kind == "scan_flop" and name.startswith(scan_chains.SPARE_PREFIX) and name not in used_spares:
                 self.spares.append(name)
             elif kind == "scan_flop":
                 self.flops.append(name)
@@ -407,12 +407,15 @@ def judge(args):
     for clock in ("core_clk", "adc_clk", "dn_clk"):
         inputs[clock] = 0
     print(f"scan capture: reference from {args.reference}")
-    model = Netlist(args.reference, args.models, args.liberty)
-    chains = scan_chains.find_chains(args.reference, args.models)[0]
+    chains, _count, _unused, used = scan_chains.find_chains(args.reference, args.models)
+    model = Netlist(args.reference, args.models, args.liberty, used)
     print(f"scan capture: {len(model.flops)} flip-flops, {len(model.gates)} clock gates, "
           f"{len(model.unknown_sources)} SRAM outputs taken as unknown")
+    if used:
+        print(f"scan capture: used spare flip-flops taken as registers: {' '.join(sorted(used))}")
     if model.spares:
-        print(f"scan capture: {len(model.spares)} spare flip-flops, named {scan_chains.SPARE_PREFIX}*, left out")
+        print(f"scan capture: {len(model.spares)} unused spare flip-flops, named {scan_chains.SPARE_PREFIX}*, "
+              f"left out")
     failed = False
     if model.undriven:
         print(f"FAIL nets read but not driven: {len(model.undriven)}, such as {' '.join(model.undriven[:3])}")

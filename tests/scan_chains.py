@@ -8,7 +8,8 @@ import sys
 
 CHAIN_CLOCKS = ["core_clk"] * 6 + ["adc_clk", "dn_clk"]
 MIN_COMPARED = 64
-# Spare cells for metal-only changes, whose flip-flops stay out of the chains
+# Spare cells for metal-only changes. A spare flip-flop that a change took is
+# chained and checked like any other; an unused one stays out of the chains.
 SPARE_PREFIX = "spare_"
 
 
@@ -100,7 +101,30 @@ def cell_kind(cell):
         return "input_pad"
     if cell.startswith("sg13g2_sdf"):
         return "scan_flop"
+    if cell in ("sg13g2_tielo", "sg13g2_tiehi"):
+        return "tie"
     return "other"
+
+
+def on_tie(net, instances, drivers):
+    if net in ("1'b0", "1'b1"):
+        return True
+    return net in drivers and cell_kind(instances[drivers[net][0]][0]) == "tie"
+
+
+def used_spares(spares, instances, drivers, chained):
+    """Spare flip-flops that a change took: those in a chain, and those whose D
+    or RESET_B is off the tie nets. Each maps to the reasons."""
+    used = {}
+    for name in spares:
+        pins = instances[name][1]
+        reasons = ["in a chain"] if name in chained else []
+        for pin in ("D", "RESET_B"):
+            if not on_tie(pins.get(pin), instances, drivers):
+                reasons.append(f"{pin} on {pins.get(pin) or 'no net'}")
+        if reasons:
+            used[name] = reasons
+    return used
 
 
 def trace_clock(flop, instances, drivers):
@@ -207,7 +231,10 @@ def find_chains(netlist, models):
                        "edges": edges, "inverted": inverted})
     flops = [name for name, (cell, _pins) in instances.items() if cell_kind(cell) == "scan_flop"]
     spares = sorted(name for name in flops if name.startswith(SPARE_PREFIX))
-    return chains, len(flops) - len(spares), spares
+    chained = {flop for item in chains for flop in item["flops"]}
+    used = used_spares(spares, instances, drivers, chained)
+    unused = [name for name in spares if name not in used]
+    return chains, len(flops) - len(unused), unused, used
 
 
 def shift_cycles(edges):
@@ -243,7 +270,7 @@ def read_order(path):
 
 
 def command_chains(args):
-    chains, flop_count, spares = find_chains(args.netlist, args.models)
+    chains, flop_count, unused, used = find_chains(args.netlist, args.models)
     failed = False
     order = read_order(args.order) if args.order else None
     total = 0
@@ -273,27 +300,31 @@ def command_chains(args):
             else:
                 line += "; agrees with the chain list"
         print(line)
-        chained_spares = [flop for flop in item["flops"] if flop.startswith(SPARE_PREFIX)]
-        if chained_spares:
-            print(f"FAIL chain {chain} holds spare flip-flops: {' '.join(chained_spares[:3])}")
-            failed = True
+        item["spares"] = [(position, flop) for position, flop in enumerate(item["flops"]) if flop in used]
+        for position, flop in item["spares"]:
+            print(f"chain {chain} holds used spare {flop} at position {position}")
     if order is not None and sorted(order) != list(range(8)):
         print(f"FAIL chain list names chains {sorted(order)}")
         failed = True
-    chained = total - sum(1 for item in chains for flop in item["flops"] if flop.startswith(SPARE_PREFIX))
-    if chained != flop_count:
-        print(f"FAIL chains hold {chained} of {flop_count} scan flip-flops that are not spares")
+    in_chains = {flop for item in chains for flop in item["flops"]}
+    for flop, reasons in sorted(used.items()):
+        print(f"used spare {flop}: {', '.join(reasons)}")
+        if flop not in in_chains:
+            print(f"FAIL used spare {flop} is in no chain")
+            failed = True
+    if total != flop_count:
+        print(f"FAIL chains hold {total} of {flop_count} scan flip-flops that are not unused spares")
         failed = True
     else:
-        print(f"chains hold all {flop_count} scan flip-flops that are not spares")
-    in_chains = {flop for item in chains for flop in item["flops"]}
-    outside = [flop for flop in spares if flop not in in_chains]
-    if outside:
-        print(f"spare flip-flops outside the chains: {len(outside)}, named {SPARE_PREFIX}*")
+        print(f"chains hold all {flop_count} scan flip-flops that are not unused spares, "
+              f"{len(used)} of them used spares")
+    if unused:
+        print(f"unused spare flip-flops outside the chains: {len(unused)}, named {SPARE_PREFIX}*")
     with open(args.json, "w") as handle:
         json.dump([{key: item[key] for key in ("chain", "clock", "expected_cycles", "nominal_cycles", "late_falls",
                                                "inverted")}
-                   | {"length": len(item["flops"])} for item in chains], handle, indent=1)
+                   | {"length": len(item["flops"]), "spares": [flop for _position, flop in item["spares"]]}
+                   for item in chains], handle, indent=1)
     return 1 if failed else 0
 
 
@@ -326,8 +357,9 @@ def command_judge(args):
                    if seen[delay:] == pattern[:cycles - delay]]
         nominal = item["nominal_cycles"]
         if matches == [expected] and expected == nominal:
+            spares = f", with used spare {' '.join(item['spares'])}" if item["spares"] else ""
             print(f"chain {chain}: {cycles - expected} pattern bits out after exactly {expected} cycles, "
-                  f"length {item['length']}")
+                  f"length {item['length']}{spares}")
             continue
         failed = True
         if matches == [expected]:

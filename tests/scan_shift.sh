@@ -92,7 +92,7 @@ status=${PIPESTATUS[0]}
   if [ -n "${OWN_DEF:-}" ] && [ -f "$OWN_DEF" ]; then
     echo "layout md5 $(md5sum < "$OWN_DEF" | cut -d' ' -f1), written $(date -u -r "$OWN_DEF" '+%Y-%m-%d %H:%M UTC')"
   fi
-  summary='^(FAIL|chains hold|scan shift: [0-9]+ of|chain [0-9]+: [0-9]+ flip-flops|scan capture: [0-9]+|scan shift (took|PASS|FAIL))'
+  summary='^(FAIL|chains hold|(un)?used spare|chain [0-9]+ holds used spare|scan shift: [0-9]+ of|chain [0-9]+: [0-9]+ (flip-flops|pattern bits)|scan capture: ([0-9]+|used spare)|scan shift (took|PASS|FAIL))'
   grep -E "$summary" "$own_build/scan_shift.log"
 } > "$own_build/scan_shift_excerpt.txt"
 exit "$status"

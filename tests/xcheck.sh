@@ -16,10 +16,12 @@ cycles=${XCHECK_CYCLES:-3000}
 failed=0
 mkdir -p "$work"
 
-# Take the RTL list from design.json, with any replacement of the same file name
+# Take the RTL list from design.json, whose paths start at the project's root,
+# with any replacement of the same file name
 rtl=$("$python" -c '
 import json, os, sys
-files = json.load(open("design.json"))["files"]
+files = [os.path.normpath(os.path.join(os.environ.get("PROJECT_ROOT", "."), path))
+         for path in json.load(open("design.json"))["files"]]
 replacements = {os.path.basename(path): path for path in sys.argv[1:]}
 unused = set(replacements) - {os.path.basename(path) for path in files}
 if not files or unused:
