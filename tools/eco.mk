@@ -6,8 +6,9 @@ ECO_SRC := $(ECO_BUILD)/src
 ECO_SYNTH_DIR := $(ECO_BUILD)/synth
 ECO_FLOW_DIR := $(ECO_BUILD)/flow
 ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
-# the patches in the order they apply: RTL, model, bench, scan and floorplan checks
-ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch eco/scan.patch eco/floorplan.patch) $(LP_PATCHES)
+# the low-power release's patches; the sources hold revision 1.1, whose
+# patches in eco/ apply to the 1.0 sources of commit c9cb156
+ECO_PATCHES := $(LP_PATCHES)
 ECO_COPIED := rtl tb model tests scripts design.json
 
 .PHONY: eco-src eco-synth eco-layout eco-gds
