@@ -33,13 +33,13 @@ set cell_lefs [list \
 set slow_libs [list \
   [file join $platform_dir lib sg13g2_stdcell_slow_1p08V_125C.lib] \
   [file join $platform_dir lib sg13g2_io_slow_1p08V_3p0V_125C.lib] \
-  [file join $platform_dir lib RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib] \
+  [file join $sram_dir lib RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib] \
   [file join $sram_dir lib RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib]]
 
 # Liberty of each corner for the timing stages and reports. The SRAMs' views
-# are the kit's, because the platform's copy of the 512x64 view gives its read
-# data's load limit in farads, which no driver meets. The pads' views are the
-# kit's, as sign-off reads them.
+# are the kit's in every stage, because the platform's copy of the 512x64 view
+# gives its read data's load limit in farads, which no driver meets. The pads'
+# views are the kit's, as sign-off reads them.
 set io_lib_dir [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_io lib]
 foreach {corner cells pads srams} {
   slow slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C
