@@ -12,8 +12,9 @@ BUILD ?= build
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 
-# Views as sign-off reads them: the flow's platform for stdcells and the large
-# macro, the kit for the pads and for the macro that the platform lacks.
+# Views as sign-off reads them: the flow's platform for stdcells, the kit for
+# the pads and both SRAMs. The platform's 512x64 view gives its read data's
+# load limit in farads, which no driver meets.
 $(if $(FLOW_HOME),,$(error FLOW_HOME, the flow's folder, is not set))
 $(if $(PDK_ROOT),,$(error PDK_ROOT, the kits' folder, is not set))
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -30,7 +31,7 @@ LEF_FILES := $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 # slow corner, stdcells first for the units and macros last
 STD_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 PAD_LIB_SLOW := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-MACRO_LIBS_SLOW := $(PLATFORM_DIR)/lib/$(BIG_SRAM)_slow_1p08V_125C.lib \
+MACRO_LIBS_SLOW := $(SRAM_DIR)/lib/$(BIG_SRAM)_slow_1p08V_125C.lib \
   $(SRAM_DIR)/lib/$(SMALL_SRAM)_slow_1p08V_125C.lib
 LIB_SLOW := $(STD_LIB_SLOW) $(PAD_LIB_SLOW) $(MACRO_LIBS_SLOW)
 
