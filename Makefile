@@ -2,7 +2,6 @@
 
 PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
-ECO_CONFIG := signoff/vidin_bpm_eco1.toml
 # cores and options of each level's sign-off, two of which run side by side;
 # make signoff SIGNOFF_FLAGS='-j 7' runs without recording
 SIGNOFF_CORES ?= -j 7
@@ -11,9 +10,9 @@ SIGNOFF_SOLO_CORES ?= -j 10
 SIGNOFF_FLAGS ?= $(SIGNOFF_CORES) --record
 BUILD := build
 
-# Speed grade. Empty for 1.0 and 1.1 at 117.5 MHz; GRADE=125 chooses release
-# 1.2: the revision 1.1 copy laid out afresh with core_clk at 8.0 ns, in its
-# own build folder (build/g125 unless BUILD is given on the command line).
+# Speed grade. Empty for 117.5 MHz; GRADE=125 chooses the 125 MHz grade
+# (release 1.2): the sources laid out with core_clk at 8.0 ns, in their own
+# build folder (build/g125 unless BUILD is given on the command line).
 GRADE ?=
 GRADE_CONFIG := signoff/vidin_bpm_125.toml
 ifeq ($(GRADE),125)
@@ -26,17 +25,17 @@ CROSSING_BOUND_NS := 8.0
 # setup slack that the layout stages repair to, as in 1.0
 SETUP_MARGIN := 0.15
 GRADE_ENV := CORE_PERIOD_NS=$(CORE_PERIOD_NS) CROSSING_BOUND_NS=$(CROSSING_BOUND_NS) SETUP_MARGIN=$(SETUP_MARGIN)
-# the source is the patched copy of revision 1.1 in the grade's folder
+# the source is the copy in the grade's folder
 GRADE_SRC := $(BUILD)/eco1/src
 RTL_FILES := $(addprefix $(GRADE_SRC)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 RTL_INCLUDE :=
 else ifneq ($(GRADE),)
-$(error GRADE is empty for 1.0 and 1.1, or 125)
+$(error GRADE is empty or 125)
 endif
 
-# Low-power release. LP=1 chooses release 1.3: the revision 1.1 copy, with
-# the release's own patches, laid out afresh at 117.5 MHz with register-bank
-# clock gates, in its own build folder (build/lp unless BUILD is given).
+# Low-power release. LP=1 chooses release 1.3: the copy of the sources with
+# the release's own patches, laid out at 117.5 MHz with register-bank clock
+# gates, in its own build folder (build/lp unless BUILD is given).
 LP ?=
 LP_CONFIG := signoff/vidin_bpm_lp.toml
 ifeq ($(LP),1)
@@ -48,7 +47,7 @@ BUILD := build/lp
 endif
 # the layout stages' low-power steps
 GRADE_ENV := LOW_POWER=1
-# the source is the patched copy of revision 1.1 with the release's patches
+# the source is the copy with the release's patches
 LP_PATCHES := $(wildcard lp/rtl.patch lp/bench.patch)
 GRADE_SRC := $(BUILD)/eco1/src
 RTL_FILES := $(addprefix $(GRADE_SRC)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
@@ -71,7 +70,7 @@ BUILD := build/c
 endif
 # the low-power release's layout steps, on the compact die
 GRADE_ENV := LOW_POWER=1 COMPACT=1
-# the source of the low-power release: revision 1.1 with its patches
+# the source of the low-power release: the copy with its patches
 LP_PATCHES := $(wildcard lp/rtl.patch lp/bench.patch)
 GRADE_SRC := $(BUILD)/eco1/src
 RTL_FILES := $(addprefix $(GRADE_SRC)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
@@ -102,8 +101,8 @@ endif
 # configuration of the sign-off and of its early run
 CONFIG := $(if $(GRADE),$(GRADE_CONFIG),$(if $(LP),$(LP_CONFIG),$(if $(COMPACT),$(C_CONFIG),signoff/vidin_bpm.toml)))
 
-.PHONY: all cases bench pad-order ci ci-signoff ci-signoff-eco1 ci-signoff-c signoff signoff-early check-floorplan check-floorplan-selftest \
-  own-checks own-checks-eco1 release release-eco1 reports clean
+.PHONY: all cases bench pad-order ci ci-signoff ci-signoff-c signoff signoff-early check-floorplan check-floorplan-selftest \
+  own-checks release reports clean
 
 all: place
 
@@ -121,7 +120,7 @@ include tools/flow.mk
 # the project's own checks of what the sign-off does not measure
 include scripts/own.mk
 
-# revision 1.1, a metal-only change on the 1.0 layout
+# the copies of the sources that the grade and the low-power release build
 include tools/eco.mk
 
 # the grade's and the low-power release's RTL is the patched copy
@@ -157,10 +156,6 @@ signoff-early: $(PLACED_DEF)
 ci-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_ci
 
-# the same checks on the patched copy of revision 1.1
-ci-signoff-eco1: eco-src
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_ci_eco1
-
 # the same checks of the 125 MHz grade's copy, at its period
 ci-signoff-125:
 	$(MAKE) GRADE=125 eco-src
@@ -177,7 +172,7 @@ ci-signoff-lp:
 ci-signoff-c:
 	$(SIGNOFF) run $(C_CONFIG) --only lock -D build=$(BUILD)/c --out $(BUILD)/c/signoff_ci
 
-ci: ci-signoff ci-signoff-eco1 ci-signoff-125 ci-signoff-lp
+ci: ci-signoff ci-signoff-125 ci-signoff-lp
 	$(MAKE) place
 	$(MAKE) eqcheck
 	$(MAKE) signoff-early
@@ -197,29 +192,26 @@ ci: ci-signoff ci-signoff-eco1 ci-signoff-125 ci-signoff-lp
 	$(MAKE) COMPACT=1 signoff-early
 	$(MAKE) own-checks-c-placed
 
-# The whole sign-off from a clean checkout. The compact die, the low-power
-# release and the 125 MHz grade are laid out in their own folders while the
-# 1.0 layout and the change of revision 1.1 on it are built; then the five
-# levels are signed off, each with the project's own checks on its layout. Two sign-offs run side by side: each holds up to 12 GB,
-# and three together ran out of the machine's 48 GB. Every part runs whatever
-# the others gave, and the target fails if any failed.
+# The whole sign-off from a clean checkout. Each of the four levels is laid
+# out in its own folder and signed off, with the project's own checks on its
+# layout. Two sign-offs run side by side: each holds up to 16 GB, and three
+# together ran out of the machine's 48 GB. Every part runs whatever the others
+# gave, and the target fails if any failed.
 SIGNOFF_JOBS ?= 2
 signoff:
-	$(MAKE) -k -j $(SIGNOFF_JOBS) --output-sync=recurse signoff-vidin_bpm_c signoff-vidin_bpm_lp signoff-vidin_bpm_125 signoff-vidin_bpm signoff-vidin_bpm_eco1
+	$(MAKE) -k -j $(SIGNOFF_JOBS) --output-sync=recurse signoff-vidin_bpm_c signoff-vidin_bpm_lp signoff-vidin_bpm_125 signoff-vidin_bpm
 
-.PHONY: layouts-117 layout-125 layout-lp signoff-vidin_bpm signoff-vidin_bpm_eco1 signoff-vidin_bpm_125 signoff-vidin_bpm_lp \
+.PHONY: layout-117 layout-125 layout-lp signoff-vidin_bpm signoff-vidin_bpm_125 signoff-vidin_bpm_lp \
   own-checks-125 own-checks-lp own-checks-lp-placed release-125 release-lp
 # Each level's steps run one at a time (-j1), whatever the jobs of the whole.
-# The ECO of 1.1 reads the finished 1.0 layout, so 1.0 is built first.
-layouts-117:
+layout-117:
 	$(MAKE) -j1 gds
-	$(MAKE) -j1 eco-synth eco-gds
 
 layout-125:
 	$(MAKE) -j1 GRADE=125 BUILD=$(BUILD)/g125 gds
 
-# The low-power release's RTL against revision 1.1 (DR-24): unit proofs and
-# both chips side by side on the bench's runs, with the plain 1.1 copy made
+# The low-power release's RTL against the sources (DR-24): unit proofs and
+# both chips side by side on the bench's runs, with the plain copy made
 # beside the release's own
 .PHONY: lp-equiv lp-equiv-selftest
 LP_REFERENCE := $(BUILD)/reference
@@ -232,27 +224,21 @@ lp-equiv-selftest:
 	$(MAKE) LP= BUILD=$(LP_REFERENCE) eco-src
 	bash scripts/lp_equiv_selftest.sh $(LP_REFERENCE)/eco1/src $(BUILD)/lp_equiv/selftest
 
-# The low-power release's RTL is proved against revision 1.1 before its layout
+# The low-power release's RTL is proved against the sources before its layout
 layout-lp:
 	$(MAKE) -j1 LP=1 BUILD=$(BUILD)/lp lp-equiv lp-equiv-selftest
 	$(MAKE) -j1 LP=1 BUILD=$(BUILD)/lp gds
 
 # The compact die takes the low-power release's source unchanged, so the
-# proofs of 1.3 against revision 1.1 hold for it
+# proofs of 1.3 against the sources hold for it
 .PHONY: layout-c signoff-vidin_bpm_c own-checks-c own-checks-c-placed release-c
 layout-c:
 	$(MAKE) -j1 COMPACT=1 BUILD=$(BUILD)/c gds
 
-signoff-vidin_bpm: layouts-117
+signoff-vidin_bpm: layout-117
 	status=0; \
 	$(SIGNOFF) run signoff/vidin_bpm.toml $(SIGNOFF_FLAGS) -D build=$(BUILD) --out $(BUILD)/signoff/vidin_bpm || status=1; \
 	$(MAKE) -j1 own-checks || status=1; \
-	exit $$status
-
-signoff-vidin_bpm_eco1: layouts-117
-	status=0; \
-	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -D build=$(BUILD) --out $(BUILD)/signoff/vidin_bpm_eco1 || status=1; \
-	$(MAKE) -j1 own-checks-eco1 || status=1; \
 	exit $$status
 
 signoff-vidin_bpm_125: layout-125
@@ -273,21 +259,17 @@ signoff-vidin_bpm_c: layout-c
 	$(MAKE) -j1 own-checks-c || status=1; \
 	exit $$status
 
-# own checks of the 1.0 layout
+# own checks of the 117.5 MHz layout, with the floorplan check's selftest on
+# the routed layout
 own-checks:
 	$(MAKE) -k check-floorplan check-pad-order scan-shift xcheck bist-netlist check-em check-ir check-views own-selftest \
 	  bist-log-fill bist-log-fill-selftest \
 	  PLACED_DEF=$(BUILD)/flow/4_place.def OWN_DEF=$(BUILD)/flow/final.def
-
-# own checks of the 1.1 layout: scan, unknown outputs and BIST by the patched
-# copy's scripts, and the supply, pad-order and view checks of 1.0
-own-checks-eco1:
-	$(MAKE) -k own-eco1 check-views-eco1 check-pad-order check-em check-ir bist-log-fill-eco1 \
-	  PLACED_DEF=$(BUILD)/eco1/flow/final.def SIGNOFF_REPORT=$(BUILD)/signoff/vidin_bpm_eco1 REPORT_DEF=$(BUILD)/eco1/flow/final.def
+	$(MAKE) check-floorplan-selftest PLACED_DEF=$(BUILD)/flow/final.def
 
 # own checks of the grade's layout: floorplan, scan, unknown outputs and BIST
-# by the patched copy's scripts, the BIST log fill on its RTL, and the supply,
-# pad-order and view checks of 1.0
+# by the copy's scripts, the BIST log fill on its RTL, and the supply,
+# pad-order and view checks
 own-checks-125:
 	$(MAKE) -k GRADE=125 BUILD=$(BUILD)/g125 own-eco1 check-views check-pad-order check-em check-ir bist-log-fill-eco1 \
 	  ECO_OWN_DEF=$(BUILD)/g125/flow/final.def ECO_SCAN_CHAINS=$(BUILD)/g125/flow/5_cts_scan_chains.txt \
@@ -319,8 +301,7 @@ own-checks-c-placed:
 	  ECO_OWN_DEF=$(BUILD)/c/flow/4_place.def ECO_SCAN_CHAINS=$(BUILD)/c/flow/scan_chains.txt
 
 # The floorplan and scan check and the scan shift on the placed low-power
-# netlist, for CI (DR-23). The placed layout takes the check of 1.0, whose
-# selftest needs no routing; the 1.1 copy's selftest breaks routed links.
+# netlist, for CI (DR-23)
 own-checks-lp-placed:
 	$(MAKE) -k LP=1 BUILD=$(BUILD)/lp check-floorplan check-floorplan-selftest scan-shift-eco1 \
 	  PLACED_DEF=$(BUILD)/lp/flow/4_place.def \
@@ -331,10 +312,6 @@ own-checks-lp-placed:
 # figures in runs/signoff.csv.
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS="$(SIGNOFF_CORES) --release"
-
-# the release run of revision 1.1 alone, on a build that holds both layouts
-release-eco1:
-	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_SOLO_CORES) --release -D build=$(BUILD) --out $(BUILD)/signoff/vidin_bpm_eco1_release
 
 # the release run of the 125 MHz grade alone, on a build that holds its layout
 release-125:

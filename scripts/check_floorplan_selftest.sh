@@ -59,6 +59,9 @@ expect_fail gate_tied clock_gate_test_enables "$work/gate_tied.def"
 sed 's/u_core\.u_up_link\.up_clk\$_DFF_NN0_/spare_selftest_edge/g' "$def" > "$work/spare_edge.def"
 expect_fail spare_edge scan_chains "$work/spare_edge.def"
 
+# The repairs of the tree and routing stages put inverter pairs on scan links
+# and wires on the top metals, so the next two cases take a routed DEF
+if grep -q ' ROUTED Metal' "$def"; then
 # Take one inverter out of an inverter pair on a scan link, by moving the
 # scan input from the second inverter's output to the first one's
 if python3 - "$def" "$work/odd_link.def" <<'PY'
@@ -112,9 +115,10 @@ else
 fi
 
 # move one routed signal segment onto TopMetal1, where a routed DEF has wires
-if grep -q ' ROUTED Metal' "$def"; then
   awk '/^NETS / { nets = 1 } /^END NETS/ { nets = 0 } nets && done == 0 && / ROUTED Metal5 / { sub(/ ROUTED Metal5 /, " ROUTED TopMetal1 "); done = 1 } { print }' "$def" > "$work/top_metal.def"
   expect_fail top_metal signal_top_layer "$work/top_metal.def"
+else
+  echo "placed DEF: the odd_link and top_metal cases need a routed DEF and are not run"
 fi
 
 if [ $failed -ne 0 ]; then
