@@ -103,7 +103,7 @@ The host sends one nibble on ``dn_d`` at each ``dn_clk`` rise. Between packets i
    * - 2
      - CRC-8 over command, address and data (polynomial 0x07, initial value 0xFF, most significant bit first, no final inversion)
 
-A packet with a bad CRC is dropped and ``DN_ERRORS`` counts it. A packet that stops part way is seen as one with a bad CRC, because the idle nibbles that follow fill it. Its start pattern then lies inside the dropped packet, so the next packet is also dropped unless it starts at least 16 nibbles later. Good packets enter an 8-entry command FIFO into ``core_clk``. When the FIFO is full the packet is dropped and counted in ``DN_ERRORS``.
+A packet with a bad CRC is dropped and ``DN_ERRORS`` counts it. A packet that stops part way is seen as one with a bad CRC, because the idle nibbles that follow fill it. Its start pattern then lies inside the dropped packet, so the next packet is also dropped unless it starts at least 16 nibbles later. Good packets enter an 8-entry command FIFO into ``core_clk``. When the FIFO is full the packet is dropped and counted in ``DN_ERRORS``. ``DN_ERRORS`` counts every dropped packet while ``core_clk`` runs. While it is stopped, the drops of each cause (a bad CRC, a full FIFO) count as one if they are odd in number, else as none.
 
 The resynchronization pattern is 24 consecutive nibbles of 0xC. Neither idle nor the start pattern contains 0xC, and the 16 nibbles after a start pattern are the longest run that a packet can hold, so no stream of legal packets contains the pattern. Once the deframer has seen it, it drops any partial packet and waits for a start pattern. The command FIFO and the packets in it are kept.
 
@@ -148,17 +148,17 @@ Address map
      - ``STATUS``
      - R, write 1 to clear bits 3:0 (bits 3:0 and 14 in 1.1)
      - 0
-     - bit 0 ``fifo_overflow``, bit 1 ``cmd_error``, bit 2 ``marker_error``, bit 3 ``bist_fail``, bit 4 ``running`` (a restart marker has been seen), bit 5 ``bist_busy``, bit 6 ``bist_done``, bit 7 ``trk_frozen``, bit 8 ``raw_frozen``, bit 9 ``dump_busy``, bits 11:10 turn buffer state, bits 13:12 raw buffer state (0 idle, 1 armed, 2 triggered, 3 frozen), bit 14 ``adc_overrange`` (1.1 only, see below)
+     - bit 0 ``fifo_overflow``, bit 1 ``cmd_error``, bit 2 ``marker_error``, bit 3 ``bist_fail``, bit 4 ``running`` (0 while the datapath is stopped, in a datapath reset or waiting for a restart marker; an ADC-domain reset restarts the datapath when it ends, so the bit stays 1 during that reset), bit 5 ``bist_busy``, bit 6 ``bist_done`` (cleared when a BIST start is accepted), bit 7 ``trk_frozen``, bit 8 ``raw_frozen``, bit 9 ``dump_busy``, bits 11:10 turn buffer state, bits 13:12 raw buffer state (0 idle, 1 armed, 2 triggered, 3 frozen), bit 14 ``adc_overrange`` (1.1 only, see below)
    * - 0x0003
      - ``TURN_LENGTH``
      - RW, stopped only
      - 44
-     - bits 6:0, S from 32 to 64; other values are refused
+     - bits 6:0, S from 32 to 64; a write of any other 32-bit value, bits above the field included, is refused
    * - 0x0004
      - ``FIR_TAPS``
      - RW, stopped only
      - 54
-     - bits 7:0, N from 1 to 128; other values are refused
+     - bits 7:0, N from 1 to 128; a write of any other 32-bit value, bits above the field included, is refused
    * - 0x0005
      - ``FIR_PHASE``
      - RW, stopped only
@@ -178,12 +178,12 @@ Address map
      - ``TRK_POST``
      - RW
      - 512
-     - bits 10:0, records written after the trigger, 1 to 1024
+     - bits 10:0, records written after the trigger, 1 to 1024; read back as written; 0 acts as 1 and values above 1,024 as 1,024
    * - 0x0009
      - ``RAW_POST``
      - RW
      - 512
-     - bits 10:0, sample sets written after the trigger, 1 to 1024
+     - bits 10:0, sample sets written after the trigger, 1 to 1024; read back as written; 0 acts as 1 and values above 1,024 as 1,024
    * - 0x000A
      - ``THRESHOLD``
      - RW
@@ -196,14 +196,14 @@ Address map
      - bits 7:0 lowest bin, bits 15:8 highest bin
    * - 0x000C
      - ``COMMAND``
-     - W
+     - W, reads 0
      -
      - bit 0 trigger, bit 1 arm turn buffer, bit 2 arm raw buffer, bit 3 dump turn buffer, bit 4 dump raw buffer, bit 5 BIST start, bit 6 discard (with BIST start)
    * - 0x000D
      - ``BIST_MASK``
      - RW
      - 0x1FF
-     - bits 8:0, macros to test: COEF, FFT0, FFT1, TRK0 to TRK3, RAW0, RAW1
+     - bits 8:0, macros to test: COEF, FFT0, FFT1, TRK0 to TRK3, RAW0, RAW1; read when BIST starts; a write during a run applies to the next
    * - 0x000E
      - ``TUNE_RESULT``
      - R
@@ -288,6 +288,9 @@ Commands that meet acquisition
    * - ``COMMAND`` BIST start with discard
      - a buffer frozen and not dumped
      - accepted: each buffer whose macros are tested returns to idle with a count of 0
+   * - ``COMMAND`` BIST start
+     - a buffer armed, triggered, or frozen and dumped, whose macros are tested
+     - accepted: that buffer returns to idle with a count of 0 when its first macro's test begins
    * - ``COMMAND`` dump
      - a dump running, or BIST busy
      - refused
@@ -303,6 +306,9 @@ Commands that meet acquisition
    * - read COEF
      - running
      - accepted: the FIR's read has priority, the response waits at most 10 cycles
+   * - read COEF
+     - BIST busy
+     - accepted; the data is undefined
    * - ``COMMAND`` trigger and ``pm_trig`` in one turn
      -
      - one trigger; the first entry that carries either counts
@@ -329,7 +335,7 @@ One word leaves per ``up_clk`` period. Between packets the link sends idle words
    * - 10
      - valid
 
-Multi-byte fields go most significant byte first. When several packets wait, the next one is chosen at a packet boundary in the order turn record, read response, tune report, BIST log (and BIST done), dump.
+Multi-byte fields go most significant byte first. When several packets wait, the next one is chosen at a packet boundary in the order turn record, read response, tune report, BIST log (and BIST done), dump. A read is carried out once the response before it has left, so other packets may go between the responses of reads sent back to back.
 
 .. list-table:: Packets
    :header-rows: 1

@@ -78,7 +78,7 @@ Three parts of the chip can also be reset alone.
    * - core datapath
      - ``CONTROL.dp_reset`` held at 1
      - mixer, CIC, FIR, position, tune estimator, buffer write logic, both sides of the capture FIFO
-     - registers (``STATUS.adc_overrange`` in 1.1 included), both links, buffer contents, frozen state and counts
+     - registers (``STATUS.adc_overrange`` in 1.1 included), both links, buffer contents, states and counts, the remaining post-trigger count included
    * - downstream deframer
      - the resynchronization pattern on ``dn_d``
      - the deframer's framing state and any partial packet, synchronously in ``dn_clk``
@@ -106,7 +106,7 @@ A restart of the datapath happens when ``CONTROL.run`` goes from 0 to 1, when a 
 3. discards the partly collected tune frame,
 4. waits for the next revolution marker. That marker is sample 0 of turn 0.
 
-Samples are then counted from that marker. The boundary of turn *t* is sample *tS*, where S is ``TURN_LENGTH``. The FIR output at boundary *t* is sent as a turn record only if all of its taps are CIC outputs made after the restart marker. With N taps, the first record sent is the one at the smallest boundary *t* for which floor(*tS*/4) is at least N. At S = 44 and N = 54 that is *t* = 5, the record of turn 4. At S = 32 and N = 39 it is *t* = 5, and at S = 64 and N = 79 it is *t* = 5.
+Samples are then counted from that marker. Boundary *t* is sample *tS*, where S is ``TURN_LENGTH``; it closes turn *t* - 1. The FIR output at boundary *t* is sent as a turn record only if all of its taps are CIC outputs made after the restart marker. With N taps, the first record sent is the one at the smallest boundary *t* for which floor(*tS*/4) is at least N. At S = 44 and N = 54 that is *t* = 5, the record of turn 4. At S = 32 and N = 39 it is *t* = 5, and at S = 64 and N = 79 it is *t* = 5.
 
 Marker errors
 ~~~~~~~~~~~~~
@@ -114,7 +114,7 @@ Marker errors
 After the restart marker, a marker is expected on exactly every S-th sample. Two cases are errors:
 
 * early marker: a marker on a sample that is not a multiple of S after the restart marker. The datapath sets ``STATUS.marker_error``, restarts, and takes this marker as the new restart marker (sample 0).
-* missing marker: no marker on sample *tS*. The datapath sets ``STATUS.marker_error``, discards the FIR outputs that close at that boundary, restarts and waits for the next marker.
+* missing marker: no marker on sample *tS*. The datapath sets ``STATUS.marker_error``, discards the FIR outputs that close at that boundary, restarts and waits for the next marker. ``running`` clears up to two core cycles before ``marker_error`` is set.
 
 A record is never sent for a boundary whose marker was missing. The NCO phase is reset by every marker, including an early one.
 
@@ -311,7 +311,7 @@ A turn record is 128 bits.
    * - 119:118
      - 0
    * - 127:120
-     - turn number *t* modulo 256, counted from the restart marker
+     - boundary index *t* modulo 256 (5 for the first record at S = 44 and N = 54)
 
 The turn of boundary *t* is samples (*t*-1)S to *tS*-1. Its over-range and trigger flags are those of these samples.
 
@@ -366,7 +366,7 @@ Each buffer has a state: idle, armed, triggered, frozen. Writing ``ARM`` arms a 
      - that record
      - the next sample set written
 
-A triggered buffer writes its post-trigger count of entries (``TRK_POST`` records, ``RAW_POST`` sample sets), the one that took the trigger being the first, and freezes. Its count of entries written since arming saturates at 1,024. Entries are written only while the datapath runs and is out of reset: records as they are made, sample sets for every FIFO word read while ``CONTROL.run`` is 1.
+A triggered buffer writes its post-trigger count of entries (``TRK_POST`` records, ``RAW_POST`` sample sets), as it stands when the buffer is triggered, the one that took the trigger being the first, and freezes. Its count of entries written since arming saturates at 1,024. Entries are written only while the datapath runs and is out of reset: records as they are made, sample sets for every FIFO word read while ``CONTROL.run`` is 1.
 
 A dump command sends a dump header with the count, then the count's entries, oldest first, in dump packets. A turn record takes two dump packets (bits 63:0, then 127:64). A frozen buffer stays frozen after its dump. Arming it again starts a new history. A buffer that has never been armed dumps a count of 0.
 
