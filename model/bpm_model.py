@@ -574,6 +574,8 @@ class Chip:
         self.bist_fail_count = 0
         self.faults = []
         self.records_window = -1
+        self.now = 0
+        self.transform_from = None
 
     # datapath
 
@@ -672,9 +674,9 @@ class Chip:
         if over and self.raw.state == ARMED and self.raw.pending is None:
             self.raw.pending = (k + 1, 2 * turn_length + 60)
         self.trk.write(index, bool(over or pm), self.reg["TRK_POST"])
-        self.tune(record, pos_x, pos_y)
+        self.tune(record, pos_x, pos_y, k)
 
-    def tune(self, record, pos_x, pos_y):
+    def tune(self, record, pos_x, pos_y, k):
         if not self.reg["CONTROL"] & TUNE_ON:
             return
         if record >> 117 & 1 or self.frame == "start":
@@ -688,6 +690,18 @@ class Chip:
             self.tunes.append((checked, tune_packet(tune_x, tune_y)))
             self.reg["TUNE_RESULT"] = tune_y << 16 | tune_x
             self.frame = []
+            self.transform_from = k
+
+    def transform_running(self, slack):
+        # A BIST start close to the end of a transform cannot be placed.
+        if self.transform_from is None:
+            return False
+        age = self.now - self.transform_from
+        if age + slack < TRANSFORM_BUSY:
+            return True
+        if age - slack > TRANSFORM_SAMPLES:
+            return False
+        raise ModelError(f"BIST start {age} samples after the frame's last record")
 
     # registers
 
@@ -803,6 +817,8 @@ class Chip:
             undumped = self.trk.undumped or self.raw.undumped
             if running or self.bist_busy or self.dumping or (undumped and not data & DISCARD):
                 refused = True
+            elif self.transform_running(slack):
+                refused = True
         if refused:
             return self.refuse()
         if data & DUMP_TRK and data & DUMP_RAW:
@@ -870,13 +886,14 @@ OP = {
     "WAIT_RECORD": 0x05, "WAIT_READS": 0x06, "EXPECT_DUMP": 0x08,
     "WAIT_DUMPS": 0x09, "WAIT_TUNES": 0x0A, "WAIT_BIST": 0x0B, "FAULT": 0x0C,
     "CLEAR_FAULTS": 0x0D, "PIN_RESET": 0x0F, "CORE_CLOCK": 0x10, "TEST_MODE": 0x11, "NOTE": 0x13,
-    "PAIRS": 0x14,
+    "PAIRS": 0x14, "FOLLOW": 0x15, "HELD_RESET": 0x16,
 }
 CORE_STOP, CORE_RUN, CORE_PULSE = 0, 1, 2
 SAMPLE_NS = 21.2766
 # The transform and peak search take about 5,000 core cycles after the
-# frame's last record.
+# frame's last record, and at least 1,800 samples.
 TRANSFORM_SAMPLES = 2200
+TRANSFORM_BUSY = 1800
 NIBBLE_SAMPLES = 20.0 / SAMPLE_NS
 
 
@@ -903,6 +920,8 @@ class Run:
         self.held = []
         self.command_free = 0.0
         self.overrange_points = []
+        self.core_reset = False
+        self.following = False
 
     def op(self, name, a=0, b=0, m=0, c=0, ref=None):
         entry = {"op": OP[name], "a": a, "b": b, "m": m, "c": c, "ref": ref}
@@ -950,8 +969,10 @@ class Run:
     def wait_reads(self):
         self.loose_wait("WAIT_READS", 30)
 
-    def expect_dump(self):
-        self.op("EXPECT_DUMP")
+    def expect_dump(self, follow=False):
+        # follow: the bench takes the entries from the records it saw on the link
+        entry = self.op("EXPECT_DUMP")
+        entry["follow"] = follow
         self.dumps_waiting.append(self.hints.get(self.dump_serial, ("raw", 64)))
         self.dump_serial += 1
 
@@ -1012,6 +1033,8 @@ class Run:
                 address = body[1] << 8 | body[2]
                 data = int.from_bytes(bytes(body[3:7]), "big")
                 action = (eff, "packet", (command, address, data), slack, read_entry)
+            if self.core_reset:
+                continue
             if self.core_held and action[1] == "packet":
                 self.held.append(action)
             else:
@@ -1023,7 +1046,8 @@ class Run:
         self.queue_nibbles(nibbles, dropped, {"near": True} if near else None)
 
     def write(self, name_or_address, data, near=False):
-        # near: a STATUS clear that may meet an over-range sample on purpose
+        # near: a STATUS clear or CONTROL change that may meet an over-range
+        # sample on purpose
         address = REG.get(name_or_address, name_or_address)
         if address == 0x0001:
             self.records_on = bool(data & RECORDS_ON)
@@ -1031,12 +1055,21 @@ class Run:
             self.turn_length = data
         self.send(0x01, address, data, near=near)
 
-    def read(self, name_or_address, mask=0xFFFFFFFF, pair=False):
+    def read(self, name_or_address, mask=0xFFFFFFFF, pair=False, follow=False, taken=False):
         # A pair read of STATUS takes neither bit 14 nor bit 2 from the model,
         # which cannot tell on which side of a close clear their sample falls.
-        # The bench checks that the two bits are equal instead.
+        # The bench checks that the two bits are equal instead. A follow read
+        # of BUFFER_COUNT takes the turn count from the records on the link. A
+        # taken read of STATUS wants the raw buffer triggered exactly when bit
+        # 14 is set.
         address = REG.get(name_or_address, name_or_address)
-        entry = self.op("READ", a=int(pair), m=mask & ~(ADC_OVERRANGE | 4) if pair else mask,
+        if pair:
+            mask &= ~(ADC_OVERRANGE | 4)
+        if follow:
+            mask &= ~0xFFFF
+        if taken:
+            mask &= ~(ADC_OVERRANGE | 0x3000)
+        entry = self.op("READ", a=int(pair) | int(follow) << 1 | int(taken) << 2, m=mask,
                         c=0x02 << 48 | address << 32)
         self.send_read_nibbles(address, entry)
 
@@ -1059,6 +1092,25 @@ class Run:
     def fault(self, slot, scope, address, address_mask, bit, value):
         self.op("FAULT", a=slot, b=address | address_mask << 16, m=bit | value << 8 | scope << 16)
         self.actions.append((self.cursor, "fault", (slot, scope, address, address_mask, bit, value), 0, None))
+
+    def follow(self, on=True):
+        # The bench collects the records that leave on the link from here on.
+        self.op("FOLLOW", a=int(on))
+        self.actions.append((self.cursor, "follow", on, 0, None))
+
+    def held_reset(self, low_ns):
+        # Pulse rst_n while core_clk is held. Packets sent until core_clk runs
+        # again meet a core side still in reset and are lost.
+        if not self.core_held:
+            raise ModelError(f"{self.name}: held reset with core_clk running")
+        self.op("HELD_RESET", a=low_ns)
+        self.end_group()
+        self.cursor = max(self.cursor, self.dn_free)
+        self.actions.append((self.cursor, "pin_reset", None, 0, None))
+        self.cursor += low_ns / SAMPLE_NS
+        self.held = []
+        self.core_reset = True
+        self.deframer = Deframer()
 
     def pin_reset(self):
         self.op("PIN_RESET")
@@ -1088,6 +1140,7 @@ class Run:
             self.command_free = self.cursor + 1 + 4 * len(self.held)
             self.held = []
             self.core_held = False
+            self.core_reset = False
 
     def test_mode(self, value):
         self.op("TEST_MODE", a=value)
@@ -1098,6 +1151,7 @@ class Run:
     # model run
 
     def simulate(self):
+        self.following = False
         words = self.stimulus.generate(self.length)
         self.words = words
         chip = Chip(words)
@@ -1139,6 +1193,9 @@ class Run:
                 self.mark_optional(chip, k, 0)
             chip.__dict__.update(fresh.__dict__)
             return
+        if kind == "follow":
+            self.following = payload
+            return
         if kind == "dumps_done":
             chip.dumping = None
             return
@@ -1177,10 +1234,11 @@ class Run:
             self.overrange_points.append((eff, slack, "clear"))
         before_state = chip.state
         accepting = bool(chip.accepting())
+        chip.now = k
         chip.write(address, data, slack)
         if before_state in ("run", "wait") and chip.state == "stopped":
             self.mark_optional(chip, k, slack)
-        if bool(chip.accepting()) != accepting:
+        if bool(chip.accepting()) != accepting and not (extra and extra.get("near")):
             self.overrange_points.append((eff, slack, "control"))
 
     def check_overrange(self, chip):
@@ -1225,6 +1283,8 @@ class Run:
         for record in chip.records:
             if record["marker"] > k - 70 - slack:
                 record["optional"] = True
+                if self.following:
+                    continue
                 if chip.trk.state in (ARMED, TRIGGERED) and record["index"] in chip.trk.entries:
                     raise ModelError(f"{self.name}: armed turn buffer across a stop")
 
@@ -1245,7 +1305,7 @@ class Run:
                 if dump[0] == "trk":
                     if dump[1] and dump[2] + dump[1] > len(self.chip.records):
                         raise ModelError(f"{self.name}: dump past the last record")
-                    entry["a"], entry["b"], entry["c"] = 0, dump[1], dump[2]
+                    entry["a"], entry["b"], entry["c"] = int(entry["follow"]) << 1, dump[1], dump[2]
                 else:
                     entry["a"] = 1 | dump[5] << 8
                     entry["b"] = dump[1] | dump[2] << 16
@@ -1433,7 +1493,7 @@ def run_tune(hints=None):
     run.at(first - 40)
     run.note("run")
     run.write("CONTROL", RUN | RECORDS_ON | TUNE_ON)
-    turns = 700
+    turns = 864
     tune_x, tune_y = 0.2871, 0.3398
     run.true_tunes = (tune_x, tune_y)
     run.stimulus.block(0, 20, [0] * 8)
@@ -1457,7 +1517,35 @@ def run_tune(hints=None):
     run.wait_tunes(2, first + (351 + 256) * S)
     run.read("TUNE_RESULT")
     run.wait_reads()
-    run.length = end + 40
+
+    # BIST may not take the FFT macros from a running transform
+    run.note("transform bist")
+    last = first + 862 * S
+    run.at(last + S + 3)
+    run.write("CONTROL", 0)
+    run.write("BIST_MASK", 0x006)
+    run.write("COMMAND", BIST_START)
+    run.read("STATUS")
+    run.read("BIST_MASK")
+    run.at(last + 800)
+    run.write("STATUS", 2)
+    run.write("BIST_MASK", 0x002)
+    run.write("COMMAND", BIST_START)
+    run.read("STATUS")
+    run.wait_tunes(3, last + TRANSFORM_SAMPLES)
+    run.read("TUNE_RESULT")
+    run.read("STATUS")
+    run.wait_reads()
+    run.at(run.settle(100))
+    run.note("later bist")
+    run.write("STATUS", 0xF)
+    run.write("BIST_MASK", 0x002)
+    run.write("COMMAND", BIST_START)
+    run.wait_bist(0)
+    run.read("STATUS")
+    run.read("BIST_FAILS")
+    run.wait_reads()
+    run.length = max(end + 40, run.settle())
     return run
 
 
@@ -1856,6 +1944,10 @@ def run_turns(hints=None):
     return run
 
 
+# samples from a marker to the datapath reset's first nibble, one per try
+RESET_TRIES = [-1] * 6 + [-2] * 3 + [0] * 3
+
+
 def run_resets(hints=None):
     rng = random.Random(16)
     run = Run("resets", 0x6789ABC, 4800, 3000, 1000, 0, hints)
@@ -1963,6 +2055,66 @@ def run_resets(hints=None):
         run.read("STATUS", 0x001F)
         run.read("ID")
         run.wait_reads()
+
+    # Hold core_clk across a chip reset. Until it runs the core side stays in
+    # reset, and the FIFOs take no sample set and no packet.
+    run.note("held reset")
+    run.at(run.settle(60))
+    run.core_clock(CORE_STOP)
+    run.at(run.settle(2))
+    run.held_reset(250)
+    run.at(run.settle(10))
+    run.write("TRIG_CONFIG", 5)
+    run.write("THRESHOLD", 0x1234)
+    run.at(run.settle(20))
+    run.core_clock(CORE_RUN)
+    run.read("STATUS")
+    run.read("TRIG_CONFIG")
+    run.read("THRESHOLD")
+    run.wait_reads()
+
+    # Every record sent on the link must be in the turn buffer, and every
+    # sample set taken in the raw buffer, also the last ones before a
+    # datapath reset. Each try lands the reset's last nibble 38 to 46 core
+    # cycles after a marker, at a phase to dn_clk that moves 3.4 ns from one
+    # try to the next. The sample set that ends up last before the reset
+    # carries an over-range flag and a pin trigger, so that the raw buffer
+    # triggers exactly when STATUS.adc_overrange says it was taken.
+    run.note("records at reset")
+    run.write("STATUS", 0xF)
+    S2 = 64
+    run.write("TURN_LENGTH", S2)
+    run.write("FIR_TAPS", 4)
+    load_coefficients(run, 0, fir_coefficients(S2, 4, rng))
+    run.write("TRIG_CONFIG", 1)
+    run.write("TRK_POST", 1024)
+    run.write("RAW_POST", 1024)
+    run.wait_reads()
+    second = run.settle() + 40
+    run.at(second - 40)
+    run.write("CONTROL", RUN | RECORDS_ON)
+    run.after_record(second + 2 * S2)
+    run.follow()
+    run.write("COMMAND", ARM_TRK | ARM_RAW)
+    marker = second + 6 * S2
+    for offset in RESET_TRIES:
+        run.stimulus.event(marker + offset + 19, 0x06)
+        run.at(marker + offset)
+        run.write("CONTROL", RUN | RECORDS_ON | DP_RESET, near=True)
+        run.read("BUFFER_COUNT", 0, follow=True)
+        run.write("CONTROL", RUN | RECORDS_ON, near=True)
+        run.read("STATUS", taken=True)
+        run.write("STATUS", ADC_OVERRANGE, near=True)
+        run.write("COMMAND", ARM_RAW)
+        marker += 2 * S2
+    run.at(marker - S2 + 80)
+    run.write("CONTROL", 0)
+    run.write("COMMAND", DUMP_TRK)
+    run.expect_dump(follow=True)
+    run.wait_dumps()
+    run.follow(False)
+    steady_beam(run, second, (marker - second) // S2 + 2, S2, 30, seed=3)
+    run.stimulus.markers(second, (marker - second) // S2 + 1, S2)
     run.finish()
     return run
 

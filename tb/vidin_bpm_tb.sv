@@ -24,6 +24,8 @@ module vidin_bpm_tb;
   localparam logic [7:0] OP_TEST_MODE = 8'h11;
   localparam logic [7:0] OP_NOTE = 8'h13;
   localparam logic [7:0] OP_PAIRS = 8'h14;
+  localparam logic [7:0] OP_FOLLOW = 8'h15;
+  localparam logic [7:0] OP_HELD_RESET = 8'h16;
 
   localparam realtime ADC_PERIOD = 21.2766;
   localparam realtime DN_PERIOD = 20.0;
@@ -113,6 +115,8 @@ module vidin_bpm_tb;
   logic [31:0]  read_data_queue[$];
   logic [31:0]  read_mask_queue[$];
   bit           read_pair_queue[$];
+  bit           read_follow_queue[$];
+  bit           read_taken_queue[$];
   int           pairs_set;
   int           pairs_clear;
   logic [159:0] dump_queue[$];
@@ -125,6 +129,12 @@ module vidin_bpm_tb;
   int           dump_gaps;
   int           dumps_seen;
   bit           finished;
+
+  // records on the link since the last follow operation
+  bit           following;
+  logic [127:0] followed[$];
+  int           follow_missing;
+  bit           reset_while_held;
 
   // peak overlap
   bit           control_on;
@@ -285,6 +295,9 @@ module vidin_bpm_tb;
     frame_records = 0;
     pairs_set = 0;
     pairs_clear = 0;
+    following = 0;
+    follow_missing = 0;
+    reset_while_held = 0;
     for (int index = 0; index < 4096; index++) begin
       record_matched[index] = 0;
     end
@@ -343,6 +356,8 @@ module vidin_bpm_tb;
         read_data_queue.push_back(b);
         read_mask_queue.push_back(m);
         read_pair_queue.push_back(a[0]);
+        read_follow_queue.push_back(a[1]);
+        read_taken_queue.push_back(a[2]);
         send_packet(8'h02, c[47:32], 32'h0, 0);
       end
       // Both values must have come up since the last check, or the clears
@@ -440,6 +455,12 @@ module vidin_bpm_tb;
           2'd1: begin
             core_hold = 0;
             $display("bench: core_clk running again at sample %0d", samples_formed);
+            if (reset_while_held) begin
+              reset_while_held = 0;
+              repeat (8) @(posedge core_clk);
+              up_enable = !test_mode;
+              sram_fault_pkg::check_bist_en = 1;
+            end
           end
           default: begin
             core_pulses++;
@@ -460,6 +481,28 @@ module vidin_bpm_tb;
           up_enable = 1;
         end
         $display("bench: test_mode %0d at sample %0d", test_mode, samples_formed);
+      end
+      // The turn buffer is judged against the records the link sends.
+      OP_FOLLOW: begin
+        following = a[0];
+        followed.delete();
+        follow_missing = 0;
+        if (following) begin
+          $display("bench: records on the link followed from sample %0d", samples_formed);
+        end else begin
+          $display("bench: records on the link no longer followed at sample %0d", samples_formed);
+        end
+      end
+      // core_clk stays held, so the monitor rests until it runs again.
+      OP_HELD_RESET: begin
+        peak_end($realtime);
+        up_enable = 0;
+        sram_fault_pkg::check_bist_en = 0;
+        reset_while_held = 1;
+        rst_n = 1'b0;
+        #(real'(a));
+        rst_n = 1'b1;
+        $display("bench: rst_n pulsed for %0d ns with core_clk held, at sample %0d", a, samples_formed);
       end
       OP_CLEAR_FAULTS: begin
         sram_fault_pkg::clear();
@@ -578,6 +621,9 @@ module vidin_bpm_tb;
       transform_starts.push_back(first_time);
       frame_records = 0;
     end
+    if (following) begin
+      followed.push_back(record);
+    end
     records_seen++;
     record_matched[record_next] = 1;
     record_next++;
@@ -588,6 +634,9 @@ module vidin_bpm_tb;
     logic [31:0] expected_data;
     logic [31:0] mask;
     bit          pair;
+    bit          follow;
+    bit          taken;
+    int          sent;
     if (read_addr_queue.size() == 0) begin
       fail($sformatf("read response for %h with no read sent", address));
       return;
@@ -596,9 +645,34 @@ module vidin_bpm_tb;
     expected_data = read_data_queue.pop_front();
     mask = read_mask_queue.pop_front();
     pair = read_pair_queue.pop_front();
+    follow = read_follow_queue.pop_front();
+    taken = read_taken_queue.pop_front();
     if (address != expected_address || (data & mask) != (expected_data & mask)) begin
       fail($sformatf("read of %h: expected %h (mask %h), seen %h from %h", expected_address, expected_data,
                      mask, data, address));
+    end
+
+    // A follow read of BUFFER_COUNT wants every record sent since the arm.
+    // A shortfall fails once, and again only where it grows or shrinks.
+    if (follow) begin
+      sent = followed.size() > 1024 ? 1024 : followed.size();
+      $display("bench: turn buffer count %0d, %0d records on the link since the arm", data[15:0], sent);
+      if (int'(data[15:0]) != sent && sent - int'(data[15:0]) != follow_missing) begin
+        fail($sformatf("turn buffer count %0d, but %0d records left on the link since the arm", data[15:0], sent));
+      end
+      follow_missing = sent - int'(data[15:0]);
+    end
+
+    // A taken read of STATUS wants the raw buffer triggered by the flagged
+    // sample set exactly when bit 14 says that it was taken.
+    if (taken) begin
+      string outcome;
+      outcome = data[14] ? "taken" : "not taken";
+      $display("bench: flagged sample set %s, raw buffer state %0d", outcome, data[13:12]);
+      if (data[13:12] != (data[14] ? 2'd2 : 2'd1)) begin
+        fail($sformatf("STATUS %h: the flagged sample set was %s, but the raw buffer is in state %0d", data,
+                       outcome, data[13:12]));
+      end
     end
 
     // a pair read of STATUS wants bit 14 equal to bit 2
@@ -675,7 +749,11 @@ module vidin_bpm_tb;
     if (buffer != 8'(dump_expect[128])) begin
       fail($sformatf("dump header of buffer %0d, expected %0d", buffer, dump_expect[128]));
     end
-    if (dump_expect[128] == 1'b0 && int'(count) != int'(dump_expect[127:96])) begin
+    if (dump_expect[129] && int'(count) != followed.size()) begin
+      fail($sformatf("turn buffer dump of %0d records, but %0d left on the link since the arm", count,
+                     followed.size()));
+    end
+    if (dump_expect[128] == 1'b0 && !dump_expect[129] && int'(count) != int'(dump_expect[127:96])) begin
       fail($sformatf("turn buffer dump of %0d records, expected %0d", count, dump_expect[127:96]));
     end
     if (dump_expect[128] == 1'b1 && (int'(count) < int'(dump_expect[111:96]) || int'(count) > int'(dump_expect[127:112]))) begin
@@ -739,9 +817,13 @@ module vidin_bpm_tb;
       fail($sformatf("dump data tagged %h, entry %0d; expected entry %0d, half %0d", tag, entry, dump_entry, dump_half));
     end
     if (dump_expect[128] == 1'b0) begin
-      record = records[int'(dump_expect[31:0]) + dump_entry + 1][127:0];
+      if (dump_expect[129]) begin
+        record = dump_entry < followed.size() ? followed[dump_entry] : 'x;
+      end else begin
+        record = records[int'(dump_expect[31:0]) + dump_entry + 1][127:0];
+      end
       expected = dump_half == 0 ? record[63:0] : record[127:64];
-      if (data != expected) begin
+      if (data !== expected) begin
         fail($sformatf("turn dump entry %0d half %0d: expected %h, seen %h", dump_entry, dump_half, expected, data));
       end
       dump_half++;
