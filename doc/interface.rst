@@ -280,7 +280,10 @@ Commands that meet acquisition
      - BIST busy
      - refused, the whole write
    * - ``COMMAND`` BIST start
-     - running, BIST busy, a dump running, or a COEF read waiting
+     - running, the datapath still draining after ``run`` is cleared (see :doc:`specification`), BIST busy, a dump running, or a COEF read waiting
+     - refused
+   * - ``COMMAND`` BIST start
+     - the tune estimator busy with a record or a frame, until the frame's tune report (at most 5,171 core cycles after its 256th record, see :doc:`specification`)
      - refused
    * - ``COMMAND`` BIST start without discard
      - a buffer frozen and not dumped since it froze

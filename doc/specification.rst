@@ -60,7 +60,7 @@ Hold uncertainty is 0.05 ns on every clock. The three source clocks are asynchro
 Resets
 ------
 
-``rst_n`` is asserted asynchronously and released through a two-flop reset synchronizer in each of the three domains. In ``test_mode`` every synchronized reset is replaced by ``rst_n`` itself, so that the tester controls it.
+``rst_n`` is asserted asynchronously and released through a two-flop reset synchronizer in each of the three domains. The ``core_clk`` domain leaves reset at the second ``core_clk`` rise after ``rst_n`` rises. The ``dn_clk`` domain's synchronizer starts from that release, not from ``rst_n``, so the deframer leaves reset at the second ``dn_clk`` rise after the core domain and takes its first nibble at the third. The command FIFO's ``core_clk`` side leaves reset at the second ``core_clk`` rise after the deframer. While ``core_clk`` is stopped, the downstream link therefore takes no nibble. In ``test_mode`` every synchronized reset is replaced by ``rst_n`` itself, so that the tester controls it.
 
 Three parts of the chip can also be reset alone.
 
@@ -77,7 +77,7 @@ Three parts of the chip can also be reset alone.
      - registers (``STATUS.adc_overrange`` in 1.1 included), links, datapath state (which restarts, see below)
    * - core datapath
      - ``CONTROL.dp_reset`` held at 1
-     - mixer, CIC, FIR, position, tune estimator, buffer write logic, both sides of the capture FIFO
+     - mixer, CIC, FIR, position, tune estimator, both sides of the capture FIFO
      - registers (``STATUS.adc_overrange`` in 1.1 included), both links, buffer contents, states and counts, the remaining post-trigger count included
    * - downstream deframer
      - the resynchronization pattern on ``dn_d``
@@ -86,13 +86,13 @@ Three parts of the chip can also be reset alone.
 
 In 1.1, ``STATUS.adc_overrange`` is cleared by the chip reset alone.
 
-The capture FIFO holds both of its sides in reset while either side is in reset. Its write side drops a word when the FIFO is full and sets the sticky ``STATUS.fifo_overflow`` bit. While the datapath is stopped or in reset, the FIFO's reader keeps draining and discards the words, so the FIFO never overflows in those states.
+The capture FIFO holds both of its sides in reset while either side is in reset. Its reset is released first in the ``core_clk`` domain, then on the write side at the second ``adc_clk`` rise after that, and last on the read side at the second ``core_clk`` rise after the write side, so a stopped clock on either side holds both sides. Its write side drops a word when the FIFO is full and sets the sticky ``STATUS.fifo_overflow`` bit. While the datapath is stopped or in reset, the FIFO's reader keeps draining and discards the words, so the FIFO never overflows in those states.
 
-No port accepts a transfer while the logic behind it is in reset. During an ADC-domain reset the ADC pins are ignored. During a datapath reset no turn record, tune report or buffer write is made and the upstream link sends only the packets of the logic that is not in reset (read responses, BIST log, dumps) and idle words otherwise. During a deframer resynchronization the nibbles on ``dn_d`` are consumed by pattern detection.
+No port accepts a transfer while the logic behind it is in reset. During an ADC-domain reset the ADC pins are ignored. During a datapath reset no turn record or tune report is made, and the buffers write no entry except one made in the cycle before the reset began, which is written in the reset's first cycle. The upstream link sends only the packets of the logic that is not in reset (read responses, BIST log, dumps) and idle words otherwise. During a deframer resynchronization the nibbles on ``dn_d`` are consumed by pattern detection.
 
 The first cycle after each reset ends is a normal cycle.
 
-* After an ADC-domain reset, the first sample set captured on the first ``adc_clk`` rising edge after the synchronized release is written to the FIFO, provided that the core side is out of reset.
+* After an ADC-domain reset, the first sample set captured on the first ``adc_clk`` rising edge after the synchronized release is written to the FIFO, provided that the core side is out of reset and two ``core_clk`` periods are shorter than one ``adc_clk`` period, as at every rated clock.
 * After a datapath reset, a register access in the first ``core_clk`` cycle is carried out normally, and the datapath waits for the next marker as described under the restart rule.
 * After a resynchronization pattern, the deframer looks for a start pattern from the next nibble on.
 
@@ -343,6 +343,8 @@ For each plane the peak k is the lowest bin with the largest power in the range.
 
 The estimator reports both tunes in a tune packet and in ``TUNE_RESULT``, once per 256 turns.
 
+BIST takes FFT0 and FFT1 from the engine, so ``COMMAND`` BIST start is refused while the estimator is busy with a record or a frame. That lasts from the cycle in which a record is made until the frame's transform and search end, at most 4,179 + 8(hi - lo) core cycles after the frame's 256th record, with hi and lo as clamped (5,171 cycles for the full range). The engine sends the tune report as it ends, so you can wait for that packet, or see a refusal in ``STATUS.cmd_error`` and try again. A frame completed while BIST runs is dropped and gives no report.
+
 Capture buffers
 ~~~~~~~~~~~~~~~
 
@@ -366,7 +368,7 @@ Each buffer has a state: idle, armed, triggered, frozen. Writing ``ARM`` arms a 
      - that record
      - the next sample set written
 
-A triggered buffer writes its post-trigger count of entries (``TRK_POST`` records, ``RAW_POST`` sample sets), as it stands when the buffer is triggered, the one that took the trigger being the first, and freezes. Its count of entries written since arming saturates at 1,024. Entries are written only while the datapath runs and is out of reset: records as they are made, sample sets for every FIFO word read while ``CONTROL.run`` is 1.
+A triggered buffer writes its post-trigger count of entries (``TRK_POST`` records, ``RAW_POST`` sample sets), as it stands when the buffer is triggered, the one that took the trigger being the first, and freezes. Its count of entries written since arming saturates at 1,024. Entries are written only while the datapath runs: records as they are made, sample sets for every FIFO word read while ``CONTROL.run`` is 1. An entry made in the cycle before a datapath reset begins is written in the reset's first cycle, so an armed or triggered turn buffer misses no record that was sent.
 
 A dump command sends a dump header with the count, then the count's entries, oldest first, in dump packets. A turn record takes two dump packets (bits 63:0, then 127:64). A frozen buffer stays frozen after its dump. Arming it again starts a new history. A buffer that has never been armed dumps a count of 0.
 
@@ -439,6 +441,8 @@ Memory BIST
 Here 0 is the background word and 1 its complement. It runs once with a solid background (all zeros) and once with a physical checkerboard. The macros use column mux 2 and invert the row address inside the array, so physically neighbouring cells of one row alternate with address bit 0, and neighbouring rows alternate with address bit 1. The checkerboard background for address a is all ones when a[1] XNOR a[0] is 1, and all zeros otherwise. The reference *Application of Memory Scrambling Aware Multi-Level Diagnosis Flow* (Section 2) explains why physical patterns need the scrambling information.
 
 The macros tested are those set in ``BIST_MASK``, in the order COEF, FFT0, FFT1, TRK0, TRK1, TRK2, TRK3, RAW0, RAW1. Each failing read logs the macro, background, March element, address and the 64-bit mask of failing bits (bits 63:32 are 0 for the 32-bit macros). The log holds four entries and drains into BIST log packets. The March sequence stalls while the free log entries are no more than the reads in flight (two), so that no failure is lost. BIST ends with a BIST done packet that gives the number of failing reads.
+
+``COMMAND`` BIST start is refused while the datapath drains after ``CONTROL.run`` is cleared, until the FIR has finished with every sample set taken before the clear and the last turn record has left the position stage, because the FIR reads COEF and the record is written to the turn buffer until then.
 
 For one idle cycle before and one after each change of a macro's ``A_BIST_EN``, ``mbist`` holds ``A_MEN`` and ``A_BIST_MEN`` low and forces that macro's clock gate open. The project's SRAM model flags any access within one cycle of such a change. Contents are lost after BIST, so COEF must be loaded again.
 

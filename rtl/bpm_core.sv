@@ -55,6 +55,8 @@ module bpm_core #(
   logic        dp_rst_n;
   logic        fifo_wr_rst_n;
   logic        fifo_rd_rst_n;
+  logic        fifo_core_rst_n;
+  logic        link_rst_n;
 
   // In test_mode the register bits are scan data, so only rst_n may reset.
   assign adc_side_rst_req_n = rst_n & (test_mode | ~cfg_adc_reset);
@@ -68,11 +70,22 @@ module bpm_core #(
     .rst_out_n (core_rst_n)
   );
 
+  // release the downstream link after the core
+  // The dn_clk side waits for the core domain and the link's core_clk side for
+  // the dn_clk side, so no packet is taken while either side is held, even
+  // with one of the two clocks stopped.
   reset_sync u_dn_rst (
     .clk       (dn_clk),
-    .rst_in_n  (rst_n),
+    .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
     .rst_out_n (dn_rst_n)
+  );
+
+  reset_sync u_link_rst (
+    .clk       (core_clk),
+    .rst_in_n  (dn_rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (link_rst_n)
   );
 
   reset_sync u_adc_rst (
@@ -89,16 +102,27 @@ module bpm_core #(
     .rst_out_n (dp_rst_n)
   );
 
+  // release the capture FIFO in three steps
+  // The core domain goes first, then the write side, then the read side. Each
+  // step passes through the other side's clock, so a stopped clock on either
+  // side holds both sides in reset.
+  reset_sync u_fifo_core_rst (
+    .clk       (core_clk),
+    .rst_in_n  (fifo_rst_req_n),
+    .test_mode (test_mode),
+    .rst_out_n (fifo_core_rst_n)
+  );
+
   reset_sync u_fifo_wr_rst (
     .clk       (adc_clk),
-    .rst_in_n  (fifo_rst_req_n),
+    .rst_in_n  (fifo_core_rst_n),
     .test_mode (test_mode),
     .rst_out_n (fifo_wr_rst_n)
   );
 
   reset_sync u_fifo_rd_rst (
     .clk       (core_clk),
-    .rst_in_n  (fifo_rst_req_n),
+    .rst_in_n  (fifo_wr_rst_n),
     .test_mode (test_mode),
     .rst_out_n (fifo_rd_rst_n)
   );
@@ -180,6 +204,7 @@ module bpm_core #(
   logic               mix_boundary;
   logic               mix_abort;
   logic [2:0]         mix_turn_flags;
+  logic               mix_working;
 
   mixer u_mixer (
     .clk            (core_clk),
@@ -196,7 +221,8 @@ module bpm_core #(
     .out_first      (mix_first),
     .out_boundary   (mix_boundary),
     .out_abort      (mix_abort),
-    .out_turn_flags (mix_turn_flags)
+    .out_turn_flags (mix_turn_flags),
+    .working        (mix_working)
   );
 
   // CIC decimator
@@ -207,6 +233,7 @@ module bpm_core #(
   logic               cic_boundary;
   logic               cic_abort;
   logic [2:0]         cic_turn_flags;
+  logic               cic_working;
 
   cic_decimator u_cic (
     .clk            (core_clk),
@@ -223,7 +250,8 @@ module bpm_core #(
     .ev_first       (cic_first),
     .ev_boundary    (cic_boundary),
     .ev_abort       (cic_abort),
-    .ev_turn_flags  (cic_turn_flags)
+    .ev_turn_flags  (cic_turn_flags),
+    .working        (cic_working)
   );
 
   // FIR decimator with COEF
@@ -232,6 +260,7 @@ module bpm_core #(
   logic [7:0]         fir_turn;
   logic [2:0]         fir_turn_flags;
   logic               fir_first;
+  logic               fir_working;
   logic               coef_req;
   logic               coef_we;
   logic [7:0]         coef_addr;
@@ -283,7 +312,8 @@ module bpm_core #(
     .bist_gate      (bist_gate[0]),
     .bist_addr      (bist_addr[7:0]),
     .bist_din       (bist_din[31:0]),
-    .bist_rdata     (bist_rdata[0][31:0])
+    .bist_rdata     (bist_rdata[0][31:0]),
+    .working        (fir_working)
   );
 
   assign bist_rdata[0][63:32] = 32'd0;
@@ -291,6 +321,8 @@ module bpm_core #(
   // position and turn record
   logic               rec_valid;
   logic [127:0]       rec_data;
+  logic               position_working;
+  logic               dp_draining;
 
   position u_position (
     .clk            (core_clk),
@@ -301,12 +333,18 @@ module bpm_core #(
     .in_turn_flags  (fir_turn_flags),
     .in_first       (fir_first),
     .out_valid      (rec_valid),
-    .out_record     (rec_data)
+    .out_record     (rec_data),
+    .working        (position_working)
   );
+
+  // flag work draining from the turn tracker to position
+  assign dp_draining = trk_valid | mix_working | cic_working | fir_working | position_working;
 
   // tune estimator with FFT0 and FFT1
   logic               tune_valid;
   logic               tune_ready;
+  logic               tune_busy;
+  logic               bist_busy;
   logic [15:0]        tune_x;
   logic [15:0]        tune_y;
 
@@ -321,6 +359,8 @@ module bpm_core #(
     .in_x         (rec_data[79:64]),
     .in_y         (rec_data[95:80]),
     .in_first     (rec_data[117]),
+    .bist_busy    (bist_busy),
+    .busy         (tune_busy),
     .report_valid (tune_valid),
     .report_ready (tune_ready),
     .report_x     (tune_x),
@@ -357,7 +397,6 @@ module bpm_core #(
   capture_buffers u_buffers (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
-    .dp_rst_n         (dp_rst_n),
     .scan_en          (scan_en),
     .rec_valid        (rec_valid),
     .rec_data         (rec_data),
@@ -396,7 +435,6 @@ module bpm_core #(
   );
 
   // memory BIST
-  logic               bist_busy;
   logic               bist_done;
   logic [15:0]        bist_fail_count;
   logic               log_valid;
@@ -448,7 +486,7 @@ module bpm_core #(
     .dn_rst_n   (dn_rst_n),
     .dn_d       (dn_d),
     .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
+    .core_rst_n (link_rst_n),
     .cmd_valid  (dn_cmd_valid),
     .cmd_ready  (dn_cmd_ready),
     .cmd        (dn_cmd),
@@ -479,6 +517,8 @@ module bpm_core #(
     .sample_overrange (sample_overrange),
     .dp_running       (dp_running),
     .bist_busy        (bist_busy),
+    .tune_busy        (tune_busy),
+    .dp_draining      (dp_draining),
     .bist_done        (bist_done),
     .bist_fail_count  (bist_fail_count),
     .trk_state        (trk_state),

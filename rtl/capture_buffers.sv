@@ -3,7 +3,6 @@
 module capture_buffers (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             dp_rst_n,
   input  logic             scan_en,
   input  logic             rec_valid,
   input  logic [127:0]     rec_data,
@@ -114,8 +113,11 @@ module capture_buffers (
   // The entry registers keep stale values while the gate is closed. Every use
   // is qualified by an armed or triggered state, and that state (or the arm
   // command before it) kept the gate open in the cycle the entry was loaded.
-  always_ff @(posedge gclk or negedge dp_rst_n) begin
-    if (!dp_rst_n) begin
+  // The valids clear on the chip reset alone. A datapath reset can start
+  // right after the edge at which the link or STATUS took an entry, and that
+  // entry must still be written on the next edge.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
       record_valid <= 1'b0;
       sample_valid <= 1'b0;
     end else begin

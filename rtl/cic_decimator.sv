@@ -15,7 +15,8 @@ module cic_decimator (
   output logic             ev_first,
   output logic             ev_boundary,
   output logic             ev_abort,
-  output logic [2:0]       ev_turn_flags
+  output logic [2:0]       ev_turn_flags,
+  output logic             working
 );
 
   // The filter is built in its equal non-recursive form. The fourth-order
@@ -127,6 +128,9 @@ module cic_decimator (
       flags_b    <= in_turn_flags;
     end
   end
+
+  // flag an output or event still on its way
+  assign working = half_a | half_b | out_valid | event_b | ev_valid;
 
   // First stage: odd samples close a halfband output, even ones add 4x
   // twice. In_valid alone picks the operands, because the b half of a word

@@ -34,7 +34,8 @@ module fir_decimator #(
   input  logic             bist_gate,
   input  logic [7:0]       bist_addr,
   input  logic [31:0]      bist_din,
-  output logic [31:0]      bist_rdata
+  output logic [31:0]      bist_rdata,
+  output logic             working
 );
 
   // A membership is one open output meeting one CIC output: eight products,
@@ -745,6 +746,9 @@ module fir_decimator #(
   end
 
   assign drained = (window_count == 3'd0) & ~express & ~|fetch_valid & ~|product_valid & ~|round_valid & ~pending;
+
+  // flag a token, membership or output in hand
+  assign working = token_ready | ~drained | out_valid;
 
   // emit a closed output once its boundary has come
   assign emit = pending & (closed | last_landing);

@@ -18,7 +18,8 @@ module mixer (
   output logic             out_first,
   output logic             out_boundary,
   output logic             out_abort,
-  output logic [2:0]       out_turn_flags
+  output logic [2:0]       out_turn_flags,
+  output logic             working
 );
 
   // first, boundary, abort and turn flags
@@ -57,6 +58,9 @@ module mixer (
       out_valid <= valid_round;
     end
   end
+
+  // flag a set in flight
+  assign working = valid_cosine | valid_sine | valid_round | out_valid;
 
   // carry the sideband with the samples
   always_ff @(posedge clk or negedge rst_n) begin

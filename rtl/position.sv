@@ -9,7 +9,8 @@ module position (
   input  logic [2:0]       in_turn_flags,
   input  logic             in_first,
   output logic             out_valid,
-  output logic [127:0]     out_record
+  output logic [127:0]     out_record,
+  output logic             working
 );
 
   // steps counted from the cycle after in_valid
@@ -57,6 +58,9 @@ module position (
       end
     end
   end
+
+  // flag a set in hand
+  assign working = busy | out_valid;
 
   // The datapath registers below have no reset. They are wide, loaded before
   // use for every set, and read only at the steps the counter selects. The

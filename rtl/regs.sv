@@ -14,6 +14,8 @@ module regs #(
   input  logic        sample_overrange,
   input  logic        dp_running,
   input  logic        bist_busy,
+  input  logic        tune_busy,
+  input  logic        dp_draining,
   input  logic        bist_done,
   input  logic [15:0] bist_fail_count,
   input  logic [1:0]  trk_state,
@@ -170,11 +172,15 @@ module regs #(
   // A dump bit in the same write counts as a running dump for BIST start,
   // because the bits act in the order arm, trigger, dump, BIST start. No BIST
   // start can meet a waiting COEF read, because the decoder takes no command
-  // until the read's response has left.
+  // until the read's response has left. After run is cleared the datapath
+  // drains through COEF into the turn buffer, and the tune estimator goes on
+  // using FFT0 and FFT1 until its transform has reported. The raw buffer
+  // writes its last sample set two cycles after run clears, well ahead of the
+  // BIST start pulse.
   assign arm_refused  = (data[1] && (bist_busy || (dump_busy && !dumping_raw)))
                      || (data[2] && (bist_busy || (dump_busy && dumping_raw)));
   assign dump_refused = (data[3] || data[4]) && (dump_busy || bist_busy || (data[3] && data[4]));
-  assign bist_refused = data[5] && (run || bist_busy || dump_busy || data[3] || data[4]
+  assign bist_refused = data[5] && (run || dp_draining || bist_busy || tune_busy || dump_busy || data[3] || data[4]
                      || (history_undumped && !data[6]));
 
   always_comb begin

@@ -11,6 +11,8 @@ module tune_estimator (
   input  logic [15:0] in_x,
   input  logic [15:0] in_y,
   input  logic        in_first,
+  input  logic        bist_busy,
+  output logic        busy,
   output logic        report_valid,
   input  logic        report_ready,
   output logic [15:0] report_x,
@@ -38,6 +40,9 @@ module tune_estimator (
   logic        take;
 
   assign take = in_valid & enable;
+
+  // flag a record or frame in hand, which refuses a BIST start
+  assign busy = take | loading | (steps != 4'd0) | writing | engine_start | engine_busy;
 
   // Open the gate for a record, the window steps, the engine, a handshake and
   // a change of enable, which must clear a partial frame.
@@ -154,9 +159,9 @@ module tune_estimator (
       engine_start <= 1'b0;
     end else begin
       engine_start <= 1'b0;
-      // A frame that ends while the engine still works is dropped, and the next
-      // frame is collected into the same memory.
-      if (frame_done && !engine_busy && !engine_start) begin
+      // A frame that ends while the engine still works or BIST runs is
+      // dropped, and the next frame is collected into the same memory.
+      if (frame_done && !engine_busy && !engine_start && !bist_busy) begin
         collect_sel  <= ~collect_sel;
         engine_start <= 1'b1;
       end
