@@ -81,8 +81,8 @@ reason = "Gray-coded FIFO pointers, and toggles that count dropped words and bad
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "u_core.u_regs.adc_reset", "u_core.u_regs.dp_reset"]
-reason = "the chip reset pin and the two reset-request register bits, asserted asynchronously and released through a reset synchronizer in each domain"
+from = ["rst_n", "u_core.u_regs.adc_reset", "u_core.u_core_rst.stage2", "u_core.u_dn_rst.stage2", "u_core.u_fifo_core_rst.stage2", "u_core.u_fifo_wr_rst.stage2"]
+reason = "the chip reset pin, the ADC-domain reset bit, and the released resets that each side of the two FIFOs passes to the other side so that neither leaves reset before the other, each asserted asynchronously and released through a reset synchronizer in the receiving domain"
 
 [[crossing]]
 scheme = "qualified"
