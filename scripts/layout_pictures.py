@@ -368,8 +368,8 @@ def units_picture(path, die, keepouts, components, masters, unit_of, caption, wi
     for name, units, color in UNIT_GROUPS:
         layers[name] = canvas.layer(color)
     group_of = {unit: name for name, units, _ in UNIT_GROUPS for unit in units}
-    group_of.update({unit: "turn tracker, resets, scan" for unit in ("u_core_rst", "u_dn_rst", "u_adc_rst", "u_dp_rst",
-                                                                       "u_fifo_wr_rst", "u_fifo_rd_rst")})
+    group_of.update({unit: "turn tracker, resets, scan" for unit in ("u_core_rst", "u_dn_rst", "u_link_rst", "u_adc_rst", "u_dp_rst",
+                                                                       "u_fifo_core_rst", "u_fifo_wr_rst", "u_fifo_rd_rst")})
     stats = defaultdict(lambda: [0, 0.0, [], []])
     details = defaultdict(lambda: [0, 0.0, [], []])
     for name, unit in unit_of.items():

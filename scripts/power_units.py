@@ -25,7 +25,8 @@ UNITS = (
     ("BIST", ("u_mbist",)),
     ("links", ("u_up_link", "u_dn_link", "u_turn_tracker")),
     ("registers", ("u_regs",)),
-    ("resets/synchronizers", ("u_core_rst", "u_dn_rst", "u_adc_rst", "u_dp_rst", "u_fifo_wr_rst", "u_fifo_rd_rst")),
+    ("resets/synchronizers", ("u_core_rst", "u_dn_rst", "u_link_rst", "u_adc_rst", "u_dp_rst", "u_fifo_core_rst",
+                              "u_fifo_wr_rst", "u_fifo_rd_rst")),
     ("scan port", ("u_scan_port",)),
 )
 GROUPS = ("clock tree", "scan enable tree", "pads", "physical", "spares", "no unit")
