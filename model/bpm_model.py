@@ -576,6 +576,9 @@ class Chip:
         self.records_window = -1
         self.now = 0
         self.transform_from = None
+        self.drain = None
+        self.held = 0
+        self.link = 0
 
     # datapath
 
@@ -703,6 +706,22 @@ class Chip:
             return False
         raise ModelError(f"BIST start {age} samples after the frame's last record")
 
+    def draining(self, slack):
+        # The datapath drains after run clears, for as long as the last record
+        # is in flight. Time while core_clk is held does not count, and a BIST
+        # start near the end of a drain cannot be placed.
+        if self.drain is None:
+            return False
+        clear, marker, link = self.drain
+        now = self.now - self.held
+        if marker is not None and now + slack < marker + DRAIN_RECORD:
+            return True
+        # the nibbles sent since the clear bound the time after loose waits
+        passed = max(now - slack - clear, (self.link - link) * NIBBLE_SAMPLES - 2 - self.held)
+        if passed > DRAIN_SAMPLES:
+            return False
+        raise ModelError(f"BIST start {now - clear:.1f} samples after run clears")
+
     # registers
 
     def status(self):
@@ -757,6 +776,8 @@ class Chip:
                 self.restart()
             if control & (DP_RESET | ADC_RESET) and not old & (DP_RESET | ADC_RESET):
                 self.raw.gap(slack)
+            if old & RUN and not control & RUN and not control & (DP_RESET | ADC_RESET):
+                self.drain = (self.now, self.records[-1]["marker"] if self.records else None, self.link)
             if not control & RUN or control & (DP_RESET | ADC_RESET):
                 self.state = "stopped"
                 self.segment = None
@@ -817,7 +838,7 @@ class Chip:
             undumped = self.trk.undumped or self.raw.undumped
             if running or self.bist_busy or self.dumping or (undumped and not data & DISCARD):
                 refused = True
-            elif self.transform_running(slack):
+            elif self.transform_running(slack) or self.draining(slack):
                 refused = True
         if refused:
             return self.refuse()
@@ -886,7 +907,7 @@ OP = {
     "WAIT_RECORD": 0x05, "WAIT_READS": 0x06, "EXPECT_DUMP": 0x08,
     "WAIT_DUMPS": 0x09, "WAIT_TUNES": 0x0A, "WAIT_BIST": 0x0B, "FAULT": 0x0C,
     "CLEAR_FAULTS": 0x0D, "PIN_RESET": 0x0F, "CORE_CLOCK": 0x10, "TEST_MODE": 0x11, "NOTE": 0x13,
-    "PAIRS": 0x14, "FOLLOW": 0x15, "HELD_RESET": 0x16,
+    "PAIRS": 0x14, "FOLLOW": 0x15, "HELD_RESET": 0x16, "HOLD_CORE": 0x17,
 }
 CORE_STOP, CORE_RUN, CORE_PULSE = 0, 1, 2
 SAMPLE_NS = 21.2766
@@ -894,6 +915,11 @@ SAMPLE_NS = 21.2766
 # frame's last record, and at least 1,800 samples.
 TRANSFORM_SAMPLES = 2200
 TRANSFORM_BUSY = 1800
+# A turn record leaves the position stage about 45 core cycles (18 samples)
+# after the datapath takes its marker. The drain ends at most 50 core cycles
+# after run clears, well inside 24 samples.
+DRAIN_RECORD = 18
+DRAIN_SAMPLES = 24
 NIBBLE_SAMPLES = 20.0 / SAMPLE_NS
 
 
@@ -922,6 +948,8 @@ class Run:
         self.overrange_points = []
         self.core_reset = False
         self.following = False
+        self.hold_from = None
+        self.link_nibbles = 0
 
     def op(self, name, a=0, b=0, m=0, c=0, ref=None):
         entry = {"op": OP[name], "a": a, "b": b, "m": m, "c": c, "ref": ref}
@@ -1016,9 +1044,10 @@ class Run:
         for index, nibble in enumerate(nibbles):
             result = self.deframer.push(nibble)
             if result:
-                results.append((start + (index + 1) * NIBBLE_SAMPLES, result))
+                results.append((start + (index + 1) * NIBBLE_SAMPLES, result, self.link_nibbles + index + 1))
         self.dn_free = start + len(nibbles) * NIBBLE_SAMPLES
-        for end, (kind, body) in results:
+        self.link_nibbles += len(nibbles)
+        for end, (kind, body), link in results:
             if self.exact is True:
                 slack = 4
             elif self.exact == "record":
@@ -1032,7 +1061,10 @@ class Run:
                 command = body[0]
                 address = body[1] << 8 | body[2]
                 data = int.from_bytes(bytes(body[3:7]), "big")
-                action = (eff, "packet", (command, address, data), slack, read_entry)
+                # nibbles sent so far, whose count bounds the time between packets
+                extra = read_entry if read_entry is not None else {}
+                extra["link"] = link
+                action = (eff, "packet", (command, address, data), slack, extra)
             if self.core_reset:
                 continue
             if self.core_held and action[1] == "packet":
@@ -1040,20 +1072,24 @@ class Run:
             else:
                 self.actions.append(action)
 
-    def send(self, command, address, data, bad_crc=False, dropped=False, near=False):
+    def send(self, command, address, data, bad_crc=False, dropped=False, near=False, drain=False):
         nibbles = packet_nibbles(command, address, data, bad_crc)
         self.op("SEND", a=int(bad_crc), c=command << 48 | address << 32 | data)
-        self.queue_nibbles(nibbles, dropped, {"near": True} if near else None)
+        extra = None
+        if near or drain:
+            extra = {"near": near, "drain": drain}
+        self.queue_nibbles(nibbles, dropped, extra)
 
-    def write(self, name_or_address, data, near=False):
+    def write(self, name_or_address, data, near=False, drain=False):
         # near: a STATUS clear or CONTROL change that may meet an over-range
-        # sample on purpose
+        # sample on purpose. drain: a CONTROL write that clears run soon after
+        # a marker, whose record must still be made, sent and written.
         address = REG.get(name_or_address, name_or_address)
         if address == 0x0001:
             self.records_on = bool(data & RECORDS_ON)
         if address == 0x0003:
             self.turn_length = data
-        self.send(0x01, address, data, near=near)
+        self.send(0x01, address, data, near=near, drain=drain)
 
     def read(self, name_or_address, mask=0xFFFFFFFF, pair=False, follow=False, taken=False):
         # A pair read of STATUS takes neither bit 14 nor bit 2 from the model,
@@ -1112,6 +1148,22 @@ class Run:
         self.core_reset = True
         self.deframer = Deframer()
 
+    def hold_core(self, remaining):
+        # Hold core_clk with the given number of nibbles still to send. The
+        # packet that carries them and every later one wait for core_clk.
+        if self.core_held:
+            raise ModelError(f"{self.name}: core_clk held twice")
+        when = self.dn_free - remaining * NIBBLE_SAMPLES
+        self.op("HOLD_CORE", a=remaining)
+        later = [action for action in self.actions if action[1] == "packet" and action[0] > when]
+        if not later:
+            raise ModelError(f"{self.name}: no packet left to hold")
+        self.actions = [action for action in self.actions if action not in later]
+        self.held = later
+        self.actions.append((when, "core_stop", None, 0, None))
+        self.core_held = True
+        self.hold_from = when
+
     def pin_reset(self):
         self.op("PIN_RESET")
         self.cursor = max(self.cursor, self.dn_free) + 20
@@ -1136,7 +1188,11 @@ class Run:
             if self.exact is not True:
                 raise ModelError(f"{self.name}: core_clk released at an unknown sample")
             for index, (eff, kind, payload, slack, extra) in enumerate(self.held):
+                if self.hold_from is not None:
+                    extra = extra if extra is not None else {}
+                    extra["held"] = self.cursor - self.hold_from
                 self.actions.append((self.cursor + 1 + 4 * index, kind, payload, 4 + 4 * index, extra))
+            self.hold_from = None
             self.command_free = self.cursor + 1 + 4 * len(self.held)
             self.held = []
             self.core_held = False
@@ -1226,7 +1282,8 @@ class Run:
         if command != 0x01:
             chip.refuse()
             return
-        if address == 0x0001:
+        drain = bool(extra and extra.get("drain"))
+        if address == 0x0001 and not drain:
             self.check_quiet(chip, k, slack, data, marker_samples)
             if chip.state != "stopped" and (chip.reg["CONTROL"] ^ data) & RECORDS_ON:
                 self.mark_undecided(chip, k, slack)
@@ -1235,9 +1292,14 @@ class Run:
         before_state = chip.state
         accepting = bool(chip.accepting())
         chip.now = k
+        chip.held = extra.get("held", 0)
+        chip.link = extra["link"]
         chip.write(address, data, slack)
         if before_state in ("run", "wait") and chip.state == "stopped":
-            self.mark_optional(chip, k, slack)
+            if drain:
+                self.check_drain(chip, k, slack, marker_samples)
+            else:
+                self.mark_optional(chip, k, slack)
         if bool(chip.accepting()) != accepting and not (extra and extra.get("near")):
             self.overrange_points.append((eff, slack, "control"))
 
@@ -1267,6 +1329,15 @@ class Run:
         for marker in marker_samples:
             if abs(marker - k) <= guard:
                 raise ModelError(f"{self.name}: CONTROL change near marker {marker} (sample {k})")
+
+    def check_drain(self, chip, k, slack, marker_samples):
+        # The stop must fall clearly after the marker of the last record, which
+        # the datapath then finishes, and clear of the next marker.
+        marker = chip.records[-1]["marker"] if chip.records else None
+        if marker is None or not marker + 2 < k - slack < marker + DRAIN_RECORD:
+            raise ModelError(f"{self.name}: stop at sample {k} is not just after a record's marker")
+        if any(k - slack - 6 <= other <= k + slack + 6 for other in marker_samples if other != marker):
+            raise ModelError(f"{self.name}: stop at sample {k} near another marker")
 
     def mark_undecided(self, chip, k, slack):
         # A record is held back or let through where it meets the link, well
@@ -2119,12 +2190,30 @@ def run_resets(hints=None):
     return run
 
 
+def bist_samples(mask, faults=()):
+    # March C- takes 20 core cycles a word and 8 a macro, and each failing
+    # read may stall it while the log drains.
+    cycles = 100
+    for macro in range(9):
+        if mask >> macro & 1:
+            cycles += 20 * MACRO_SHAPE[macro][0] + 8
+    cycles += 12 * len(march(mask, list(faults)))
+    return cycles * 8.5106 / SAMPLE_NS
+
+
+# Each try clears run 6.4 samples after a marker and holds core_clk with the
+# BIST start still on the link.
+DRAIN_TRIES = 3
+DRAIN_OFFSET = -10
+DRAIN_HOLD_NIBBLES = 14
+
+
 def run_bist(hints=None):
     rng = random.Random(17)
     run = Run("bist", 0x789ABCD, 1000, 1000, 9000, 0, hints)
     S, N = 64, 8
     run.note("frozen history")
-    configure(run, S, N, [0], rng, nco=0x41C37F11)
+    tables = configure(run, S, N, [0], rng, nco=0x41C37F11)
     run.write("TRIG_CONFIG", 2)
     run.write("TRK_POST", 3)
     run.write("RAW_POST", 16)
@@ -2160,7 +2249,7 @@ def run_bist(hints=None):
     run.write("STATUS", 0xF)
     run.write("BIST_MASK", 1 << 7)
     run.write("COMMAND", BIST_START | DISCARD)
-    run.wait_bist(0)
+    run.wait_bist(bist_samples(1 << 7))
     run.read("STATUS", 0x3FFF)
     run.read("BUFFER_COUNT")
     run.write("COMMAND", DUMP_RAW)
@@ -2177,23 +2266,71 @@ def run_bist(hints=None):
     run.write("STATUS", 0xF)
     run.write("COMMAND", BIST_START | DISCARD)
     run.write("COMMAND", ARM_TRK)
-    run.wait_bist(0)
+    run.wait_bist(bist_samples(0x1FF))
     run.read("STATUS", 0x3FFF)
     run.read("BUFFER_COUNT")
     run.read("BIST_FAILS")
     run.note("faults")
-    run.fault(0, 1, 0x35, 0x1FF, 7, 1)
-    run.fault(1, 2, 0x80, 0x1FF, 31, 0)
-    run.fault(2, 3, 0x1F8, 0x1F8, 63, 1)
-    run.fault(3, 3, 0x002, 0x1FF, 0, 0)
-    run.write("BIST_MASK", 1 << 0 | 1 << 2 | 1 << 5 | 1 << 8)
+    faults = [(0, 1, 0x35, 0x1FF, 7, 1), (1, 2, 0x80, 0x1FF, 31, 0), (2, 3, 0x1F8, 0x1F8, 63, 1),
+              (3, 3, 0x002, 0x1FF, 0, 0)]
+    for fault in faults:
+        run.fault(*fault)
+    mask = 1 << 0 | 1 << 2 | 1 << 5 | 1 << 8
+    run.write("BIST_MASK", mask)
     run.write("STATUS", 0xF)
     run.write("COMMAND", BIST_START)
-    run.wait_bist(0)
+    run.wait_bist(bist_samples(mask, [{"scope": scope, "addr": address, "addr_mask": address_mask, "bit": bit,
+                                        "value": value} for _, scope, address, address_mask, bit, value in faults]))
     run.read("STATUS", 0x006F)
     run.read("BIST_FAILS")
     run.clear_faults()
     run.wait_reads()
+
+    # BIST start stays refused while the datapath drains after run clears,
+    # with the last record still in flight towards the armed turn buffer.
+    # Holding core_clk lets the start follow the clear by a few core cycles.
+    run.note("drain")
+    run.write("STATUS", 0xF)
+    load_coefficients(run, 0, tables[0])
+    run.write("TRK_POST", 1024)
+    run.write("BIST_MASK", 0x079)
+    run.wait_reads()
+    second = run.settle() + 60
+    run.at(second - 60)
+    run.write("COMMAND", ARM_TRK)
+    run.write("CONTROL", RUN | RECORDS_ON)
+    marker = second + 2 * S
+    for _ in range(DRAIN_TRIES):
+        run.at(marker + DRAIN_OFFSET)
+        run.write("CONTROL", RECORDS_ON, drain=True)
+        run.write("COMMAND", BIST_START)
+        run.hold_core(DRAIN_HOLD_NIBBLES)
+        run.read("STATUS")
+        run.read(0x1000)
+        run.read("BUFFER_COUNT")
+        run.write("STATUS", 0xF)
+        run.at(run.settle(4))
+        run.core_clock(CORE_RUN)
+        run.at(marker + 2 * S + 20)
+        run.write("CONTROL", RUN | RECORDS_ON)
+        marker += 4 * S
+
+    # Dump the records, then start BIST long after the drain. The empty mask
+    # keeps the run short.
+    run.at(marker - S + 20)
+    run.write("CONTROL", RECORDS_ON)
+    run.write("COMMAND", DUMP_TRK)
+    run.expect_dump()
+    run.wait_dumps()
+    run.at(run.settle(60))
+    run.write("BIST_MASK", 0x000)
+    run.write("COMMAND", BIST_START)
+    run.wait_bist(bist_samples(0x000))
+    run.read("STATUS")
+    run.read("BIST_FAILS")
+    run.wait_reads()
+    steady_beam(run, second, (marker - second) // S + 1, S, 40, level=3000, seed=11)
+    run.stimulus.markers(second, (marker - second) // S, S)
     run.finish(200)
     return run
 

@@ -26,6 +26,7 @@ module vidin_bpm_tb;
   localparam logic [7:0] OP_PAIRS = 8'h14;
   localparam logic [7:0] OP_FOLLOW = 8'h15;
   localparam logic [7:0] OP_HELD_RESET = 8'h16;
+  localparam logic [7:0] OP_HOLD_CORE = 8'h17;
 
   localparam realtime ADC_PERIOD = 21.2766;
   localparam realtime DN_PERIOD = 20.0;
@@ -154,6 +155,9 @@ module vidin_bpm_tb;
   // core_clk hold: no rising edge while held, except one per pulse asked for
   bit           core_hold = 0;
   int           core_pulses = 0;
+  realtime      hold_start;
+  realtime      hold_starts [$];
+  realtime      hold_ends [$];
 
   // clocks, asynchronous to one another
   initial begin
@@ -450,10 +454,13 @@ module vidin_bpm_tb;
           2'd0: begin
             peak_end($realtime);
             core_hold = 1;
+            hold_start = $realtime;
             $display("bench: core_clk held at sample %0d", samples_formed);
           end
           2'd1: begin
             core_hold = 0;
+            hold_starts.push_back(hold_start);
+            hold_ends.push_back($realtime);
             $display("bench: core_clk running again at sample %0d", samples_formed);
             if (reset_while_held) begin
               reset_while_held = 0;
@@ -503,6 +510,18 @@ module vidin_bpm_tb;
         #(real'(a));
         rst_n = 1'b1;
         $display("bench: rst_n pulsed for %0d ns with core_clk held, at sample %0d", a, samples_formed);
+      end
+      // Packets still on the link when core_clk stops wait in the command
+      // FIFO and run one after another once it runs again.
+      OP_HOLD_CORE: begin
+        while (dn_queue.size() > int'(a)) begin
+          @(posedge dn_clk);
+        end
+        peak_end($realtime);
+        core_hold = 1;
+        hold_start = $realtime;
+        $display("bench: core_clk held with %0d nibbles left on the link, at sample %0d", dn_queue.size(),
+                 samples_formed);
       end
       OP_CLEAR_FAULTS: begin
         sram_fault_pkg::clear();
@@ -597,7 +616,7 @@ module vidin_bpm_tb;
       return;
     end
     marker = int'(records[record_next + 1][159:128]);
-    latency = (first_time - rise_time[marker]) / core_period;
+    latency = (first_time - rise_time[marker] - held_between(rise_time[marker], first_time)) / core_period;
     if (latency > latency_worst) begin
       latency_worst = latency;
     end
@@ -628,6 +647,18 @@ module vidin_bpm_tb;
     record_matched[record_next] = 1;
     record_next++;
   endtask
+
+  // time that core_clk was held between two instants
+  function automatic realtime held_between(realtime first, realtime last);
+    realtime total;
+    total = 0.0;
+    for (int index = 0; index < hold_starts.size(); index++) begin
+      if (hold_starts[index] < last && hold_ends[index] > first) begin
+        total += (hold_ends[index] < last ? hold_ends[index] : last) - (hold_starts[index] > first ? hold_starts[index] : first);
+      end
+    end
+    return total;
+  endfunction
 
   task automatic check_read(input logic [15:0] address, input logic [31:0] data);
     logic [15:0] expected_address;
