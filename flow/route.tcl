@@ -250,6 +250,62 @@ if {[worst_setup] < $SETUP_MARGIN || [worst_hold] < $ROUTED_HOLD_MARGIN || $COMP
   check_antennas -report_file [file join $results_dir 6_route_antenna.rpt]
 }
 
+# Last fixes of the compact die on the routed wires. On the first layouts of
+# the mended RTL the sign-off's own extraction put repair buffers of drive 1
+# at up to 322.8 fF against their 300 fF, one inverter's input at 2.508 ns of
+# slew against 2.507 ns, and the hold of the paths from the turn buffer's
+# read registers to the upstream packet register at 0.0001 to 0.02 ns at the
+# fast corner (one at -0.002 ns), where this extraction sees 0.17 ns: the
+# packet register's gated clock arrives later on the sign-off's wires.
+# Extract again, repair slew and load with 10% in hand and without the
+# buffer of drive 1, and add a delay cell (0.04 ns at the fast corner, 0.11 ns
+# at the slow one) in front of the thinnest packet bits, whose setup slack is
+# 0.3 ns or more. Each fix names a cell or register bit of this layout; a
+# layout that no longer holds it stops the stage.
+set eco_swaps {}
+set eco_delay_bits {}
+if {$COMPACT} {
+  set eco_swaps {hold18747 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
+  set eco_delay_bits {80 87 91 99 101}
+}
+set eco_delay_cell sg13g2_dlygate4sd1_1
+if {$COMPACT} {
+  read_extraction $spef_file
+  global_route -start_incremental
+  foreach {name from to} $eco_swaps {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
+      fail "ECO: no instance $name of $from in this layout"
+    }
+    replace_cell $name $to
+    puts "ECO: $name $from -> $to"
+  }
+  foreach bit $eco_delay_bits {
+    set pins [get_pins -quiet "u_core.u_up_link.packet\\\[$bit\\\]\$_DFFE_PP_/D"]
+    if {[llength $pins] != 1} {
+      fail "ECO: no D pin of u_up_link.packet\[$bit\] in this layout"
+    }
+    insert_buffer -buffer_cell $eco_delay_cell -load_pins $pins -buffer_name eco_hold
+    puts "ECO: $eco_delay_cell in front of u_up_link.packet\[$bit\]"
+  }
+  set_dont_use sg13g2_buf_1
+  repair_design -slew_margin 10 -cap_margin 10
+  unset_dont_use sg13g2_buf_1
+  detailed_placement
+  global_connect
+  global_route -end_incremental
+  detailed_route {*}$route_args -output_drc [file join $results_dir 6_route_drc.rpt]
+  set antenna_count [check_antennas]
+  for {set round 1} {$round <= 3 && $antenna_count > 0} {incr round} {
+    repair_antennas $antenna_diode
+    global_connect
+    detailed_route {*}$route_args -output_drc [file join $results_dir 6_route_drc.rpt]
+    set antenna_count [check_antennas]
+  }
+  puts "antenna violations after the last fixes: $antenna_count"
+  check_antennas -report_file [file join $results_dir 6_route_antenna.rpt]
+}
+
 # Fill the rows and connect the fillers' supply pins. Drop any filler
 # within half a rail of a macro, whose rail would touch the macro's Metal1
 # obstruction where a row ends at its edge.
