@@ -60,8 +60,9 @@ sed 's/u_core\.u_up_link\.up_clk\$_DFF_NN0_/spare_selftest_edge/g' "$def" > "$wo
 expect_fail spare_edge scan_chains "$work/spare_edge.def"
 
 # The repairs of the tree and routing stages put inverter pairs on scan links
-# and wires on the top metals, so the next two cases take a routed DEF
-if grep -q ' ROUTED Metal' "$def"; then
+# and wires on the top metals, so the next two cases take a DEF whose signal
+# nets are routed (the supply grid's routes do not count)
+if awk '/^NETS / { nets = 1 } /^END NETS/ { nets = 0 } nets && / ROUTED Metal/ { found = 1; exit } END { exit !found }' "$def"; then
 # Take one inverter out of an inverter pair on a scan link, by moving the
 # scan input from the second inverter's output to the first one's
 if python3 - "$def" "$work/odd_link.def" <<'PY'
