@@ -11,8 +11,11 @@ description.
 How it is built
 ---------------
 
-The 1.0 sources stay as they are, and ``make`` rebuilds the 1.0 layout from
-them. The change lives in ``eco/``:
+The ECO is built at commit ``c9cb156``, whose sources are those of 1.0: check
+that commit out to rebuild 1.1 with the targets below. Later commits hold the
+1.1 RTL, model, bench and scan checks in the sources themselves, lay every
+level out afresh, and keep ``eco/`` and ``signoff/vidin_bpm_eco1.toml`` outside
+the build and CI. At ``c9cb156`` the change lives in ``eco/``:
 
 ======================  ==============================================================
 File                    Contents

@@ -14,7 +14,7 @@ Runs
    * - ``test=workload``
      - the peak workload at S = 44 with 54 taps for most of the run: all channels, both buffers writing through all six of their macros, tune estimation over two frames with both transforms, turn records on the link at every turn, then a raw-buffer dump during the second transform; prints ``FIGURE record_cycles``, ``FIGURE latency_cycles``, ``FIGURE overlap_start_ns`` and ``FIGURE overlap_end_ns``
    * - ``test=tune``
-     - tune reports against the model, and within one bin of the betatron lines put into the stimulus
+     - tune reports against the model, and within one bin of the betatron lines put into the stimulus; BIST start refused 133 and 2,000 core cycles after a frame's last record, once ``run`` is cleared, while the frame's transform runs, the frame's tunes reported, and a start after the report accepted
    * - ``test=trigger``
      - arming, the three trigger sources, post-trigger counts, dumps with counts below and above 1,024, a trigger 100 entries after arming over an older history
    * - ``test=config``
@@ -22,7 +22,7 @@ Runs
    * - ``test=turns``
      - S = 32 and 64 at their largest tap counts, early and missing markers
    * - ``test=resets``
-     - each reset alone in mid-traffic with an access as early as the pins allow, the first tune report after an ADC reset, chip resets under ``test_mode``
+     - each reset alone in mid-traffic with an access as early as the pins allow, the first tune report after an ADC reset, chip resets under ``test_mode``; twelve datapath resets timed 38.5 to 46 core cycles after a marker, with the turn buffer's count and dump held to the records that left on the link and the raw buffer's trigger to ``STATUS.adc_overrange``; a chip reset while ``core_clk`` is held and the host writes, after which ``STATUS``, ``TRIG_CONFIG`` and ``THRESHOLD`` read their reset values
    * - ``test=bist``
      - BIST clean and with faults injected through the project's SRAM model, refusal while a history is undumped, discard over one macro
    * - ``test=history``
@@ -203,6 +203,8 @@ The mutant check on the patched copy catches 26 of 30 and 19 of 20 in control (l
    sed -i 's/(men & ren)/(1'"'"'b1 \& ren)/' /tmp/m/src/rtl/sram_512x64.sv
    python3 tests/lp/unit_proofs.py build/lp/reference/eco1/src /tmp/m/src --unit sram_512x64 --out /tmp/m/proofs
 
+On the mended sources the draw of the low-power copy moved: it catches 25 of 30 (83.3%, bar 85%), in CI at commit ``a20de04``. Survivor 8 is again ``men`` held at 1 in the load enable of TRK1's read register, which the check's own proof leaves undecided on the 512x64 wrapper although it proves the same change equivalent on the 256x32 one (mutant 27). The unit proof above, run on the mended copy, passes by induction with that change and fails when the enable never rises (``men & 1'b0``). The other four survivors are those of the sources' draw, listed below. The item stands in ``signoff/pending`` for the low-power and compact levels, with a reason that starts with ``tool:``.
+
 Coverage on the patched copy is 99.1% of lines and 95.8% of branches (1.1: 99.0% and 98.0%), in the whole run of commit ``0b9578a``; most of the drop comes from banks whose 1.1 ``if`` now sits behind a gate with the same condition, so that its implicit ``else`` is never taken (the CIC's ``held`` registers, for example).
 
 Known limits
@@ -210,7 +212,7 @@ Known limits
 
 These weaknesses are known and are not covered by a test.
 
-* Three mutants survive that no test at the pins can reach. Bit 0 of a mixer product stuck at 1 never changes the rounded result, because the rounding only differs when the sum is odd. The tune engine's ``capture`` register without its reset is always written before it is read. The clock gate's test enable inverted at FFT0 only adds clock edges while the macro is idle.
+* Four mutants of the mended sources' draw survive that no test at the pins can reach. Bit 0 of a mixer product stuck at 1 never changes the rounded result, because the rounding only differs when the sum is odd. The tune engine's ``capture`` register without its reset is always written before it is read. The clock gate's test enable inverted at FFT0 only adds clock edges while the macro is idle. The datapath reset synchronizer's ``test_mode`` bypass held at 1 releases the datapath two cycles early, while the capture FIFO, whose release follows, still holds its reset, so no sample reaches the datapath in those cycles.
 * The chip bench's BIST faults sit at COEF address 0x035, where address bits 0 and 2 are equal, so a swap of those two BIST address bits passes the chip bench. The netlist BIST check (``make bist-netlist``) uses address 0x93 and catches it.
 * The first ``core_clk`` cycle after a datapath reset cannot be reached from the pins: a command acts about 7 cycles after the release at the earliest. The bench holds ``core_clk`` so that the release, a COEF read and a STATUS read wait together, which is the earliest access the command decoder allows.
 * ``STATUS`` and ``BUFFER_COUNT`` are not read while a BIST is running. The RTL clears a tested buffer when its macro's test begins, and the model when BIST starts, so the two may differ during the run and agree once it ends.
@@ -227,5 +229,10 @@ These weaknesses are known and are not covered by a test.
 * In 1.4, the dense band of the grid was placed from where the FIR settled on the first compact placement (the north-west of the logic). The band's edges are set by COEF and the core edges, not by the FIR's cells, so a placement that moved the FIR out of the north-west would leave it under the sparse straps, and no check would fail; the sign-off's ``ir`` check and the own IR check still bound the drop.
 * In 1.4, the ``up_clk`` divider is fixed beside its pad by the placement stage, found as the flip-flop that drives the ``up_clk`` pad through buffers and inverters. The stage fails if it finds none, but nothing checks that the divider stays the only flip-flop there in a later change.
 * In 1.4, the kit's extra DRC rules are not part of the sign-off run; ``make drc-extra-c`` runs them apart, and the 1.4 release GDS passed them. No check of the project keeps the pad straps under 30 um or the fill boxes 0.42 um apart in a later change: a change to ``flow/pdn.tcl`` or ``flow/gds.py`` is seen only by that run. The probe that found the fill pairs before the run is not kept in the repository.
+* The datapath-reset case of ``test=resets`` depends on clock phase. The window in which a record or sample set was lost is about one core cycle wide; with the bench's clock phases the twelve resets hit it three times for the turn buffer and six times for the raw buffer. A netlist with other delays can move the window, and the sweep makes a hit likely but does not guarantee one. The raw history is checked through the pin trigger of the last sample set before each reset, not through a raw dump, and the raw count of ``BUFFER_COUNT`` is not compared in these reads.
+* The held-clock case of ``test=resets`` tries one point of each range: ``rst_n`` low for 250 ns and ``core_clk`` held about 1.1 us after the release.
+* The model places a BIST start at least 1,800 sample sets after a frame's last record, and stops with an error on one that comes too close to the end of a transform; the bench measured the transform at about 2,087 sample sets in the workload run. The tune run's new frame adds 209 us of simulated time to that run.
+* The turn buffer's ``record_valid`` clears on the chip reset alone, so it can stay at 1 after the buffer's clock gate closes (for example when a dump ends in the cycle of a record). Arming the raw buffer could then trigger it at once on that stale record if its position was over the threshold. The datapath reset no longer clears it, and no test arms a buffer in that state.
+* Within one FIFO crossing the two sides now leave reset a few cycles apart, one after the other. A clock that stops inside that window, after one side has left reset and before the other, brings back the case of a side running while the other is held; a clock stopped at any other time is covered by the reset order. No test stops a clock inside the window.
 * ``make grid-picture`` stops in OpenROAD (``GUI-0013``: it does not find the display control that hides the standard cells). The grid pictures of the documents are drawn by ``make pictures`` instead.
 * The tune engine's ``capture`` register without its reset is caught or missed by the mutant check depending on the simulator's random start values (caught by ``test=stall`` in the first whole sign-off of 1.1, missed in the later ones). The bench is locked, so no test of it was added for 1.2.
