@@ -187,7 +187,7 @@ Revision 1.1 uses 12 of them: 7 in cluster 18 (one inverter, two NOR2, one NAND2
 Revision 1.1
 ------------
 
-Revision 1.1 is built by ``make eco-gds`` on the routed 1.0 database, and ``make views`` has its counterpart ``make eco-views`` (``build/eco1/views``), checked by ``make check-views-eco1``. Its ports, pins, pad order and constraints are those of 1.0, and so are the clock trees, since the used spare flip-flop was already a leaf of the ``core_clk`` tree.
+Revision 1.1 is built at commit ``c9cb156`` by ``make eco-gds`` on the routed 1.0 database, and ``make views`` has its counterpart ``make eco-views`` (``build/eco1/views``), checked by ``make check-views-eco1``. Later commits build no ECO (:doc:`revision_1_1`). Its ports, pins, pad order and constraints are those of 1.0, and so are the clock trees, since the used spare flip-flop was already a leaf of the ``core_clk`` tree.
 
 The scan flip-flop of 1.1 (``spare_sdff_18``) stands in chain 1, between ``u_core.u_regs.data[27]`` and ``u_core.u_regs.address[4]``, so chain 1 holds 1,276 flip-flops in 1.1 and 1,275 in 1.0. A tester needs the 1.1 chain list, which the ECO writes as ``build/eco1/flow/scan_chains.txt``. The other seven chains are unchanged.
 
@@ -322,13 +322,13 @@ Known limits of the verification
 * The power and IR figures come from a simulation without cell delays, so glitch power is left out, and the workload's window holds the transforms for about 15% of its length, which the specification fixes.
 * The kit's extra DRC rules are not run by the sign-off, as at a release of a design this size (``[decks] extra_rules = false``), and the DRC treats the kit's SRAMs and pads as black boxes. For 1.4 they were run on its release GDS by their own configuration (``make drc-extra-c``) and found no marker outside the black boxes. Their first run, on an earlier 1.4 GDS, found the 60 um pad straps without slits (``Slt.c``) and fill boxes closer than 0.42 um (``M2Fil.b`` to ``M4Fil.b``); 1.4 draws its pad straps in two pieces and keeps its fill apart. 1.0 to 1.3 keep their released layouts, with both: the run on the 1.3 GDS found 106 filler pairs and the ten pad straps, 116 markers (:doc:`../runs/release_1_4`).
 * On the compact die the floorplan check holds a macro 300 um clear of the north core edge below a north signal pad, not the 400 um of 1.0: the column's top stands 319 um below the edge under ``core_clk``, ``rev_marker`` and ``pm_trig``, whose nets enter into the rows above it.
-* The floorplan and scan check of 1.0 (``make check-floorplan``) runs on the placed layout. On the routed layout its chain tracer stops at the inverters that timing repair puts on scan links, so the chains of the routed 1.0 netlist are checked by the scan shift simulation instead. The 1.1 copy of the check follows those inverters and runs on the routed 1.1 layout.
+* In 1.0 the floorplan and scan check (``make check-floorplan``) ran on the placed layout only, because its chain tracer stopped at the inverters that timing repair puts on scan links. The check of 1.1, which the sources now hold, follows those inverters and runs on every routed layout.
 * In 1.1, a clear of ``STATUS`` bit 14 that meets a set in the same cycle is shown by the bench only through ``marker_error``, which the same sample set raises (:doc:`verification`, known limits).
 
 Open items
 ----------
 
-No pending list is kept (``tb/pending`` is the locked list's place): no sign-off item is waived or left open in 1.0, 1.1, 1.2, 1.3 or 1.4. Outside the sign-off, the released GDS of 1.0 to 1.3 keep the pad straps without slits and the close fill pairs that the kit's extra DRC rules mark (the run on the 1.3 GDS found 106 filler pairs and the ten pad straps, 116 markers), and CI was timed beside other runs only (:doc:`../runs/release_1_4`).
+No sign-off item is waived or left open in 1.0, 1.1, 1.2, 1.3 or 1.4. In the levels built from the mended sources, ``signoff/pending`` holds one item of the low-power and compact levels: the mutant check catches 25 of 30 against 26, because the check's proof leaves one equivalent change undecided (:doc:`verification`, release 1.3). The releases carry the defects that the mended sources fix (:doc:`../runs/pin_defects`). Outside the sign-off, the released GDS of 1.0 to 1.3 keep the pad straps without slits and the close fill pairs that the kit's extra DRC rules mark (the run on the 1.3 GDS found 106 filler pairs and the ten pad straps, 116 markers), and CI was timed beside other runs only (:doc:`../runs/release_1_4`).
 
 Rebuilding
 ----------
@@ -342,14 +342,14 @@ Every result is made by ``make`` from a clean clone with the installed tools (``
      - result
      - time at 8 threads
    * - ``bash .ci/run``
-     - the test command of the repository, 32 steps over the five levels in three lanes side by side
-     - 22.7 minutes beside two layouts and an extra-rules DRC run (commit ``c9cb156``); not timed alone
+     - the test command of the repository, 30 steps over the four levels in three lanes side by side
+     - 23.6 minutes beside two sign-offs (commit ``1d7b965``, 29 of 30 from a clone that could not reach the locked files; the missing lock step passed apart); not timed alone
    * - ``make gds``
      - synthesis, the layout stages and the GDS
      - about 10 minutes
    * - ``make signoff``
-     - the 1.0 layout, the change of revision 1.1 on it, the 1.2 layout, the 1.3 layout after ``make lp-equiv``, and the 1.4 layout, the whole sign-off of each with ``--record``, and the project's own checks on each layout
-     - 243 minutes at commit ``c9cb156`` beside other runs, on 15 cores, two sign-offs at a time
+     - the 117.5 MHz, 125 MHz, low-power (after ``make lp-equiv``) and compact layouts, the whole sign-off of each with ``--record``, and the project's own checks on each layout
+     - 186 minutes for four levels at commit ``a20de04`` beside CI, on 15 cores, two sign-offs at a time
    * - ``make release-c``
      - the release bars on the 1.4 layout of a build that ``make signoff`` made
      - 50 minutes at 7 cores beside one sign-off (commit ``c9cb156``)
@@ -363,7 +363,7 @@ Every result is made by ``make`` from a clean clone with the installed tools (``
      - the release bars on the 1.3 layout of a build that ``make signoff`` made
      - about 48 minutes at 8 cores
    * - ``make LP=1 gds``, ``make LP=1 views check-views``, ``make LP=1 lp-equiv``
-     - the 1.3 layout and GDS in ``build/lp``, its package with the check, and its RTL against 1.1
+     - the 1.3 layout and GDS in ``build/lp``, its package with the check, and its RTL against the sources
      - about 7 minutes, and 5 for ``lp-equiv``
    * - ``make release``
      - the same with the release bars, which allow no open item, compared with ``runs/signoff.csv``
@@ -374,12 +374,6 @@ Every result is made by ``make`` from a clean clone with the installed tools (``
    * - ``make GRADE=125 gds``, ``make GRADE=125 views check-views``
      - the 1.2 layout and GDS in ``build/g125``, and its package with the check
      - about 6 minutes
-   * - ``make release-eco1``
-     - the release bars on the 1.1 layout of a build that ``make signoff`` made
-     - about 50 minutes at 10 cores
-   * - ``make eco-gds``, ``make eco-views check-views-eco1``
-     - the 1.1 layout and GDS on the routed 1.0 database, and its package with the check
-     - about 8 minutes after ``make gds``
    * - ``make views check-views``
      - the package and its check
      - 1 minute after ``make gds``

@@ -424,3 +424,102 @@ Each row is one run of the flow that decided something. Times are at 8 threads u
      -
      -
      - :doc:`release_1_4`
+   * - compact die on the folded sources before the RTL mend, kit's SRAM view: power 50.22 mW against 50.0 (clock tree +0.48 mW)
+     - ``9b1d410``
+     - routing, sign-off power
+     - 129,199 placed
+     - 0.125 (flow)
+     - 0.000
+     - 0.109 (flow)
+     - 0
+     - 0 (router)
+     -
+     - :doc:`pin_defects`
+   * - mended RTL, 117.5 MHz: sign-off slack, electrical, clocks and crossings pass
+     - ``78c0c19``
+     - routing, sign-off checks
+     -
+     - 0.406 (sign-off)
+     - 0.000
+     - 0.087 (sign-off)
+     - 0
+     - 0 (router)
+     -
+     - :doc:`pin_defects`
+   * - mended RTL, 125 MHz: sign-off slack and electrical pass
+     - ``78c0c19``
+     - routing, sign-off checks
+     -
+     - 0.150 (sign-off)
+     - 0.000
+     - 0.088 (sign-off)
+     - 0
+     - 0 (router)
+     -
+     - :doc:`pin_defects`
+   * - mended RTL, low power: sign-off slack and electrical pass
+     - ``78c0c19``
+     - routing, sign-off checks
+     -
+     - 0.417 (sign-off)
+     - 0.000
+     - 0.083 (sign-off)
+     - 0
+     - 0 (router)
+     -
+     - :doc:`pin_defects`
+   * - mended RTL, compact die: power 49.56 mW; hold -0.002 ns at a packet register and three pins over slew or load at sign-off
+     - ``78c0c19``
+     - routing, sign-off checks
+     -
+     - 0.222 (sign-off)
+     - 0.000
+     - -0.002 (sign-off)
+     - 0
+     - 0 (router)
+     -
+     - :doc:`pin_defects`
+   * - compact die, first last fixes: hold 0.0001 ns, two new drive-1 buffers over load
+     - working tree after ``78c0c19``
+     - routing, sign-off checks
+     -
+     - 0.225 (sign-off)
+     - 0.000
+     - 0.0001 (sign-off)
+     - 0
+     - 0 (router)
+     -
+     - :doc:`pin_defects`
+   * - compact die, last fixes as committed: sign-off slack 63 of 63 and electrical 28 of 28
+     - ``a20de04``
+     - routing, sign-off checks
+     -
+     - 0.079 (sign-off)
+     - 0.000
+     - 0.019 (sign-off)
+     - 0
+     - 0 (router)
+     -
+     - :doc:`pin_defects`
+   * - whole run of the four levels: 117.5 and 125 MHz SIGNOFF PASS, low power and compact die SIGNOFF FAIL on the mutant item alone (25 of 30), own checks passing on all four
+     - ``a20de04``
+     - sign-off
+     - 67,566 placed (117.5 MHz)
+     - 0.079 (sign-off, compact)
+     - 0.000
+     - 0.019 (sign-off, compact)
+     - 0
+     - 0 (deck, density included)
+     -
+     - :doc:`pin_defects`
+   * - CI from a clean clone: 29 of 30 steps in 23.6 minutes beside two sign-offs; the lock step of the compact level could not reach the locked files from that clone and passed apart
+     - ``1d7b965``
+     - CI
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`pin_defects`
