@@ -224,6 +224,18 @@ lp-equiv-selftest:
 	$(MAKE) LP= BUILD=$(LP_REFERENCE) eco-src
 	bash scripts/lp_equiv_selftest.sh $(LP_REFERENCE)/eco1/src $(BUILD)/lp_equiv/selftest
 
+# The survivors of the low-power copy's mutant draw, each against the
+# unchanged copy by unit proof and side-by-side runs, with two controls that
+# must differ. Not part of CI or sign-off: about 20 minutes, and it ends with
+# one listed miss (doc/verification, known limits).
+.PHONY: mutant-survivors mutant-survivors-lp
+mutant-survivors:
+	$(MAKE) LP=1 eco-src
+	$(MAKE) LP=1 mutant-survivors-lp
+
+mutant-survivors-lp:
+	bash scripts/mutant_survivors.sh $(BUILD)/eco1/src $(BUILD)/mutant_survivors
+
 # The low-power release's RTL is proved against the sources before its layout
 layout-lp:
 	$(MAKE) -j1 LP=1 BUILD=$(BUILD)/lp lp-equiv lp-equiv-selftest
