@@ -217,7 +217,7 @@ These weaknesses are known and are not covered by a test.
   * the unit proofs of ``sram_512x64`` with survivor 8 and of ``mixer`` with survivor 12 (on channel 1 alone) pass by induction, so neither changes an output of its module under any inputs;
   * the bench's ten runs, and a shorter copy of each with three or four random ``rst_n`` pulses, give the same pins at every clock edge with each of the five survivors (20 of 20 runs each); this is not a proof;
   * two controls fail both ways: bit 13 of the same product (``out_iq`` differs 5 cycles after reset; 11 of the 20 runs differ on ``up_d``) and the read register's load enable held at 0 (``dout`` differs 2 cycles after reset; 6 runs differ);
-  * the failure, a listed miss: the unit proof of ``tune_engine`` with survivor 29 does not finish (induction and the bounded search timed out, 708 s at 300 s a solver run), so that survivor rests on the argument above and the side-by-side runs. Survivors 18 and 24 change a signal that leaves their module (the macro clock, the datapath reset) and have no unit proof.
+  * the failure, a listed miss: the unit proof of ``tune_engine`` with survivor 29 does not finish (induction and the bounded search timed out, in 708 s at 300 s a solver run and in 1,934 s at 900 s), so that survivor rests on the argument above and the side-by-side runs. Survivors 18 and 24 change a signal that leaves their module (the macro clock, the datapath reset) and have no unit proof.
 * The chip bench's BIST faults sit at COEF address 0x035, where address bits 0 and 2 are equal, so a swap of those two BIST address bits passes the chip bench. The netlist BIST check (``make bist-netlist``) uses address 0x93 and catches it.
 * The first ``core_clk`` cycle after a datapath reset cannot be reached from the pins: a command acts about 7 cycles after the release at the earliest. The bench holds ``core_clk`` so that the release, a COEF read and a STATUS read wait together, which is the earliest access the command decoder allows.
 * ``STATUS`` and ``BUFFER_COUNT`` are not read while a BIST is running. The RTL clears a tested buffer when its macro's test begins, and the model when BIST starts, so the two may differ during the run and agree once it ends.
