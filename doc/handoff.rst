@@ -328,7 +328,7 @@ Known limits of the verification
 Open items
 ----------
 
-No sign-off item is waived or left open in 1.0, 1.1, 1.2, 1.3 or 1.4. In the levels built from the mended sources, ``signoff/pending`` holds one item of the low-power and compact levels: the mutant check catches 25 of 30 against 26, because the check's proof leaves one equivalent change undecided (:doc:`verification`, release 1.3). The releases carry the defects that the mended sources fix (:doc:`../runs/pin_defects`). Outside the sign-off, the released GDS of 1.0 to 1.3 keep the pad straps without slits and the close fill pairs that the kit's extra DRC rules mark (the run on the 1.3 GDS found 106 filler pairs and the ten pad straps, 116 markers), and CI was timed beside other runs only (:doc:`../runs/release_1_4`).
+No sign-off item is waived or left open in 1.0, 1.1, 1.2, 1.3 or 1.4. In the levels built from the mended sources, ``signoff/pending`` holds one item of the low-power and compact levels, which the whole run of commit ``c2204cb`` leaves ``SIGNOFF OPEN``: the mutant check catches 25 of 30 against 26, because the check's proof leaves two equivalent changes undecided, which the project's unit proofs prove, and no test at the pins tells the other three survivors from the unchanged design (``make mutant-survivors``; :doc:`verification`, known limits). Those two levels are not signed off. The releases carry the defects that the mended sources fix (:doc:`../runs/pin_defects`). Outside the sign-off, the released GDS of 1.0 to 1.3 keep the pad straps without slits and the close fill pairs that the kit's extra DRC rules mark (the run on the 1.3 GDS found 106 filler pairs and the ten pad straps, 116 markers), and CI was timed beside other runs only (:doc:`../runs/release_1_4`).
 
 Rebuilding
 ----------
@@ -349,7 +349,7 @@ Every result is made by ``make`` from a clean clone with the installed tools (``
      - about 10 minutes
    * - ``make signoff``
      - the 117.5 MHz, 125 MHz, low-power (after ``make lp-equiv``) and compact layouts, the whole sign-off of each with ``--record``, and the project's own checks on each layout
-     - 186 minutes for four levels at commit ``a20de04`` beside CI, on 15 cores, two sign-offs at a time
+     - 186 minutes for four levels at commit ``a20de04`` beside CI, and 195 minutes at ``c2204cb`` beside CI and the extra DRC rules, on 15 cores, two sign-offs at a time
    * - ``make release-c``
      - the release bars on the 1.4 layout of a build that ``make signoff`` made
      - 50 minutes at 7 cores beside one sign-off (commit ``c9cb156``)
@@ -358,7 +358,10 @@ Every result is made by ``make`` from a clean clone with the installed tools (``
      - about 7 minutes
    * - ``make drc-extra-c``, ``make drc-extra-lp``
      - the kit's extra DRC rules on the 1.4 and the 1.3 GDS of a build that ``make signoff`` made
-     - about 90 minutes at 4 cores beside other runs
+     - about 90 minutes at 4 cores beside other runs (77 minutes on the mended compact GDS at ``c2204cb``)
+   * - ``make mutant-survivors``
+     - the survivors of the low-power copy's mutant draw against the unchanged copy: unit proofs, the bench side by side, two controls; ends 11 passed, 1 failed (the listed miss of :doc:`verification`)
+     - 19 minutes at 4 jobs beside other runs
    * - ``make release-lp``
      - the release bars on the 1.3 layout of a build that ``make signoff`` made
      - about 48 minutes at 8 cores

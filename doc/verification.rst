@@ -215,7 +215,7 @@ These weaknesses are known and are not covered by a test.
 * Four mutants of the mended sources' draw survive that no test at the pins can reach, and the low-power copy's draw has a fifth, survivor 8 (``men`` held at 1 in a 512x64 read register's load enable, above). Bit 0 of a mixer product stuck at 1 never changes the rounded result: the rounding adds 4,096 and drops the 13 low bits, and no carry leaves bit 0. The tune engine's ``capture`` register without its reset can only load ``plus`` in the first tracked bin of a scan, and every scan loads ``plus`` again in the bin after its peak, before ``plus`` is used. The clock gate's test enable inverted at FFT0 only adds clock edges while the macro is idle. The datapath reset synchronizer's ``test_mode`` bypass held at 1 releases the datapath two cycles early, while the capture FIFO, whose release follows, still holds its reset, so no sample reaches the datapath in those cycles. ``make mutant-survivors`` makes each of the five as a change of a copy of the low-power RTL and compares it with the unchanged copy; on the copy of commit ``c2204cb`` it ended 11 passed, 1 failed in 19.4 minutes:
 
   * the unit proofs of ``sram_512x64`` with survivor 8 and of ``mixer`` with survivor 12 (on channel 1 alone) pass by induction, so neither changes an output of its module under any inputs;
-  * the bench's ten runs, and a shorter copy of each with three or four random ``rst_n`` pulses, give the same pins at every clock edge with each of the five survivors (20 of 20 runs each); this is not a proof;
+  * the bench's ten runs, and a shorter copy of each with three or four random ``rst_n`` pulses, give the same upstream pins (``up_d`` and ``up_clk``, compared at both edges of every ``core_clk`` cycle) with each of the five survivors (20 of 20 runs each); this is not a proof;
   * two controls fail both ways: bit 13 of the same product (``out_iq`` differs 5 cycles after reset; 11 of the 20 runs differ on ``up_d``) and the read register's load enable held at 0 (``dout`` differs 2 cycles after reset; 6 runs differ);
   * the failure, a listed miss: the unit proof of ``tune_engine`` with survivor 29 does not finish (induction and the bounded search timed out, in 708 s at 300 s a solver run and in 1,934 s at 900 s), so that survivor rests on the argument above and the side-by-side runs. Survivors 18 and 24 change a signal that leaves their module (the macro clock, the datapath reset) and have no unit proof.
 * The chip bench's BIST faults sit at COEF address 0x035, where address bits 0 and 2 are equal, so a swap of those two BIST address bits passes the chip bench. The netlist BIST check (``make bist-netlist``) uses address 0x93 and catches it.
@@ -240,4 +240,4 @@ These weaknesses are known and are not covered by a test.
 * The turn buffer's ``record_valid`` clears on the chip reset alone, so it can stay at 1 after the buffer's clock gate closes (for example when a dump ends in the cycle of a record). Arming the raw buffer could then trigger it at once on that stale record if its position was over the threshold. The datapath reset no longer clears it, and no test arms a buffer in that state.
 * Within one FIFO crossing the two sides now leave reset a few cycles apart, one after the other. A clock that stops inside that window, after one side has left reset and before the other, brings back the case of a side running while the other is held; a clock stopped at any other time is covered by the reset order. No test stops a clock inside the window.
 * ``make grid-picture`` stops in OpenROAD (``GUI-0013``: it does not find the display control that hides the standard cells). The grid pictures of the documents are drawn by ``make pictures`` instead.
-* The tune engine's ``capture`` register without its reset is caught or missed by the mutant check depending on the simulator's random start values (caught by ``test=stall`` in the first whole sign-off of 1.1, missed in the later ones). The side-by-side runs above, which start both chips alike, give the same pins with and without it.
+* The tune engine's ``capture`` register without its reset is caught or missed by the mutant check depending on the simulator's random start values (caught by ``test=stall`` in the first whole sign-off of 1.1, missed in the later ones). The side-by-side runs above, which start both chips alike, give the same upstream pins with and without it.

@@ -122,6 +122,40 @@ Mutants of the low-power copy
 
 The mended RTL moved the mutant draw of the low-power copy (the draw follows each expression's text). CI at ``a20de04`` caught 25 of 30 (83.3%, bar 85%) and 19 of 20 in control logic. Survivor 8 holds ``men`` at 1 in the load enable ``men & ren`` of TRK1's read register, the change that release 1.3 showed equivalent: the register then also reloads the macro's pins, which hold their last read. The check proves the same change equivalent on the 256x32 wrapper (mutant 27 of the same draw) and leaves it undecided on the 512x64 one. The project's unit proof of ``sram_512x64`` with that change against the plain copy's unit passes by induction, and fails with the enable held at 0 instead (both run on the mended copy at ``a20de04``). The other four survivors are those of the sources' draw, which catches 26 of 30 with them: bit 0 of a mixer product, FFT0's clock gate test enable, the datapath reset synchronizer's ``test_mode`` bypass and the tune engine's ``capture`` reset (:doc:`../doc/verification`, known limits). The item stands in ``signoff/pending`` for the low-power and compact levels from commit ``8143599``, with a reason that starts with ``tool:``; with it CI's check of the copy ends ``PARTIAL`` with the item open.
 
+The check was tried again on the copy of commit ``c2204cb`` (``--only mutants``, 5.3 minutes at 8 jobs): the same draw, 25 of 30 and 19 of 20, the same five survivors, 3 proved equivalent and 1 set aside. Its proofs run with a limit of 20 CPU seconds a mutant; a scratch configuration with ``patience = 10`` instead of 3, stopped after its first proofs, gave them the same limit, so the configuration's patience does not reach them. In that run the proof logs of survivors 8, 12, 24 and 29 are empty, as the limit ended them; that of survivor 18 is a combinational comparison that found a difference, and the rule that sets aside changes of a RAM's idle pins did not place it.
+
+``make mutant-survivors`` (``scripts/mutant_survivors.sh``, commit ``a6198bc``) then made each survivor as a change of a copy of the low-power RTL and compared it with the unchanged copy, on the copy of ``c2204cb``: 11 passed, 1 failed in 19.4 minutes at 4 jobs beside the whole run's layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor or control
+     - unit proof of its module
+     - bench side by side, 20 runs, ``up_d`` and ``up_clk`` at both edges of every ``core_clk`` cycle
+   * - 8: ``men`` at 1 in a 512x64 read register's load enable
+     - ``sram_512x64`` PASS by induction, 2 s
+     - equal at every edge
+   * - 12: bit 0 of channel 1's mixer product at 1
+     - ``mixer`` PASS by induction, 16 s
+     - equal at every edge
+   * - 18: FFT0's clock gate test enable inverted
+     - none (the macro clock leaves the module)
+     - equal at every edge
+   * - 24: datapath reset bypass select at 1
+     - none (the datapath reset leaves the module)
+     - equal at every edge
+   * - 29: tune engine ``capture`` without its reset
+     - ``tune_engine`` FAIL: induction and bounded search timed out (708 s at 300 s a solver run; 1,934 s at 900 s in a run apart)
+     - equal at every edge
+   * - control: bit 13 of the same product at 1
+     - FAIL as it should: ``out_iq`` differs 5 cycles after reset
+     - 11 of 20 runs differ, first on ``up_d[1]`` in ``test=trigger``
+   * - control: the read register's load enable at 0
+     - FAIL as it should: ``dout`` differs 2 cycles after reset
+     - 6 of 20 runs differ, first on ``up_d[3]`` in ``test=trigger``
+
+With survivors 8 and 12 proved equivalent, the draw set aside holds 25 of 28 (89.3%). No test at the pins was found for the other three: with each of them the bench's runs, and the same runs with random ``rst_n`` pulses, give the same upstream pins at every edge, and the arguments of :doc:`../doc/verification` (known limits) say why. That was the third attempt at the item (the unit proof of survivor 8, the check again with more patience, these comparisons), so it stays in ``signoff/pending`` with its best figure, 25 of 30, and the reason now names both proofs (commit ``2f3f55c``).
+
 CI
 --
 
@@ -171,10 +205,69 @@ Whole run
      - 33.5%
      - ``ffe12111``
 
-The own checks passed on all four layouts (``make own-checks`` and its counterparts): floorplan and scan, scan shift and capture, four-state outputs, BIST on the final netlist, BIST log fill, pad order, views, IR and EM, and for the low-power and compact levels power by unit and gating. The mutant item of the low-power and compact levels was put into ``signoff/pending`` after this run (``8143599``); no whole run of a later commit was made, so the verdict ``SIGNOFF OPEN`` that the row gives those levels has been seen only in CI's partial check of the low-power copy.
+The own checks passed on all four layouts (``make own-checks`` and its counterparts): floorplan and scan, scan shift and capture, four-state outputs, BIST on the final netlist, BIST log fill, pad order, views, IR and EM, and for the low-power and compact levels power by unit and gating. The mutant item of the low-power and compact levels was put into ``signoff/pending`` after this run (``8143599``); the whole run of ``c2204cb`` below shows the verdict it gives.
 
 .. image:: ../doc/images/mended_c_layout.png
    :width: 400
    :alt: routed compact die of the mended sources, DEF MD5 ffe12111
 
-Not run: the release runs (``--release``) of the mended levels, the kit's extra DRC rules on their GDS, and a CI run timed alone.
+Whole run of ``c2204cb``
+------------------------
+
+``make signoff`` in a clean checkout of commit ``c2204cb``, which holds the pending rows, with an empty build folder, 03:50 to 07:05 (195 minutes, two sign-offs at a time; beside it ran the survivor comparisons, the extra DRC rules on the compact GDS and CI). Every layout is byte for byte that of ``a20de04`` (the same four DEF MD5), and every figure is the same; ``--record`` left ``runs/signoff.csv`` unchanged. The make ended with exit 0: the own checks passed on all four layouts.
+
+.. code-block:: text
+
+   SIGNOFF OPEN vidin_bpm_c (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN vidin_bpm_lp (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS vidin_bpm_125: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS vidin_bpm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+   OPEN  mutants      1 of 2 items passed, 3262 s          (compact die)
+           fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent, 1 set aside)
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup / hold (ns)
+     - power (mW)
+     - IR (mV)
+     - mutants, all / control
+     - DEF MD5
+   * - 117.5 MHz
+     - SIGNOFF PASS, 29 checks
+     - 0.406 / 0.087
+     - 73.67
+     - 3.29
+     - 86.7% / 100%
+     - ``e855472d``
+   * - 125 MHz
+     - SIGNOFF PASS, 29 checks
+     - 0.150 / 0.088
+     - 77.79
+     - 3.64
+     - 86.7% / 100%
+     - ``298fb457``
+   * - low power
+     - SIGNOFF OPEN, 28 passed, mutants pending
+     - 0.417 / 0.083
+     - 49.47
+     - 2.52
+     - 83.3% / 95%
+     - ``69e1ce1a``
+   * - compact die
+     - SIGNOFF OPEN, 28 passed, mutants pending
+     - 0.079 / 0.019
+     - 49.56 (limit 50.0)
+     - 2.74
+     - 83.3% / 95%
+     - ``ffe12111``
+
+Extra DRC rules on the compact die
+----------------------------------
+
+``make drc-extra-c`` ran on the compact GDS of that whole run (DEF ``ffe12111``), 04:21 to 05:38 at 4 cores beside it: ``drc`` 3 of 3 items passed, with the note that 837 markers inside black boxes, where a bond pad meets its I/O cell, are not counted (as in 1.4). The low-power GDS was not run under the extra rules; its pad straps and fill are those of 1.3, which they mark (:doc:`release_1_4`).
+
+Not run: the release runs (``--release``) of the mended levels, which the pending item of the low-power and compact levels would fail, and the extra DRC rules on the low-power GDS.

@@ -523,3 +523,47 @@ Each row is one run of the flow that decided something. Times are at 8 threads u
      -
      -
      - :doc:`pin_defects`
+   * - mutant check of the low-power copy again: the same 25 of 30, the same five survivors; the proofs' 20 CPU seconds are not raised by the configuration's patience
+     - ``c2204cb``
+     - sign-off, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`pin_defects`
+   * - survivors against the unchanged copy: 8 and 12 proved equivalent, all five with equal upstream pins in 20 runs, both controls caught, the proof of 29 timed out (11 passed, 1 failed)
+     - ``a6198bc`` on the copy of ``c2204cb``
+     - unit proofs, side-by-side bench
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`pin_defects`
+   * - whole run of the four levels: 117.5 and 125 MHz SIGNOFF PASS, low power and compact die SIGNOFF OPEN on the pending mutant item alone, the layouts of ``a20de04`` byte for byte, own checks passing on all four
+     - ``c2204cb``
+     - sign-off
+     - 67,566 placed (117.5 MHz)
+     - 0.079 (sign-off, compact)
+     - 0.000
+     - 0.019 (sign-off, compact)
+     - 0
+     - 0 (deck, density included)
+     -
+     - :doc:`pin_defects`
+   * - the kit's extra DRC rules on the compact GDS of that run: 3 of 3 items passed
+     - ``c2204cb``
+     - sign-off, drc
+     -
+     -
+     -
+     -
+     -
+     - 0 (extra rules)
+     -
+     - :doc:`pin_defects`

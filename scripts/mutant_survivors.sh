@@ -105,7 +105,7 @@ for entry in "${cases[@]}"; do
   runs_failed=$(echo "$line" | cut -d' ' -f3)
   first=$(grep -m 1 -E 'LP DIFF at' "$work/$name/sim.log" | sed 's/^diff_sim: //')
   if [ "$expect" = equal ] && [ "$runs_failed" -eq 0 ]; then
-    report ok "$name" simulation - "$expect" "$line, pins equal at every edge"
+    report ok "$name" simulation - "$expect" "$line, up_d and up_clk equal at every edge"
   elif [ "$expect" = differ ] && [ "$runs_failed" -gt 0 ]; then
     report ok "$name" simulation - "$expect" "$line; first: ${first:-no LP DIFF line}"
   else
