@@ -328,7 +328,7 @@ Known limits of the verification
 Open items
 ----------
 
-No sign-off item is waived or left open in 1.0, 1.1, 1.2, 1.3 or 1.4. In the levels built from the mended sources, ``signoff/pending`` holds one item of the low-power and compact levels, which the whole run of commit ``c2204cb`` leaves ``SIGNOFF OPEN``: the mutant check catches 25 of 30 against 26, because the check's proof leaves two equivalent changes undecided, which the project's unit proofs prove, and no test at the pins tells the other three survivors from the unchanged design (``make mutant-survivors``; :doc:`verification`, known limits). Those two levels are not signed off. The releases carry the defects that the mended sources fix (:doc:`../runs/pin_defects`). Outside the sign-off, the released GDS of 1.0 to 1.3 keep the pad straps without slits and the close fill pairs that the kit's extra DRC rules mark (the run on the 1.3 GDS found 106 filler pairs and the ten pad straps, 116 markers), and CI was timed beside other runs only (:doc:`../runs/release_1_4`).
+No sign-off item is waived or left open in 1.0, 1.1, 1.2, 1.3 or 1.4. In the levels built from the mended sources, ``signoff/pending`` holds one item of the low-power and compact levels, which the whole run of commit ``c2204cb`` leaves ``SIGNOFF OPEN``: the mutant check catches 25 of 30 against 26, because the check's proof leaves two equivalent changes undecided, which the project's unit proofs prove, and no test at the pins tells the other three survivors from the unchanged design (``make mutant-survivors``; :doc:`verification`, known limits). Those two levels are not signed off. The releases carry the defects that the mended sources fix (:doc:`../runs/pin_defects`). Outside the sign-off, the released GDS of 1.0 to 1.3 keep the pad straps without slits and the close fill pairs that the kit's extra DRC rules mark (the run on the 1.3 GDS found 106 filler pairs and the ten pad straps, 116 markers, :doc:`../runs/release_1_4`). CI was first timed alone at commit ``83be376``: 20.5 minutes (:doc:`../runs/pin_defects`).
 
 Rebuilding
 ----------
@@ -343,7 +343,7 @@ Every result is made by ``make`` from a clean clone with the installed tools (``
      - time at 8 threads
    * - ``bash .ci/run``
      - the test command of the repository, 30 steps over the four levels in three lanes side by side
-     - 23.6 minutes beside two sign-offs (commit ``1d7b965``, 29 of 30 from a clone that could not reach the locked files; the missing lock step passed apart); not timed alone
+     - 20.5 minutes alone and 18.2 minutes beside two sign-offs (commit ``83be376``, 30 of 30)
    * - ``make gds``
      - synthesis, the layout stages and the GDS
      - about 10 minutes

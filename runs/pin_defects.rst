@@ -161,6 +161,8 @@ CI
 
 CI from a clean clone of commit ``1d7b965`` with an empty home passed 29 of its 30 steps in 1,413 s (23.6 minutes) beside the whole run's two sign-offs. The step that failed, the lock of the compact level, judged nothing because that clone stood where the locked files are not reachable; the same step from a clone beside them passed (3 of 3 items). The run at ``a20de04`` had stopped on the floorplan check's selftest on a placed DEF, whose supply routes the link and top-metal cases took for routed nets (fixed in ``83bc625``), and on the low-power copy's mutant item (pending from ``8143599``).
 
+CI from a clean clone of commit ``83be376`` with an empty home passed 30 of 30 steps twice: in 1,090 s (18.2 minutes) beside the whole run of ``c2204cb`` while its low-power and compact sign-offs ran, and in 1,232 s (20.5 minutes) alone, after it. Against ``c2204cb``, ``83be376`` adds only the survivor comparison and documents, which CI does not run.
+
 Whole run
 ---------
 

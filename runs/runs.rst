@@ -567,3 +567,14 @@ Each row is one run of the flow that decided something. Times are at 8 threads u
      - 0 (extra rules)
      -
      - :doc:`pin_defects`
+   * - CI from a clean clone: 30 of 30 steps, 18.2 minutes beside the whole run and 20.5 minutes alone
+     - ``83be376``
+     - CI
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`pin_defects`
