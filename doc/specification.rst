@@ -60,7 +60,7 @@ Hold uncertainty is 0.05 ns on every clock. The three source clocks are asynchro
 Resets
 ------
 
-``rst_n`` is asserted asynchronously and released through a two-flop reset synchronizer in each of the three domains. The ``core_clk`` domain leaves reset at the second ``core_clk`` rise after ``rst_n`` rises. The ``dn_clk`` domain's synchronizer starts from that release, not from ``rst_n``, so the deframer leaves reset at the second ``dn_clk`` rise after the core domain and takes its first nibble at the third. The command FIFO's ``core_clk`` side leaves reset at the second ``core_clk`` rise after the deframer. While ``core_clk`` is stopped, the downstream link therefore takes no nibble. In ``test_mode`` every synchronized reset is replaced by ``rst_n`` itself, so that the tester controls it.
+``rst_n`` is asserted asynchronously and released through a two-flop reset synchronizer in each of the three domains. The ``core_clk`` domain leaves reset at the second ``core_clk`` rise after ``rst_n`` rises. The ``dn_clk`` domain's synchronizer starts from that release, not from ``rst_n``, so the deframer leaves reset at the second ``dn_clk`` rise after the core domain and takes its first nibble at the third. The command FIFO's ``core_clk`` side leaves reset at the second ``core_clk`` rise after the deframer. While ``core_clk`` has not run since ``rst_n`` rose, the downstream link therefore takes no nibble. In ``test_mode`` every synchronized reset is replaced by ``rst_n`` itself, so that the tester controls it.
 
 Three parts of the chip can also be reset alone.
 
