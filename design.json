@@ -77,7 +77,8 @@
       "+test=bist",
       "+test=history",
       "+test=stall",
-      "+test=overrange"
+      "+test=overrange",
+      "+test=stale"
     ],
     "timescale": "1ns/1ps"
   },

@@ -29,6 +29,8 @@ Runs
      - a turn-buffer history of more than 512 records taken with ``records_on`` at 0, turn flags in every FIR slot, early markers at every CIC phase, COEF reads during acquisition
    * - ``test=stall``
      - ``core_clk`` held while the command FIFO fills, so that a dropped command and a bad CRC meet in one cycle
+   * - ``test=stale``
+     - 28 tries at S = 64 with 4 taps, the position threshold as the only trigger source and ``THRESHOLD`` at 0, with neither buffer armed: a ``COMMAND`` trigger, timed 2 or 3 sample sets after a marker so that in some tries it acts in the core cycle in which that turn's record leaves the position stage, then ``run`` cleared and, about 300 core cycles later, the raw buffer armed; ``STATUS`` must read the raw buffer armed, not triggered, since no record has been made since the arm
 
 Every run checks at the pins that ``up_d`` is stable from 6.8 ns before to 1.0 ns after each ``up_clk`` rise, and that the ADC drive stays in its launch window. The project's SRAM models raise an error on any access within one cycle of a change of ``A_BIST_EN``.
 
@@ -237,7 +239,7 @@ These weaknesses are known and are not covered by a test.
 * The datapath-reset case of ``test=resets`` depends on clock phase. The window in which a record or sample set was lost is about one core cycle wide; with the bench's clock phases the twelve resets hit it three times for the turn buffer and six times for the raw buffer. A netlist with other delays can move the window, and the sweep makes a hit likely but does not guarantee one. The raw history is checked through the pin trigger of the last sample set before each reset, not through a raw dump, and the raw count of ``BUFFER_COUNT`` is not compared in these reads.
 * The held-clock case of ``test=resets`` tries one point of each range: ``rst_n`` low for 250 ns and ``core_clk`` held about 1.1 us after the release.
 * The model places a BIST start at least 1,800 sample sets after a frame's last record, and stops with an error on one that comes too close to the end of a transform; the bench measured the transform at about 2,087 sample sets in the workload run. The tune run's new frame adds 209 us of simulated time to that run.
-* The turn buffer's ``record_valid`` clears on the chip reset alone, so it can stay at 1 after the buffer's clock gate closes (for example when a dump ends in the cycle of a record). Arming the raw buffer could then trigger it at once on that stale record if its position was over the threshold. The datapath reset no longer clears it, and no test arms a buffer in that state.
+* ``test=stale`` depends on clock phase. Its trigger commands act in the core cycle of a turn record in 5 of its 28 tries with ``core_clk`` at 8.5106 ns and in 5 with 8.0 ns, on the RTL before the raw buffer's threshold trigger was qualified by its armed state; a change of the command or record latency can move every try off that cycle without the bench noticing. It reaches the stale record through a command pulse alone, not through the end of a dump or of a BIST run, which also let the capture buffers' clock through for one cycle.
 * Within one FIFO crossing the two sides now leave reset a few cycles apart, one after the other. A clock that stops inside that window, after one side has left reset and before the other, brings back the case of a side running while the other is held; a clock stopped at any other time is covered by the reset order. No test stops a clock inside the window.
 * ``make grid-picture`` stops in OpenROAD (``GUI-0013``: it does not find the display control that hides the standard cells). The grid pictures of the documents are drawn by ``make pictures`` instead.
 * The tune engine's ``capture`` register without its reset is caught or missed by the mutant check depending on the simulator's random start values (caught by ``test=stall`` in the first whole sign-off of 1.1, missed in the later ones). The side-by-side runs above, which start both chips alike, give the same upstream pins with and without it.

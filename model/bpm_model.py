@@ -2595,7 +2595,52 @@ def run_overrange(hints=None):
     return run
 
 
-RUNS = [run_workload, run_tune, run_trigger, run_config, run_turns, run_resets, run_bist, run_history, run_stall, run_overrange]
+
+# Samples from a marker to the trigger command's first nibble, one per try.
+# The command's one-cycle pulse falls in the core cycle in which the turn
+# record leaves the position stage in 5 of the 28 tries with core_clk at
+# 8.5106 ns (all at -2) and in 5 with 8.0 ns (all at -3).
+STALE_TRIES = [-2, -2, -3, -3] * 7
+
+
+def run_stale(hints=None):
+    rng = random.Random(21)
+    run = Run("stale", 0xBCDEF12, 1000, 1000, 9000, 0, hints)
+    S, N = 64, 4
+    run.note("configure")
+    configure(run, S, N, [0], rng)
+    run.write("TRIG_CONFIG", 4)
+    run.write("THRESHOLD", 0)
+    run.wait_reads()
+    first = run.settle() + 40
+    turns = 8 * len(STALE_TRIES) + 4
+    run.stimulus.block(0, 30, [0] * 8)
+    steady_beam(run, first, turns + 2, S, 40, seed=5)
+    run.stimulus.markers(first, turns + 1, S)
+    # A trigger command with the command source off changes nothing. In some
+    # tries it lands in the core cycle in which a turn record leaves the
+    # position stage; that record was made while no buffer was armed, so the
+    # arm that follows with run cleared must leave the raw buffer armed.
+    run.note("stale record")
+    for offset in STALE_TRIES:
+        t = next_turn(run, first, S)
+        run.at(first + t * S + 8)
+        run.write("CONTROL", RUN | RECORDS_ON)
+        marker = first + (t + 2) * S
+        run.at(marker + offset)
+        run.write("COMMAND", CMD_TRIGGER)
+        run.write("CONTROL", RECORDS_ON)
+        run.at(marker + offset + 160)
+        run.write("COMMAND", ARM_RAW)
+        run.read("STATUS", 0x3DFF)
+        run.write("COMMAND", DUMP_RAW)
+        run.expect_dump()
+        run.wait_dumps()
+    run.finish()
+    return run
+
+
+RUNS = [run_workload, run_tune, run_trigger, run_config, run_turns, run_resets, run_bist, run_history, run_stall, run_overrange, run_stale]
 
 
 # self-checks of the arithmetic

@@ -110,9 +110,11 @@ module capture_buffers (
   );
 
   // register incoming entries
-  // The entry registers keep stale values while the gate is closed. Every use
-  // is qualified by an armed or triggered state, and that state (or the arm
-  // command before it) kept the gate open in the cycle the entry was loaded.
+  // The entry registers keep stale values while the gate is closed, and a
+  // command pulse or the last cycle of a dump or BIST run can load them with
+  // the gate closed before and after. Every use is qualified by the present
+  // state of a buffer, armed or triggered, and that state (or the arm command
+  // before it) kept the gate open in the cycle the entry was loaded.
   // The valids clear on the chip reset alone. A datapath reset can start
   // right after the edge at which the link or STATUS took an entry, and that
   // entry must still be written on the next edge.
@@ -145,8 +147,10 @@ module capture_buffers (
   assign entry_valid[1]   = sample_valid;
   assign entry_trigger[0] = (record[116] & trig_enable[0]) | over_threshold;
   assign entry_trigger[1] = sample[59] & trig_enable[0];
+  // A record triggers the raw buffer only if it was armed when the record
+  // came: one made before an arm belongs to no history of the arm.
   assign trigger[0]       = command_trigger;
-  assign trigger[1]       = command_trigger | over_threshold;
+  assign trigger[1]       = command_trigger | (over_threshold & (state[1] == ARMED));
   assign arm[0]           = cmd_arm_trk;
   assign arm[1]           = cmd_arm_raw;
   assign freeze[0]        = cmd_dump_trk;

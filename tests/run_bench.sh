@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 build=${BENCH_BUILD:-build/bench}
-runs=${*:-"workload tune trigger config turns resets bist history stall"}
+runs=${*:-"workload tune trigger config turns resets bist history stall overrange stale"}
 period=8.5106
 mkdir -p "$build"
 
