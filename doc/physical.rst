@@ -957,7 +957,7 @@ Global placement takes the target density above. On the first 1.4 layout the pla
 
 The routes past the FFT pair and along the column detour, and on the first layouts 29 pins were over the slew limit (up to 4.0 ns) and 3 over the load limit on the extracted wires, which the sign-off's ``electrical`` check failed. The routing stage of the compact die runs the slew, load and fanout repair on the extracted wires before its last setup and hold repair. Only the board-facing pins of the upstream pads stay over their Liberty limits, as in 1.0.
 
-The routing stage of the compact die ends with last fixes on the routed wires. The sign-off's extraction reads some nets up to 8% heavier than the flow's, and the clock of the upstream packet register, which passes a clock gate and a deep branch, about 0.17 ns later at the fast corner, so the paths from the turn buffer's read registers into that register kept as little as 0.0001 ns of hold at sign-off where the flow read 0.17 ns. The stage extracts again, repairs slew and load with 10% in hand without the buffer of drive 1, swaps one hold buffer for a delay cell and puts delay cells in front of five packet bits that keep 0.3 ns or more of setup (``flow/route.tcl``; :doc:`../runs/pin_defects`). The fixes name cells and register bits of the layout, and the stage stops if the layout no longer holds them.
+The routing stage of the compact die ends with last fixes on the routed wires. The sign-off's extraction reads some nets up to 8% heavier than the flow's, and the clock of the upstream packet register, which passes a clock gate and a deep branch, about 0.17 ns later at the fast corner, so the paths from the turn buffer's read registers into that register kept as little as 0.0001 ns of hold at sign-off where the flow read 0.17 ns. The stage extracts again, repairs slew and load with 10% in hand without the buffer of drive 1 and puts delay cells in front of five packet bits that keep 0.3 ns or more of setup (``flow/route.tcl``; :doc:`../runs/pin_defects`). The fixes name cells and register bits of a layout, and the stage stops if the layout no longer holds them. The layout of commit ``c2204cb`` also swapped one hold buffer for a delay cell; the layout of the mended capture buffers has no such buffer and passed the sign-off's timing and electrical checks without the swap (:doc:`../runs/stale_record`).
 
 Grid
 ~~~~

@@ -260,12 +260,16 @@ if {[worst_setup] < $SETUP_MARGIN || [worst_hold] < $ROUTED_HOLD_MARGIN || $COMP
 # Extract again, repair slew and load with 10% in hand and without the
 # buffer of drive 1, and add a delay cell (0.04 ns at the fast corner, 0.11 ns
 # at the slow one) in front of the thinnest packet bits, whose setup slack is
-# 0.3 ns or more. Each fix names a cell or register bit of this layout; a
-# layout that no longer holds it stops the stage.
+# 0.3 ns or more. Each fix names a cell or register bit of a layout; a layout
+# that no longer holds it stops the stage. The layout of commit c2204cb also
+# swapped its hold buffer hold18747 (sg13g2_buf_1) for sg13g2_dlygate4sd1_1;
+# that swap runs at c2204cb. The layout of the mended capture buffers has no
+# such cell, and its sign-off checks passed without the swap and with the
+# same five delay cells, so its swap list is empty.
 set eco_swaps {}
 set eco_delay_bits {}
 if {$COMPACT} {
-  set eco_swaps {hold18747 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
+  set eco_swaps {}
   set eco_delay_bits {80 87 91 99 101}
 }
 set eco_delay_cell sg13g2_dlygate4sd1_1
