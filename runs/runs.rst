@@ -578,3 +578,47 @@ Each row is one run of the flow that decided something. Times are at 8 threads u
      -
      -
      - :doc:`pin_defects`
+   * - first whole run of the mended capture buffers, stopped: the compact die's routing stage stopped on its named hold-buffer swap, 125 MHz SIGNOFF PASS
+     - ``341fb42``
+     - sign-off (125 MHz), routing (compact)
+     - 47,579 synthesized (low power and compact)
+     - 0.174 (sign-off, 125 MHz)
+     - 0.000
+     - 0.081 (sign-off, 125 MHz)
+     -
+     -
+     -
+     - :doc:`stale_record`
+   * - compact die without the swap: sign-off power, slack, electrical and clocks alone pass (49.455 mW)
+     - ``105ef4f``
+     - sign-off, four checks
+     - 59,856 placed
+     - 0.203 (sign-off)
+     - 0.000
+     - 0.0039 (sign-off)
+     - 0
+     -
+     -
+     - :doc:`stale_record`
+   * - CI from a clean clone: 30 of 30 steps, 19.1 minutes beside the whole run
+     - ``105ef4f``
+     - CI
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`stale_record`
+   * - whole run of the four levels: 117.5 and 125 MHz SIGNOFF PASS, low power and compact die SIGNOFF OPEN on the pending mutant item alone, own checks passing on all four
+     - ``105ef4f``
+     - sign-off
+     - 67,654 placed (117.5 MHz)
+     - 0.130 (sign-off, low power)
+     - 0.000
+     - 0.0039 (sign-off, compact)
+     - 0
+     - 0 (deck, density included)
+     -
+     - :doc:`stale_record`
