@@ -328,7 +328,7 @@ Known limits of the verification
 Open items
 ----------
 
-No sign-off item is waived or left open in 1.0, 1.1, 1.2, 1.3 or 1.4. In the levels built from the mended sources, ``signoff/pending`` holds one item of the low-power and compact levels, which the whole run of commit ``105ef4f`` leaves ``SIGNOFF OPEN`` (as the whole run of ``c2204cb`` did): the mutant check catches 25 of 30 against 26, because the check's proof leaves two equivalent changes undecided, which the project's unit proofs prove, and no test at the pins tells the other three survivors from the unchanged design (``make mutant-survivors``; :doc:`verification`, known limits). Those two levels are not signed off. The releases carry the defects that the mended sources fix (:doc:`../runs/pin_defects`, :doc:`../runs/stale_record`), and the layouts of the mended sources at ``a20de04`` and ``c2204cb`` carry the raw buffer's trigger on a stale record, which commit ``341fb42`` mends. On the compact die's layout of ``105ef4f`` the thinnest hold at sign-off is 0.0039 ns, from the BIST controller to FFT0's read register at the fast corner. Outside the sign-off, the released GDS of 1.0 to 1.3 keep the pad straps without slits and the close fill pairs that the kit's extra DRC rules mark (the run on the 1.3 GDS found 106 filler pairs and the ten pad straps, 116 markers, :doc:`../runs/release_1_4`). CI was first timed alone at commit ``83be376``: 20.5 minutes (:doc:`../runs/pin_defects`).
+No sign-off item is waived or left open in 1.0, 1.1, 1.2, 1.3 or 1.4. In the levels built from the mended sources, ``signoff/pending`` holds one item of the low-power and compact levels, which the whole run of commit ``f153866`` leaves ``SIGNOFF OPEN``: the mutant check catches 25 of 30 against 26, because the check's proof leaves two equivalent changes undecided, which the project's unit proofs prove, and no test at the pins tells the other three survivors from the unchanged design (``make mutant-survivors``; :doc:`verification`, known limits). Those two levels are not signed off. The releases carry the defects that the mended sources fix (:doc:`../runs/pin_defects`, :doc:`../runs/stale_record`), and the layouts of the mended sources at ``a20de04`` and ``c2204cb`` carry the raw buffer's trigger on a stale record, which commit ``341fb42`` mends. On the compact die's layout, in the whole run of ``f153866``, the thinnest hold at sign-off is 0.0039 ns, from the BIST controller to FFT0's read register at the fast corner. Outside the sign-off, the released GDS of 1.0 to 1.3 keep the pad straps without slits and the close fill pairs that the kit's extra DRC rules mark (the run on the 1.3 GDS found 106 filler pairs and the ten pad straps, 116 markers, :doc:`../runs/release_1_4`). CI was first timed alone at commit ``83be376``: 20.5 minutes (:doc:`../runs/pin_defects`).
 
 Rebuilding
 ----------
@@ -348,8 +348,8 @@ Every result is made by ``make`` from a clean clone with the installed tools (``
      - synthesis, the layout stages and the GDS
      - about 10 minutes
    * - ``make signoff``
-     - the 117.5 MHz, 125 MHz, low-power (after ``make lp-equiv``) and compact layouts, the whole sign-off of each with ``--record``, and the project's own checks on each layout
-     - 186 minutes for four levels at commit ``a20de04`` beside CI, 195 minutes at ``c2204cb`` beside CI and the extra DRC rules, and 168 minutes at ``105ef4f`` beside CI, on 15 cores, two sign-offs at a time
+     - the 117.5 MHz, 125 MHz, low-power (after ``make lp-equiv``) and compact layouts, the whole sign-off of each with ``--record`` (``runs/signoff.csv`` holds the figures that the whole run of ``f153866`` recorded), and the project's own checks on each layout
+     - 186 minutes for four levels at commit ``a20de04`` beside CI, 195 minutes at ``c2204cb`` beside CI and the extra DRC rules, 168 minutes at ``105ef4f`` beside CI, and 195 minutes at ``f153866`` alone, on 15 cores, two sign-offs at a time
    * - ``make release-c``
      - the release bars on the 1.4 layout of a build that ``make signoff`` made
      - 50 minutes at 7 cores beside one sign-off (commit ``c9cb156``)

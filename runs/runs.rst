@@ -622,3 +622,25 @@ Each row is one run of the flow that decided something. Times are at 8 threads u
      - 0 (deck, density included)
      -
      - :doc:`stale_record`
+   * - whole run of the four levels with ``--record``, whose figures ``runs/signoff.csv`` holds: 117.5 and 125 MHz SIGNOFF PASS, low power and compact die SIGNOFF OPEN on the pending mutant item alone, layouts and figures those of ``105ef4f``, own checks passing on all four
+     - ``f153866``
+     - sign-off
+     - 67,654 placed (117.5 MHz)
+     - 0.130 (sign-off, low power)
+     - 0.000
+     - 0.0039 (sign-off, compact)
+     - 0
+     - 0 (deck, density included)
+     -
+     - :doc:`stale_record`
+   * - 125 MHz sign-off's power, slack and record checks alone, without ``--record``, against that file: record 5 of 5
+     - ``f153866``
+     - sign-off, three checks
+     -
+     - 0.174 (sign-off)
+     - 0.000
+     - 0.081 (sign-off)
+     -
+     -
+     -
+     - :doc:`stale_record`

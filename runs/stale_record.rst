@@ -97,3 +97,48 @@ The own checks passed on all four layouts (EM worst 33.2%, 36.6%, 26.3% and 37.4
 .. image:: ../doc/images/stale_c_layout.png
    :width: 400
    :alt: routed compact die of commit 105ef4f (DEF MD5 b241818f)
+
+Whole run of ``f153866`` and its record
+---------------------------------------
+
+The whole run of ``105ef4f`` wrote its figures with ``--record`` into the ``runs/signoff.csv`` of its checkout, and that file was not committed, so the commit after it still held the figures of the whole run of ``c2204cb``: 77.79 mW for the 125 MHz level against 75.38 (3.1% off) and 49.47 mW for the low-power level against 48.33 (2.3% off), beyond the 2% of the sign-off's ``record`` check. The checkout and its file were removed afterwards.
+
+``make signoff`` in a clean checkout of commit ``f153866`` (documents only beyond ``105ef4f``), 15:28 to 18:43 (195 minutes, two sign-offs at a time, alone on 15 cores), exit 0, with ``--record``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup / hold (ns)
+     - power (mW)
+     - synthesized cells
+     - final DEF MD5
+   * - 117.5 MHz
+     - SIGNOFF PASS, 29 checks
+     - 0.397551 / 0.104347
+     - 73.7245
+     - 55,476
+     - ``b256f3d9``
+   * - 125 MHz
+     - SIGNOFF PASS, 29 checks
+     - 0.174321 / 0.080771
+     - 75.3818
+     - 55,619
+     - ``1ee2159a``
+   * - low power
+     - SIGNOFF OPEN, 28 passed, mutants pending (25 of 30)
+     - 0.13022 / 0.095371
+     - 48.3327
+     - 47,552
+     - ``23f97d7d``
+   * - compact die
+     - SIGNOFF OPEN, 28 passed, mutants pending (25 of 30)
+     - 0.203425 / 0.003924
+     - 49.4546 (limit 50.0)
+     - 47,552
+     - ``b241818f``
+
+The four final DEFs are byte for byte those of the whole run of ``105ef4f``, and every figure of the four reports equals that run's; only the bench's simulation time differs. Every check's items are the same, and the own checks passed on all four layouts with the same EM and IR figures. The layout pictures made from the new DEFs equal ``doc/images/stale_layout.png`` and ``stale_c_layout.png`` byte for byte. The mutant check, tried again in this run, gave the same 25 of 30 on both low-power levels.
+
+The run rewrote 24 rows of ``runs/signoff.csv``, six for each level (cell area, hold and setup slack, power, synthesized cells, wire length), and the commit after ``f153866`` holds that file as the run wrote it. The rows of ``vidin_bpm_eco1`` are not written by this run and stay as they were. With that file, ``signoff run signoff/vidin_bpm_125.toml --only power,slack,record`` on the same build, without ``--record`` (482 s at 6 jobs), passed its ``record`` check, 5 of 5 figures within bounds (power 75.382 mW, setup 0.17432 ns, hold 0.080771 ns).
