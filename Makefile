@@ -93,7 +93,7 @@ PAD_ORDER_DOC := doc/pad_order_1_4.rst
 # kept 1.0 to 1.3 over the kit's global GatPoly density of 15% (1.4 at
 # 5e05cab: 13.97%), and one 800 um window over the south-west logic had
 # 24.93% of Metal2 against 25% (runs/compact.rst, fill density)
-GDS_FLAGS := --poly-bar 2.6 --metal-aim 0.55 --small-step 1.45 --metal2-strips --piece-spacing
+GDS_FLAGS := --poly-bar 2.6 --metal-aim 0.55 --small-step 1.45 --metal2-strips
 else ifneq ($(COMPACT),)
 $(error COMPACT is empty or 1)
 endif
@@ -275,7 +275,7 @@ signoff-vidin_bpm_c: layout-c
 # the routed layout
 own-checks:
 	$(MAKE) -k check-floorplan check-pad-order scan-shift xcheck bist-netlist check-em check-ir check-views own-selftest \
-	  bist-log-fill bist-log-fill-selftest \
+	  bist-log-fill bist-log-fill-selftest kit-drc kit-drc-selftest \
 	  PLACED_DEF=$(BUILD)/flow/4_place.def OWN_DEF=$(BUILD)/flow/final.def
 	$(MAKE) check-floorplan-selftest PLACED_DEF=$(BUILD)/flow/final.def
 
@@ -283,14 +283,14 @@ own-checks:
 # by the copy's scripts, the BIST log fill on its RTL, and the supply,
 # pad-order and view checks
 own-checks-125:
-	$(MAKE) -k GRADE=125 BUILD=$(BUILD)/g125 own-eco1 check-views check-pad-order check-em check-ir bist-log-fill-eco1 \
+	$(MAKE) -k GRADE=125 BUILD=$(BUILD)/g125 own-eco1 check-views check-pad-order check-em check-ir bist-log-fill-eco1 kit-drc \
 	  ECO_OWN_DEF=$(BUILD)/g125/flow/final.def ECO_SCAN_CHAINS=$(BUILD)/g125/flow/5_cts_scan_chains.txt \
 	  PLACED_DEF=$(BUILD)/g125/flow/final.def SIGNOFF_REPORT=$(BUILD)/signoff/vidin_bpm_125 REPORT_DEF=$(BUILD)/g125/flow/final.def
 
 # own checks of the low-power layout: as the grade's, with the clock gate
 # report of the tree stage and the gating coverage of its power run
 own-checks-lp:
-	$(MAKE) -k LP=1 BUILD=$(BUILD)/lp own-eco1 check-views check-pad-order check-em check-ir bist-log-fill-eco1 \
+	$(MAKE) -k LP=1 BUILD=$(BUILD)/lp own-eco1 check-views check-pad-order check-em check-ir bist-log-fill-eco1 kit-drc \
 	  gate-report power-units gating-report power-units-selftest gating-report-selftest \
 	  ECO_OWN_DEF=$(BUILD)/lp/flow/final.def ECO_SCAN_CHAINS=$(BUILD)/lp/flow/5_cts_scan_chains.txt \
 	  PLACED_DEF=$(BUILD)/lp/flow/final.def SIGNOFF_REPORT=$(BUILD)/signoff/vidin_bpm_lp REPORT_DEF=$(BUILD)/lp/flow/final.def \
@@ -300,7 +300,7 @@ own-checks-lp:
 # pad-order selftest that fails the 1.0 placement rule on the same die
 own-checks-c:
 	$(MAKE) -k COMPACT=1 BUILD=$(BUILD)/c own-eco1 check-views check-pad-order check-pad-order-selftest check-em check-ir \
-	  bist-log-fill-eco1 gate-report power-units gating-report power-units-selftest gating-report-selftest \
+	  bist-log-fill-eco1 kit-drc gate-report power-units gating-report power-units-selftest gating-report-selftest \
 	  ECO_OWN_DEF=$(BUILD)/c/flow/final.def ECO_SCAN_CHAINS=$(BUILD)/c/flow/5_cts_scan_chains.txt \
 	  PLACED_DEF=$(BUILD)/c/flow/final.def SIGNOFF_REPORT=$(BUILD)/signoff/vidin_bpm_c REPORT_DEF=$(BUILD)/c/flow/final.def \
 	  GATING_SIGNOFF=$(BUILD)/signoff/vidin_bpm_c GATING_DEF=$(BUILD)/c/flow/final.def

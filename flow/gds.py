@@ -197,17 +197,15 @@ def fill_into(layout, region, tile, pattern):
     placed = db.Region(scratch.begin_shapes_rec(box_layer)).transformed(db.ICplxTrans(float(grid), 0, False, 0, 0))
     GRID_LAYOUT.delete_cell(scratch.cell_index())
     GRID_LAYOUT.delete_cell(box_cell.cell_index())
-    if FILL_OPTIONS["piece_spacing"]:
-        arrays, placed = drop_close_boxes(arrays, placed, min(gap_x, gap_y))
+    arrays, placed = drop_close_boxes(arrays, placed, min(gap_x, gap_y))
     return arrays, placed, region - placed.sized(max(gap_x, gap_y))
 
 
 # Each piece of a region takes its own offset, so two pieces that come closer
-# than the pattern's spacing can hold boxes closer than that: the kit's extra
-# rules found such pairs 0.26 to 0.38 um apart on Metal2 to Metal4 of the
-# compact die (runs/release_1_4.rst). Of each such pair, the box that holds the
-# check's second edge is dropped, and an array that held one is written box by
-# box without it.
+# than the pattern's spacing can hold boxes closer than that, against the
+# kit's filler spacing rules (M1Fil.b to M5Fil.b, 0.42 um; TM1Fil.b and
+# TM2Fil.b, 3.0 um). Of each such pair, the box that holds the check's second
+# edge is dropped, and an array that held one is written box by box without it.
 def drop_close_boxes(arrays, placed, space):
     pairs = placed.space_check(space)
     if pairs.is_empty():
@@ -229,7 +227,7 @@ def drop_close_boxes(arrays, placed, space):
 # Strips of metal fill for the long gaps between vertical Metal2 wires, laid
 # after the large boxes where --metal2-strips asks for them
 METAL2_STRIP = {"size": (1.0, 4.0), "step": (1.45, 4.45)}
-FILL_OPTIONS = {"metal2_strips": False, "small_passes": 1, "piece_spacing": False}
+FILL_OPTIONS = {"metal2_strips": False, "small_passes": 1}
 
 
 def fill_plan():
@@ -350,13 +348,10 @@ def main():
                         help="fill long gaps between Metal2 wires with 1 x 4 um strips before the small boxes")
     parser.add_argument("--small-passes", type=int, default=1, choices=(1, 2),
                         help="passes of the small metal fill boxes, each at its own best offset in what is left")
-    parser.add_argument("--piece-spacing", action="store_true",
-                        help="drop the boxes of a pass that stand closer than its spacing to a box of another piece")
     args = parser.parse_args()
     set_fill_options(args.poly_bar, args.metal_aim, args.small_step)
     FILL_OPTIONS["metal2_strips"] = args.metal2_strips
     FILL_OPTIONS["small_passes"] = args.small_passes
-    FILL_OPTIONS["piece_spacing"] = args.piece_spacing
 
     width, height = die_size(args.def_file)
     seal_file = os.path.splitext(args.out)[0] + "_sealring.gds"

@@ -6,13 +6,16 @@ load_stage 2_scan_swap
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Ring on the top metals, fed from the core supply pads
+# Ring on the top metals, fed from the core supply pads. The kit's rule
+# TM2.bR asks for 5 um between TopMetal2 lines where one is wider than 5 um
+# and they run side by side for more than 50 um: the ring's two nets, the
+# straps of a pair and the pieces of a pad strap keep 5 um apart.
 set ring_width_um 24.0
-set ring_spacing_um 3.0
+set ring_spacing_um 5.0
 set ring_offset_um 2.0
 # Top straps: width, spacing of a pair, pitch outside and inside the dense bands
 set strap_width_um 6.0
-set strap_spacing_um 4.0
+set strap_spacing_um 5.0
 set tm1_pitch_um 120.0
 set tm1_dense_pitch_um 80.0
 set tm2_pitch_um 120.0

@@ -131,11 +131,11 @@ if {[info exists ::env(PLACE_DENSITY_ROOM)]} {
 }
 
 # Widest piece of a core supply pad's strap across the margin. The kit's
-# extra rules ask for slits in top metal wider than 30 um, and the strap is
-# the pad's width less two insets (60 um). "" draws each strap in one piece
-# (1.0 to 1.3, whose layouts stay as released); the compact die draws it as
-# parallel pieces of at most this width (runs/release_1_4.rst, extra rules).
-set PAD_STRAP_MAX_UM [expr {$COMPACT ? 30.0 : ""}]
+# rules Slt.c.TM1 and Slt.c.TM2 ask for slits in top metal wider than 30 um,
+# and the strap is the pad's width less two insets (60 um): each strap is
+# drawn as parallel pieces of at most this width, a pair spacing apart. ""
+# draws it in one piece.
+set PAD_STRAP_MAX_UM 30.0
 if {[info exists ::env(PAD_STRAP_MAX_UM)]} {
   set PAD_STRAP_MAX_UM $::env(PAD_STRAP_MAX_UM)
 }

@@ -319,3 +319,14 @@ power-units-selftest:
 
 gating-report-selftest:
 	$(OWN_ENV) timeout $(OWN_TIMEOUT) bash scripts/power_reports_selftest.sh gating_report
+
+# The kit's filler spacing and slit rules (its maximal deck, window by
+# window) and its rule TM2.bR (on the whole chip) on a level's final GDS, and
+# the check's selftest on a small GDS that breaks three of them
+KIT_DRC_JOBS ?= 7
+.PHONY: kit-drc kit-drc-selftest
+kit-drc: $(FINAL_GDS)
+	timeout $(OWN_TIMEOUT) $(PYTHON_EXE) scripts/kit_drc.py --gds $(FINAL_GDS) --out $(BUILD)/kit_drc --jobs $(KIT_DRC_JOBS)
+
+kit-drc-selftest:
+	timeout $(OWN_TIMEOUT) $(PYTHON_EXE) scripts/kit_drc_selftest.py $(OWN_BUILD)/kit_drc_selftest
