@@ -320,7 +320,7 @@ Known limits of the verification
 * Three mutants survive that no test at the pins can reach, and the bench leaves a few states unread (:doc:`verification`, known limits).
 * The netlist simulations of scan and BIST run without delays: they show the logic and the connections of the final netlist, and its timing is left to the sign-off's static timing. The scan capture is compared against an evaluation of the same netlist, not against the RTL, which the equivalence proof covers, and the 480 read-data registers of the SRAMs are not compared after a capture.
 * The power and IR figures come from a simulation without cell delays, so glitch power is left out, and the workload's window holds the transforms for about 15% of its length, which the specification fixes.
-* The kit's extra DRC rules are not run by the sign-off, as at a release of a design this size (``[decks] extra_rules = false``), and the DRC treats the kit's SRAMs and pads as black boxes. For 1.4 they were run on its release GDS by their own configuration (``make drc-extra-c``) and found no marker outside the black boxes. Their first run, on an earlier 1.4 GDS, found the 60 um pad straps without slits (``Slt.c``) and fill boxes closer than 0.42 um (``M2Fil.b`` to ``M4Fil.b``); 1.4 draws its pad straps in two pieces and keeps its fill apart. 1.0 to 1.3 keep their released layouts, with both: the run on the 1.3 GDS found 106 filler pairs and the ten pad straps, 116 markers (:doc:`../runs/release_1_4`).
+* The kit's extra DRC rules are not run by the sign-off, as at a release of a design this size (``[decks] extra_rules = false``), and the DRC treats the kit's SRAMs and pads as black boxes. ``make kit-drc``, one of each level's own checks, runs the kit's maximal deck window by window and judges its filler spacing rules (``M1Fil.b`` to ``M5Fil.b``, ``TM1Fil.b``, ``TM2Fil.b``) and slit rules (``Slt.c.*``), and measures the recommended rule ``TM2.bR`` on the whole chip; it reads none of the deck's other rules (:doc:`../runs/kit_rules`). Since commit ``2aa3279`` every level draws its pad straps in two pieces, keeps its wide TopMetal2 lines 5 um apart and its fill boxes apart, and passes that check. The released GDS of 1.0 to 1.3 carry 60 um pad straps without slits and fill pairs closer than 0.42 um (the run of ``make drc-extra-lp`` on the 1.3 GDS found 106 filler pairs and the ten pad straps, 116 markers, :doc:`../runs/release_1_4`), and those of 1.0 to 1.4 and of the mended sources up to ``981350d`` a strap pair 4 um and the ring's nets 3 um apart on TopMetal2, against TM2.bR's 5 um; the layouts of ``981350d`` carry the fill pairs and pad straps too, on every level but the compact die (:doc:`../runs/kit_rules`).
 * On the compact die the floorplan check holds a macro 300 um clear of the north core edge below a north signal pad, not the 400 um of 1.0: the column's top stands 319 um below the edge under ``core_clk``, ``rev_marker`` and ``pm_trig``, whose nets enter into the rows above it.
 * In 1.0 the floorplan and scan check (``make check-floorplan``) ran on the placed layout only, because its chain tracer stopped at the inverters that timing repair puts on scan links. The check of 1.1, which the sources now hold, follows those inverters and runs on every routed layout.
 * In 1.1, a clear of ``STATUS`` bit 14 that meets a set in the same cycle is shown by the bench only through ``marker_error``, which the same sample set raises (:doc:`verification`, known limits).
@@ -328,7 +328,7 @@ Known limits of the verification
 Open items
 ----------
 
-No sign-off item is waived or left open in 1.0, 1.1, 1.2, 1.3 or 1.4. In the levels built from the mended sources, ``signoff/pending`` holds one item of the low-power and compact levels, which the whole run of commit ``f153866`` leaves ``SIGNOFF OPEN``: the mutant check catches 25 of 30 against 26, because the check's proof leaves two equivalent changes undecided, which the project's unit proofs prove, and no test at the pins tells the other three survivors from the unchanged design (``make mutant-survivors``; :doc:`verification`, known limits). Those two levels are not signed off. The releases carry the defects that the mended sources fix (:doc:`../runs/pin_defects`, :doc:`../runs/stale_record`), and the layouts of the mended sources at ``a20de04`` and ``c2204cb`` carry the raw buffer's trigger on a stale record, which commit ``341fb42`` mends. On the compact die's layout, in the whole run of ``f153866``, the thinnest hold at sign-off is 0.0039 ns, from the BIST controller to FFT0's read register at the fast corner. Outside the sign-off, the released GDS of 1.0 to 1.3 keep the pad straps without slits and the close fill pairs that the kit's extra DRC rules mark (the run on the 1.3 GDS found 106 filler pairs and the ten pad straps, 116 markers, :doc:`../runs/release_1_4`). CI was first timed alone at commit ``83be376``: 20.5 minutes (:doc:`../runs/pin_defects`).
+No sign-off item is waived or left open in 1.0, 1.1, 1.2, 1.3 or 1.4. In the levels built from the mended sources, ``signoff/pending`` holds one item of the low-power and compact levels, which the whole run of commit ``f153866`` leaves ``SIGNOFF OPEN``: the mutant check catches 25 of 30 against 26, because the check's proof leaves two equivalent changes undecided, which the project's unit proofs prove, and no test at the pins tells the other three survivors from the unchanged design (``make mutant-survivors``; :doc:`verification`, known limits). Those two levels are not signed off. The releases carry the defects that the mended sources fix (:doc:`../runs/pin_defects`, :doc:`../runs/stale_record`), and the layouts of the mended sources at ``a20de04`` and ``c2204cb`` carry the raw buffer's trigger on a stale record, which commit ``341fb42`` mends. On the compact die's layout, in the whole run of ``f153866``, the thinnest hold at sign-off is 0.0039 ns, from the BIST controller to FFT0's read register at the fast corner. Outside the sign-off, the released GDS of 1.0 to 1.4 break kit rules that the sign-off's DRC does not run: the pad straps without slits and the close fill pairs of 1.0 to 1.3 (the run on the 1.3 GDS found 106 filler pairs and the ten pad straps, 116 markers, :doc:`../runs/release_1_4`), and TM2.bR at the ring and the strap pairs of all five; the layouts since ``2aa3279`` keep all three (``make kit-drc``, :doc:`../runs/kit_rules`). CI was first timed alone at commit ``83be376``: 20.5 minutes (:doc:`../runs/pin_defects`).
 
 Rebuilding
 ----------
@@ -356,6 +356,9 @@ Every result is made by ``make`` from a clean clone with the installed tools (``
    * - ``make COMPACT=1 gds``, ``make COMPACT=1 views check-views``
      - the 1.4 layout and GDS in ``build/c``, and its package with the check
      - about 7 minutes
+   * - ``make kit-drc``, ``make kit-drc-selftest``
+     - the kit's maximal deck window by window and TM2.bR on the whole chip, judged on the filler spacing, slit and TM2.bR rules, on a level's final GDS (``GRADE=125``, ``LP=1``, ``COMPACT=1`` as for any target); the selftest on a small GDS that breaks three of them
+     - under 3 minutes at 11 windows at a time on the 117.5 MHz GDS (commit ``2aa3279``); 13 s for the selftest
    * - ``make drc-extra-c``, ``make drc-extra-lp``
      - the kit's extra DRC rules on the 1.4 and the 1.3 GDS of a build that ``make signoff`` made
      - about 90 minutes at 4 cores beside other runs (77 minutes on the mended compact GDS at ``c2204cb``)

@@ -228,19 +228,19 @@ The core supply enters at the ten core supply pads. A strap across the die margi
      - layer
      - width (um)
      - pitch (um)
-   * - ring, VDD outside VSS, 3 um apart, 2 um outside the core
+   * - ring, VDD outside VSS, 5 um apart, 2 um outside the core
      - TopMetal1 on the west and east sides, TopMetal2 on the south and north sides
      - 24
      - \-
-   * - pad straps, inset 10 um from the pad's edges
+   * - pad straps, inset 10 um from the pad's edges, each in two pieces 5 um apart
      - TopMetal2, or TopMetal1 for a VSS pad on the south and north sides
-     - 60
+     - 2 x 27.5
      - one a pad
-   * - vertical straps, VDD and VSS 4 um apart
+   * - vertical straps, VDD and VSS 5 um apart
      - TopMetal1
      - 6
      - 120, 80 in the dense band
-   * - horizontal straps, VDD and VSS 4 um apart
+   * - horizontal straps, VDD and VSS 5 um apart
      - TopMetal2
      - 6
      - 120, 80 in the dense band
@@ -254,6 +254,8 @@ The core supply enters at the ten core supply pads. A strap across the die margi
      - 20 for each net
 
 The dense band covers COEF and the core centre with 200 um to spare on each side, which is 484 to 1,555 um in x and 1,096 to 1,615 um in y at the present core. The FIR gathers around COEF and the logic is densest there.
+
+The spacings and the pieces keep the kit's rules that the sign-off's DRC does not run on a die of this size (``make kit-drc``; :doc:`../runs/kit_rules`): TM2.bR asks for 5 um between TopMetal2 lines where one is wider than 5 um over a parallel run of more than 50 um, and Slt.c.TM1 and Slt.c.TM2 for a slit in top metal wider than 30 um. The layouts of the releases 1.0 to 1.4 and of the mended sources up to commit ``981350d`` have the ring's nets 3 um and a strap pair 4 um apart, and those of 1.0 to 1.3 and of the three other levels of the mended sources draw each pad strap in one piece of 60 um.
 
 The ring's own pad connection stubs reach every pad of the ring, signal pads included, and leave straps short of the ring, so the power grid stage draws the ten pad straps itself with arrays of the strap-crossing via. The four supply nets get their pins on the outer pins of their own pads, where sign-off feeds them.
 
@@ -735,7 +737,7 @@ Hold repair is bound by functional paths at the fast corner, where the tree's lo
 Routing, fill and GDS
 ---------------------
 
-Signals route on Metal1 to Metal5 with no capacity taken off any layer, antennas are repaired with diodes and routed again up to three times, and the routing stage draws a Metal1 obstruction 0.1 um outside each SRAM. The macros' LEF gives their edge metal only as an obstruction, which the router spaces at the plain Metal1 spacing of 0.18 um, while the wide metal at the macro edge needs 0.22 um (rule M1.e). Filler cells without decap fill the rows, since the kit's decap cells break rule M1.b. ``flow/gds.py`` merges the kit's cell layouts into the routed DEF, places metal fill in each free area with an offset chosen for that area (the density rules ask 25% of Metal2 and Metal3 in every 800 um window, and the router leaves 10 to 15% over the logic), and adds the kit's seal ring.
+Signals route on Metal1 to Metal5 with no capacity taken off any layer, antennas are repaired with diodes and routed again up to three times, and the routing stage draws a Metal1 obstruction 0.1 um outside each SRAM. The macros' LEF gives their edge metal only as an obstruction, which the router spaces at the plain Metal1 spacing of 0.18 um, while the wide metal at the macro edge needs 0.22 um (rule M1.e). Filler cells without decap fill the rows, since the kit's decap cells break rule M1.b. ``flow/gds.py`` merges the kit's cell layouts into the routed DEF, places metal fill in each free area with an offset chosen for that area (the density rules ask 25% of Metal2 and Metal3 in every 800 um window, and the router leaves 10 to 15% over the logic), and adds the kit's seal ring. Where two free areas come close, boxes of the same pass that stand closer than the pattern's spacing are dropped, one of each pair, so that the fill keeps the kit's filler spacing (``M1Fil.b`` to ``M5Fil.b``, 0.42 um).
 
 Timing exceptions
 -----------------
@@ -971,7 +973,7 @@ The sizing estimate of 1.0, done again for the compact die with the same 130 mA 
 * Rails and stacks. 130 mA in the 1.05 mm² of cells gives 0.47 uA for each um of rail, 0.26 mV in mid-span between stacks 120 um apart and 0.36 mV in a stack: 0.6 mV.
 * SRAM grid. Unchanged, 0.1 mV.
 
-Pad straps. The kit's extra rules ask for slits in any top metal wider than 30 um (``Slt.c.TM1``, ``Slt.c.TM2``; bond pads are exempt), and the 60 um pad straps of 1.0 broke it at all ten pads on the first 1.4 GDS. On the compact die each pad strap is drawn as two pieces of 28 um, 4 um apart (``PAD_STRAP_MAX_UM`` of 30 um in ``flow/settings.tcl``); each piece has its own via arrays onto the ring or the landing, 18 vias where the single strap had 21 and 30 where it had 35. The pieces carry the pad's current in 56 um of metal instead of 60 um, 7% less width. 1.0 to 1.3 keep the single strap, since their layouts stay as released.
+Pad straps. The kit's extra rules ask for slits in any top metal wider than 30 um (``Slt.c.TM1``, ``Slt.c.TM2``; bond pads are exempt), and the 60 um pad straps of 1.0 broke it at all ten pads on the first 1.4 GDS. Each pad strap is drawn as two pieces (``PAD_STRAP_MAX_UM`` of 30 um in ``flow/settings.tcl``), on every level since commit ``2aa3279``, 27.5 um wide and 5 um apart (1.4 at ``c9cb156``: 28 um, 4 um apart); each piece has its own via arrays onto the ring or the landing. The pieces carry the pad's current in 55 um of metal instead of 60 um, 8% less width.
 
 The estimate is 9.5 mV against the budget of 24 mV. The ring side, a pad strap and a Metal1 rail carry what they carried in 1.0 (the same 130 mA through the same ten pads). The plan expected each top strap to carry about 14% more on the shorter core. The wider dense band makes up for that: the core has 19 VDD straps on TopMetal1 and 21 on TopMetal2, 40 as in 1.0 (21 and 19), so each strap takes about the current of 1.0. Sign-off's ``ir`` check and the project's own IR and EM checks at 1.25 times the peak give the drop and the worst wire of the built grid (:doc:`../runs/compact`).
 
@@ -980,4 +982,4 @@ Fill
 
 The rows of the compact die hold about 1 mm² fewer filler cells than those of 1.3, and the filler cells carry GatPoly: with 1.0's fill the GatPoly density of the die was 13.97%, under the kit's global 15% (``GFil.g``), and the south-west logic routes more Metal2, so one 800 um window held 24.93% of Metal2 and fill against 25% (``M2Fil.h``). ``flow/gds.py`` takes the compact die's own fill options (``GDS_FLAGS`` in the ``Makefile``): a GatPoly bar 2.6 um high across each Activ fill square (1.4 um in 1.0), a metal aim of 55% of each tile (45%), small boxes 1.45 um apart (1.5 um) and 1 x 4 um strips in the long gaps between Metal2 wires. On the layout of commit ``3bcbb14`` that gave 17.83% of GatPoly and at least 26.68% of Metal2 in every window (:doc:`../runs/compact`, fill density).
 
-The fill script gives each separate piece of a tile's free area its own offset, the one that fits the most boxes. Two pieces that come closer than a pattern's spacing, for example on either side of a wire's end, could then hold boxes of the same pass closer than that spacing: the kit's extra rules found 108 such pairs, 0.26 to 0.38 um apart, on Metal2 to Metal4 (``M2Fil.b``, ``M3Fil.b``, ``M4Fil.b``, at least 0.42 um). With ``--piece-spacing``, which the compact die's options include, each pass checks its own boxes for that spacing and drops, of each pair, the box that holds the check's second edge. 1.0 to 1.3 draw their fill as released, without it.
+The fill script gives each separate piece of a tile's free area its own offset, the one that fits the most boxes. Two pieces that come closer than a pattern's spacing, for example on either side of a wire's end, could then hold boxes of the same pass closer than that spacing: the kit's extra rules found 108 such pairs, 0.26 to 0.38 um apart, on Metal2 to Metal4 of an early 1.4 GDS (``M2Fil.b``, ``M3Fil.b``, ``M4Fil.b``, at least 0.42 um). Each pass checks its own boxes for that spacing and drops, of each pair, the box that holds the check's second edge: on the compact die since 1.4 (then an option, ``--piece-spacing``), and on every level since commit ``2aa3279`` (:doc:`../runs/kit_rules`).

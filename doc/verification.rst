@@ -235,7 +235,7 @@ These weaknesses are known and are not covered by a test.
 * In 1.4, the floorplan check holds a macro 300 um clear of the north core edge below a north signal pad (``NORTH_CLEAR_UM``), not the 400 um of 1.0, because the column's top stands 319 um below the edge under ``core_clk``, ``rev_marker`` and ``pm_trig``. A macro moved to between 300 and 400 um of the north edge below a north pad would pass the compact die's check. The entry rule of every side (``pad_entries_clear``) takes a macro within one halo (40 um) of the core edge as a block; a macro just beyond that in front of a pad passes it.
 * In 1.4, the dense band of the grid was placed from where the FIR settled on the first compact placement (the north-west of the logic). The band's edges are set by COEF and the core edges, not by the FIR's cells, so a placement that moved the FIR out of the north-west would leave it under the sparse straps, and no check would fail; the sign-off's ``ir`` check and the own IR check still bound the drop.
 * In 1.4, the ``up_clk`` divider is fixed beside its pad by the placement stage, found as the flip-flop that drives the ``up_clk`` pad through buffers and inverters. The stage fails if it finds none, but nothing checks that the divider stays the only flip-flop there in a later change.
-* In 1.4, the kit's extra DRC rules are not part of the sign-off run; ``make drc-extra-c`` runs them apart, and the 1.4 release GDS passed them. No check of the project keeps the pad straps under 30 um or the fill boxes 0.42 um apart in a later change: a change to ``flow/pdn.tcl`` or ``flow/gds.py`` is seen only by that run. The probe that found the fill pairs before the run is not kept in the repository.
+* The kit's extra DRC rules are not part of the sign-off run. ``make kit-drc``, among each level's own checks, runs the kit's maximal deck on windows of 500 um with a 40 um halo and judges only its filler spacing and slit rules, and measures ``TM2.bR`` itself, because the kit's own form of that rule finds no pair of two wide lines (:doc:`../runs/kit_rules`). The deck's other rules are not read, since a window cut at its edge gives false markers of widths, enclosures and densities, and they have not been run on the whole chip of any level of the mended sources; ``make drc-extra-c`` and ``make drc-extra-lp`` run the sign-off's drc check with the extra rules on the compact and low-power GDS, and last ran at release 1.4. A marker counts in the window whose own square holds the centre of what that window sees of it, so a marker that reaches more than the halo past a square, such as a slit marker along a strap, can count in two windows; the count can then be high, and the verdict is the same.
 * The datapath-reset case of ``test=resets`` depends on clock phase. The window in which a record or sample set was lost is about one core cycle wide; with the bench's clock phases the twelve resets hit it three times for the turn buffer and six times for the raw buffer. A netlist with other delays can move the window, and the sweep makes a hit likely but does not guarantee one. The raw history is checked through the pin trigger of the last sample set before each reset, not through a raw dump, and the raw count of ``BUFFER_COUNT`` is not compared in these reads.
 * The held-clock case of ``test=resets`` tries one point of each range: ``rst_n`` low for 250 ns and ``core_clk`` held about 1.1 us after the release.
 * The model places a BIST start at least 1,800 sample sets after a frame's last record, and stops with an error on one that comes too close to the end of a transform; the bench measured the transform at about 2,087 sample sets in the workload run. The tune run's new frame adds 209 us of simulated time to that run.

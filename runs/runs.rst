@@ -644,3 +644,25 @@ Each row is one run of the flow that decided something. Times are at 8 threads u
      -
      -
      - :doc:`stale_record`
+   * - layouts of ``981350d`` rebuilt in a clean worktree and checked by ``make kit-drc``: fill pairs, pad straps without slits and TopMetal2 lines too close on the 117.5 MHz level, TopMetal2 lines too close on the compact die
+     - ``981350d``
+     - GDS
+     -
+     -
+     -
+     -
+     -
+     - kit rules: 154 markers (117.5 MHz), 27 (compact)
+     -
+     - :doc:`kit_rules`
+   * - four levels laid out with pad straps in pieces, 5 um between wide TopMetal2 lines and fill kept apart; ``make kit-drc`` passes on each
+     - ``2aa3279``
+     - GDS
+     -
+     - 0.156 (flow, 125 MHz)
+     - 0.000
+     - 0.100 (flow, 125 MHz)
+     - 0
+     - kit rules: none on any level
+     -
+     - :doc:`kit_rules`
