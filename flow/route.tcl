@@ -250,22 +250,26 @@ if {[worst_setup] < $SETUP_MARGIN || [worst_hold] < $ROUTED_HOLD_MARGIN || $COMP
   check_antennas -report_file [file join $results_dir 6_route_antenna.rpt]
 }
 
-# Last fixes of the compact die on the routed wires. On the first layouts of
-# the mended RTL the sign-off's own extraction put repair buffers of drive 1
-# at up to 322.8 fF against their 300 fF, one inverter's input at 2.508 ns of
-# slew against 2.507 ns, and the hold of the paths from the turn buffer's
-# read registers to the upstream packet register at 0.0001 to 0.02 ns at the
-# fast corner (one at -0.002 ns), where this extraction sees 0.17 ns: the
-# packet register's gated clock arrives later on the sign-off's wires.
-# Extract again, repair slew and load with 10% in hand and without the
-# buffer of drive 1, and add a delay cell (0.04 ns at the fast corner, 0.11 ns
-# at the slow one) in front of the thinnest packet bits, whose setup slack is
-# 0.3 ns or more. Each fix names a cell or register bit of a layout; a layout
-# that no longer holds it stops the stage. The layout of commit c2204cb also
-# swapped its hold buffer hold18747 (sg13g2_buf_1) for sg13g2_dlygate4sd1_1;
-# that swap runs at c2204cb. The layout of the mended capture buffers has no
-# such cell, and its sign-off checks passed without the swap and with the
-# same five delay cells, so its swap list is empty.
+# Last fixes of the compact die and the low-power level on the routed wires.
+# On the first layouts of the mended RTL the sign-off's own extraction put
+# repair buffers of drive 1 at up to 322.8 fF against their 300 fF, one
+# inverter's input at 2.508 ns of slew against 2.507 ns, and the hold of the
+# paths from the turn buffer's read registers to the upstream packet register
+# at 0.0001 to 0.02 ns at the fast corner (one at -0.002 ns), where this
+# extraction sees 0.17 ns: the packet register's gated clock arrives later on
+# the sign-off's wires. Extract again, repair slew and load with 10% in hand
+# and without the buffer of drive 1, and add a delay cell (0.04 ns at the fast
+# corner, 0.11 ns at the slow one) in front of the thinnest packet bits, whose
+# setup slack is 0.3 ns or more. Each fix names a cell or register bit of a
+# layout; a layout that no longer holds it stops the stage. The layout of
+# commit c2204cb also swapped its hold buffer hold18747 (sg13g2_buf_1) for
+# sg13g2_dlygate4sd1_1; that swap runs at c2204cb. The layout of the mended
+# capture buffers has no such cell, and its sign-off checks passed without the
+# swap and with the same five delay cells, so its swap list is empty.
+# The low-power level takes the same repair of slew and load, without the
+# compact die's delay cells: on the layout of commit 2aa3279 the sign-off's
+# extraction put one repair buffer's output at 301 fF against 300 fF at the
+# slow corner (runs/kit_rules.rst).
 set eco_swaps {}
 set eco_delay_bits {}
 if {$COMPACT} {
@@ -273,7 +277,7 @@ if {$COMPACT} {
   set eco_delay_bits {80 87 91 99 101}
 }
 set eco_delay_cell sg13g2_dlygate4sd1_1
-if {$COMPACT} {
+if {$COMPACT || $LOW_POWER} {
   read_extraction $spef_file
   global_route -start_incremental
   foreach {name from to} $eco_swaps {
