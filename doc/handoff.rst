@@ -328,7 +328,7 @@ Known limits of the verification
 Open items
 ----------
 
-No sign-off item is waived or left open in 1.0, 1.1, 1.2, 1.3 or 1.4. In the levels built from the mended sources, ``signoff/pending`` holds one item of the low-power and compact levels, which the whole run of commit ``f153866`` leaves ``SIGNOFF OPEN``: the mutant check catches 25 of 30 against 26, because the check's proof leaves two equivalent changes undecided, which the project's unit proofs prove, and no test at the pins tells the other three survivors from the unchanged design (``make mutant-survivors``; :doc:`verification`, known limits). Those two levels are not signed off. The releases carry the defects that the mended sources fix (:doc:`../runs/pin_defects`, :doc:`../runs/stale_record`), and the layouts of the mended sources at ``a20de04`` and ``c2204cb`` carry the raw buffer's trigger on a stale record, which commit ``341fb42`` mends. On the compact die's layout, in the whole run of ``f153866``, the thinnest hold at sign-off is 0.0039 ns, from the BIST controller to FFT0's read register at the fast corner. Outside the sign-off, the released GDS of 1.0 to 1.4 break kit rules that the sign-off's DRC does not run: the pad straps without slits and the close fill pairs of 1.0 to 1.3 (the run on the 1.3 GDS found 106 filler pairs and the ten pad straps, 116 markers, :doc:`../runs/release_1_4`), and TM2.bR at the ring and the strap pairs of all five; the layouts since ``2aa3279`` keep all three (``make kit-drc``, :doc:`../runs/kit_rules`). CI was first timed alone at commit ``83be376``: 20.5 minutes (:doc:`../runs/pin_defects`).
+No sign-off item is waived or left open in 1.0, 1.1, 1.2, 1.3 or 1.4. In the levels built from the mended sources, ``signoff/pending`` holds one item of the low-power and compact levels, which leaves the compact die ``SIGNOFF OPEN`` in the whole run of commit ``2aa3279`` and the low-power level in its run at ``2dbba46`` (:doc:`../runs/kit_rules`): the mutant check catches 25 of 30 against 26, because the check's proof leaves two equivalent changes undecided, which the project's unit proofs prove, and no test at the pins tells the other three survivors from the unchanged design (``make mutant-survivors``; :doc:`verification`, known limits). Those two levels are not signed off. The releases carry the defects that the mended sources fix (:doc:`../runs/pin_defects`, :doc:`../runs/stale_record`), and the layouts of the mended sources at ``a20de04`` and ``c2204cb`` carry the raw buffer's trigger on a stale record, which commit ``341fb42`` mends. On the compact die's layout, in the whole run of ``2aa3279``, power over the peak window is 49.73 mW against its 50.0 mW. Outside the sign-off, the released GDS of 1.0 to 1.4 break kit rules that the sign-off's DRC does not run: the pad straps without slits and the close fill pairs of 1.0 to 1.3 (the run on the 1.3 GDS found 106 filler pairs and the ten pad straps, 116 markers, :doc:`../runs/release_1_4`), and TM2.bR at the ring and the strap pairs of all five; the layouts since ``2aa3279`` keep all three (``make kit-drc``, :doc:`../runs/kit_rules`). CI was first timed alone at commit ``83be376``: 20.5 minutes (:doc:`../runs/pin_defects`).
 
 Rebuilding
 ----------
@@ -342,14 +342,14 @@ Every result is made by ``make`` from a clean clone with the installed tools (``
      - result
      - time at 8 threads
    * - ``bash .ci/run``
-     - the test command of the repository, 30 steps over the four levels in three lanes side by side
-     - 20.5 minutes alone and 18.2 minutes beside two sign-offs (commit ``83be376``, 30 of 30); 19.1 minutes beside two sign-offs at ``105ef4f`` (30 of 30)
+     - the test command of the repository, 31 steps over the four levels in three lanes side by side
+     - 20.5 minutes alone and 18.2 minutes beside two sign-offs (commit ``83be376``, 30 of 30); 19.1 minutes beside two sign-offs at ``105ef4f`` (30 of 30); 17.3 minutes beside one sign-off at ``2dbba46`` (31 of 31)
    * - ``make gds``
      - synthesis, the layout stages and the GDS
      - about 10 minutes
    * - ``make signoff``
-     - the 117.5 MHz, 125 MHz, low-power (after ``make lp-equiv``) and compact layouts, the whole sign-off of each with ``--record`` (``runs/signoff.csv`` holds the figures that the whole run of ``f153866`` recorded), and the project's own checks on each layout
-     - 186 minutes for four levels at commit ``a20de04`` beside CI, 195 minutes at ``c2204cb`` beside CI and the extra DRC rules, 168 minutes at ``105ef4f`` beside CI, and 195 minutes at ``f153866`` alone, on 15 cores, two sign-offs at a time
+     - the 117.5 MHz, 125 MHz, low-power (after ``make lp-equiv``) and compact layouts, the whole sign-off of each with ``--record`` (``runs/signoff.csv`` holds the figures that the whole run of ``2aa3279`` recorded, with the low-power level's from its run at ``2dbba46``), and the project's own checks on each layout
+     - 186 minutes for four levels at commit ``a20de04`` beside CI, 195 minutes at ``c2204cb`` beside CI and the extra DRC rules, 168 minutes at ``105ef4f`` beside CI, 195 minutes at ``f153866`` alone, and 141 minutes at ``2aa3279`` alone, on 15 cores, two sign-offs at a time
    * - ``make release-c``
      - the release bars on the 1.4 layout of a build that ``make signoff`` made
      - 50 minutes at 7 cores beside one sign-off (commit ``c9cb156``)

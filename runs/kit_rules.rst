@@ -119,3 +119,100 @@ The south VSS pad's strap of the 117.5 MHz level, 1,340 to 1,480 um in x and 270
 .. image:: ../doc/images/kit_strap_2aa3279.png
    :width: 300
    :alt: 117.5 MHz GDS of 2aa3279: the same strap in two pieces of 27.5 um
+
+Whole run of ``2aa3279``
+------------------------
+
+``make signoff`` in a clean checkout of commit ``2aa3279``, 15:57 to 18:18 (141 minutes, two sign-offs at a time at 7 cores each; the kit's density deck below ran beside its first 19 minutes), with ``--record``. The four final DEFs are byte for byte those of the working folder above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup / hold (ns)
+     - power (mW)
+     - own checks
+     - final DEF MD5
+   * - 117.5 MHz
+     - SIGNOFF PASS, 29 checks
+     - 0.24902 / 0.10565
+     - 73.268
+     - pass, EM 37.4%, ``make kit-drc`` and its selftest pass
+     - ``a912abe5``
+   * - 125 MHz
+     - SIGNOFF PASS, 29 checks
+     - 0.16433 / 0.086704
+     - 77.786
+     - pass, EM 31.0%, ``make kit-drc`` passes
+     - ``36f18dbc``
+   * - low power
+     - SIGNOFF FAIL, 27 passed: ``electrical`` 25 of 28 (``rebuffer14087/Y`` at 301 fF against 300 fF at the slow corner, in each mode); mutants pending (25 of 30)
+     - 0.11024 / 0.095561
+     - 50.333
+     - pass, EM 36.0%, ``make kit-drc`` passes
+     - ``c33a03a7``
+   * - compact die
+     - SIGNOFF OPEN, 28 passed, mutants pending (25 of 30, 19 of 20)
+     - 0.18437 / 0.084404
+     - 49.726 (limit 50.0)
+     - pass, EM 30.8%, ``make kit-drc`` passes
+     - ``87475d58``
+
+The compact die's thinnest hold at sign-off rose from 0.0039 ns (whole run of ``f153866``) to 0.0844 ns. The DRC check, which runs the kit's main deck and its density deck, passed on all four, so the fill that drops close boxes keeps the density rules; the kit's density deck alone (``run_drc.py --density_only``) passed on the 117.5 MHz GDS in 1,116 s.
+
+The load miss of the low-power level
+------------------------------------
+
+The flow's own extraction put the repair buffer's output under its 300 fF; the sign-off's extraction reads some nets up to 8% heavier (:doc:`../doc/physical`, the compact die's routing stage). Commit ``2dbba46`` runs the compact die's last repair of slew and load on the extracted wires, with 10% in hand and without the buffer of drive 1, on the low-power level too, without the compact die's delay cells: it resized 8 cells and added 1 buffer. On the new layout the sign-off's ``electrical`` and ``slack`` checks alone (``--only electrical,slack``, own ``--out``) passed 28 of 28 and 63 of 63, with setup 0.10918 ns and hold 0.095561 ns. The compact die runs the same code as before, and its routing stage gave the same DEF (MD5 ``87475d58``).
+
+Low-power level at ``2dbba46``
+------------------------------
+
+The worktree of the whole run was moved to commit ``2dbba46``, with the build folder of that run, and ``make signoff-vidin_bpm_lp SIGNOFF_CORES="-j 12"`` ran there, 18:21 to 19:35, with ``--record``. Of the layout stages only the low-power level's routing stage and those after it ran again, as their inputs' content had changed; the final DEF (MD5 ``e5ef7cd3``) is byte for byte that of the working folder above. It ended ``SIGNOFF OPEN``, 28 checks passed, the mutant check open on its pending item alone (25 of 30, 19 of 20), ``electrical`` 28 of 28, setup 0.10918 ns and hold 0.095561 ns over the 63 items, power 50.333 mW, and the own checks passed (EM 36.0%, ``make kit-drc`` passing). CI from a clean clone of ``2dbba46`` with an empty home passed 31 of 31 steps in 1,040 s beside this run.
+
+``runs/signoff.csv`` holds the figures that the whole run of ``2aa3279`` recorded for the 117.5 MHz, 125 MHz and compact levels and that this run recorded for the low-power level.
+
+.. image:: ../doc/images/kit_layout.png
+   :width: 400
+   :alt: routed 117.5 MHz layout of commit 2aa3279 (DEF MD5 a912abe5)
+
+Excerpt of the own check's report on the 117.5 MHz GDS of the whole run of ``2aa3279`` (``build/kit_drc/kit_drc.rpt``; the deck's path shortened):
+
+::
+
+   kit DRC of build/flow/final.gds, top vidin_bpm: 36 windows of 500.0 um, halo 40.0 um
+   deck: sg13g2_maximal.drc, with its recommended rules
+
+   judged rules of the deck: markers outside kit cells / inside kit cells
+     M1Fil.b           0 /      0
+     M2Fil.b           0 /      0
+     M3Fil.b           0 /      0
+     M4Fil.b           0 /      0
+     M5Fil.b           0 /      0
+     TM1Fil.b          0 /      0
+     TM2Fil.b          0 /      0
+     Slt.c.M1          0 /      0
+     Slt.c.M2          0 /      0
+     Slt.c.M3          0 /      0
+     Slt.c.M4          0 /      0
+     Slt.c.M5          0 /      0
+     Slt.c.TM1         0 /      0
+     Slt.c.TM2         0 /      0
+
+   TM2.bR measured on the whole chip: 5.0 um beside a TopMetal2 line wider than 5.0 um over more than 50.0 um, outside IND
+     TM2.bR            0
+   the deck's other rules are not read: a window holds the judged rules' layers alone, cut at its edge
+
+   PASS
+
+Excerpt of the sign-off of the low-power level at ``2dbba46``:
+
+::
+
+   PASS  electrical   28 of 28 items passed, 264 s
+   PASS  slack        63 of 63 items passed, 270 s
+   OPEN  mutants      1 of 2 items passed, 1122 s
+   PASS  lvs          22 of 22 items passed, 2758 s
+   PASS  drc          3 of 3 items passed, 2857 s
+   SIGNOFF OPEN vidin_bpm_lp (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record

@@ -666,3 +666,25 @@ Each row is one run of the flow that decided something. Times are at 8 threads u
      - kit rules: none on any level
      -
      - :doc:`kit_rules`
+   * - whole run of the four levels with ``--record``: 117.5 and 125 MHz SIGNOFF PASS, compact die SIGNOFF OPEN on the pending mutant item alone, low power SIGNOFF FAIL on one load (301 fF against 300 fF) and the mutant item; own checks passing on all four, ``make kit-drc`` among them
+     - ``2aa3279``
+     - sign-off
+     - 68,093 placed (117.5 MHz)
+     - 0.110 (sign-off, low power)
+     - 0.000
+     - 0.084 (sign-off, compact)
+     - 0
+     - 0 (deck, density included)
+     -
+     - :doc:`kit_rules`
+   * - low-power level with the last repair of slew and load on the extracted wires, its sign-off with ``--record`` in the same worktree: SIGNOFF OPEN on the pending mutant item alone, electrical 28 of 28
+     - ``2dbba46``
+     - sign-off
+     - 59,492 placed
+     - 0.109 (sign-off)
+     - 0.000
+     - 0.096 (sign-off)
+     - 0
+     - 0 (deck, density included)
+     -
+     - :doc:`kit_rules`
